@@ -80,8 +80,9 @@ synchronizer in their own domain.
 The core domain leaves reset 8 ``clk_core`` cycles after the last of its
 reset sources is released, and the tile-state table then clears its valid bits
 for 2,048 cycles. Epoch commits wait for the clear. In ``test_mode`` the lock is
-not a reset source, because the PLL is bypassed and its control flops may hold
-shifted values.
+not a reset source, and neither is ``PLL_CTRL.enable``, because the PLL is
+bypassed and its control flops may hold shifted values. In ``test_mode`` the
+PLL's divider inputs are also forced to their reset values (45 and 2).
 
 Every valid and ready output (``m_axi_arvalid``, ``m_axi_rready``,
 ``m_axis_tvalid``, ``reg_ack``) is low while the logic behind it is in reset,
@@ -160,7 +161,9 @@ Beats of one ID must return in request order. Beats of different IDs may
 interleave. The system read latency, from ``m_axi_arvalid`` and
 ``m_axi_arready`` to the first beat, is taken as at most 64 cycles. One head
 keeps enough bursts outstanding to receive one beat per cycle at that latency
-on its own.
+on its own, so the interconnect must accept at least 16 bursts (64 beats) in
+flight on one ID. One head alone composes at least 7,800 pixels per 1,000
+cycles at that latency.
 
 East edge, AXI4-Stream to the encoder, 310 ps from ``m_axis_aclk``.
 
@@ -342,7 +345,8 @@ are ignored on write.
      - half ``k`` of word ``w`` of descriptor ``d`` of head ``h``, in the
        shadow bank
 
-``PLL_CTRL``. The divider fields may change only while the PLL is disabled. A
+``PLL_CTRL``. With bypass set the PLL output follows ``clk_test`` and the PLL
+reports lock. The divider fields may change only while the PLL is disabled. A
 write that keeps enable at 1 while it is 1 and changes fb_div, post_div or
 bypass is refused with ``reg_err``. While enable is 0 the core domain is held
 in reset. fb_div must lie between 1 and 127.
@@ -354,6 +358,12 @@ before its next scan starts, because the old tile indices name other screen
 positions once the row length changes.
 
 ``BACKGROUND`` is read by the head when a scan starts.
+
+``EPOCH_COMMIT``. A write of mask 0 has no effect and is not refused.
+
+``TABLE_CMD``. A write while the previous command is busy is refused.
+Operation 2 is refused while that head is scanning or has a commit pending,
+like a ``HEAD_SIZE`` write. Operation 3 is refused.
 
 Tile-state table entries
 ------------------------

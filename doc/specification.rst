@@ -1,0 +1,667 @@
+Valbonne-CDE specification
+==========================
+
+Valbonne-CDE builds the picture of up to four monitors tile by tile, takes a
+CRC-32 of each 32 x 32 pixel tile and passes to the encoder only the tiles
+whose CRC differs from the one stored for that screen position. It runs at
+1.125 GHz in ASAP7. Four copies of one hardened head partition do the
+per-monitor work. The top holds the tile-state table that remembers the CRC of
+each tile, the epoch sequencer that starts the scans, the merges onto the one
+AXI4 read port and the one AXI4-Stream port, the registers, and the PLL with
+its control. Ports, registers and everything else seen from outside are defined
+in the interface specification.
+
+Levels and instances
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - memories
+     - planned cells
+   * - top
+     - ``cde_top``
+     - one
+     - ``u_bank0`` to ``u_bank7`` (``fakeram7_2048x39``), PLL ``u_pll``
+       (``cde_pll``)
+     - 16,000 of its own
+   * - head
+     - ``cde_head``
+     - ``u_head0`` to ``u_head3``
+     - ``u_desc`` (``fakeram7_128x64``), ``u_tile0`` to ``u_tile3``
+       (``fakeram7_64x256``)
+     - 24,000 each
+
+The four heads are identical netlists. A head learns its index from the tied
+input ``head_id`` and takes no parameter. The pixel lane count is the package
+constant ``PIXEL_LANES`` in ``cde_pkg``. It is 8 now and may be set anywhere
+from 4 to 8 once the first synthesis shows how many lanes fit in 24,000 cells.
+Memories, clock gates, clock muxes and synchronizers are only used through the
+``cde_sram_*``, ``cde_clock_gate``, ``cde_clock_mux``, ``cde_sync`` and
+``cde_reset_sync`` wrappers.
+
+Operation
+---------
+
+Heads
+~~~~~
+
+A head walks its monitor in tile index order, left to right and top to bottom.
+The descriptor SRAM holds two banks of 16 windows, four 64-bit words each,
+which fills the 128 x 64 macro. Software fills the shadow bank, and at the
+start of a scan that swaps banks the head loads the 16 live rectangles into
+flops.
+
+For each tile the visibility resolver clips the 16 rectangles to the tile once
+and then picks the top-most visible window for ``PIXEL_LANES`` pixels per
+cycle. The fetch generator reads the base, stride and format of each window
+that shows in the tile, turns each run of one window's pixels within a row into
+INCR bursts of at most four 32-byte beats (cut at 4 KB boundaries), and queues
+the runs in issue order so that compose can match the returned beats. It runs
+several rows ahead, across tile boundaries, to hide the read latency. Returned
+beats pass a 4-beat read FIFO whose state drives ``read_rready``. Compose
+shifts the bytes onto the tile grid, widens RGB565 to ARGB8888, fills uncovered
+pixels with the background color and emits one 256-bit beat (8 pixels) every
+8/``PIXEL_LANES`` cycles.
+
+The CRC-32 unit takes one beat per cycle. Only the feedback term sits in the
+one-cycle loop, and the data term is computed a stage earlier. The composed
+beats go into one of two tile slots of 128 beats each. Slot ``s`` uses
+``u_tile(2s)`` for beats 0 to 63 and ``u_tile(2s+1)`` for beats 64 to 127, so
+the four 64 x 256 macros hold two tiles. Each macro has one port, so a
+half-slot is refilled only after the stream has read its last beat, or at once
+when its tile turned out unchanged. With one head at full rate and every tile
+changed, the refill reaches a half-slot just after the stream has left it, and
+no cycle is lost.
+
+When the 128th beat is in, the head sends the tile index and CRC to the table.
+A changed tile is then streamed from its slot, and an unchanged one frees its
+slot. Only one lookup per head is in flight. After the last verdict of the scan
+and the last changed tile, the head sends its one-beat end-of-epoch transfer.
+We need that beat because the tail of a scan is usually unchanged and a still
+desktop sends nothing else.
+
+Tile-state table
+~~~~~~~~~~~~~~~~
+
+An entry is ``{state[6:0], signature[31:0]}``, 39 bits, one SRAM word. Tile
+``t`` of head ``h`` lives in bank ``t[2:0]``, row ``{h, t[11:3]}``. A head owns
+512 rows of each bank, 4,096 entries in all, which covers the 80 x 50 = 4,000
+tiles of a 2560 x 1600 monitor. Consecutive tiles of one head fall into
+consecutive banks.
+
+A lookup crosses the 4 x 8 crossbar with a register at each end. The stages,
+counted in core clock edges from the head's request flop, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - where
+     - what happens
+   * - 0
+     - head
+     - request launched from the head's output flop
+   * - 1
+     - top, at the head's pins
+     - crossbar ingress register
+   * - 2
+     - bank channel
+     - round-robin grant, row address registered into the SRAM
+   * - 3
+     - bank
+     - SRAM read
+   * - 4
+     - bank
+     - read word registered
+   * - 5
+     - bank
+     - CRC compare, write-back issued, verdict registered
+   * - 6
+     - top, at the head's pins
+     - verdict return register
+   * - 7
+     - head
+     - verdict in the head's input flop
+
+That is 7 cycles without contention, one under the limit of 8. Edge 5 holds the
+32-bit compare, the new entry and the write-back request in one cycle, and the
+requirements fix it there.
+
+The single-port SRAM sets the bank's rate. It reads at edge 3 and takes the
+write-back at edge 5, so the next read of that bank can come at edge 6 at the
+earliest. In general a bank reads at ``n``, writes back at ``n+2`` and reads
+again at ``n+3``, which is one request every 3 cycles. When all four heads hit
+the same bank in one cycle, the last one is granted 9 cycles after the first
+and sees its verdict after 16 cycles. A ``TABLE_CMD`` joins the round-robin as
+a fifth requester and can add 3 more. This costs no throughput, because a head
+asks at most once per tile (128 cycles at 8 lanes) and the second slot keeps
+compose busy while it waits.
+
+After a core reset the banks clear the valid bit of all 2,048 rows in parallel,
+which takes 2,048 cycles (1.8 us), and only then take lookups. A per-head clear
+walks that head's 512 rows in all eight banks at once (512 cycles). It is
+started by ``TABLE_CMD`` operation 2, and automatically by a ``HEAD_SIZE``
+write that changes the size. The second case matters because a new row length
+gives each tile index a new screen position, and an old CRC stored under an
+index could match a changed tile by chance and drop it. The epoch sequencer
+does not start a head while its clear is pending.
+
+Epochs
+~~~~~~
+
+Scans are started only by the epoch sequencer. Heads do not rescan by
+themselves, since a head that ran ahead could put half of a window that spans
+two monitors into one epoch and the other half into the next. Software writes a
+head mask to ``EPOCH_COMMIT``. The sequencer waits until no head of the mask is
+scanning or waiting for a table clear, then starts them all in one cycle with
+the same new epoch number. A head whose shadow bank was written since its last
+swap swaps first. A head without new descriptors keeps its live bank and simply
+scans it again, which is how software asks for a refresh. While a commit is
+pending, descriptor writes to its heads are refused with ``reg_err`` and change
+nothing, because they would land in the bank that is about to go live.
+``EPOCH_STATUS`` shows the pending mask.
+
+Read and stream merges
+~~~~~~~~~~~~~~~~~~~~~~
+
+The read merge grants the AR channel to one head per burst, round-robin, and
+sends the head index as ``m_axi_arid``. Returned beats are caught in a single
+register at the north edge and offered from there to all four heads, each of
+which takes only the beats with its ID. ``m_axi_rready`` is high when that
+register is empty or when the head named by its ID is ready, and the heads'
+ready comes from FIFO flops. No path runs combinationally from an input pin to
+an output pin. A 400 ps input budget and a 400 ps output budget leave 888.9 -
+400 - 400 - 27 = 62 ps, less than two port buffers and a 4:1 select need at SS.
+
+The stream merge passes whole transfers round-robin. The two west heads and the
+two east heads are merged pairwise in the stream band, the pairs are merged at
+the center, and a last stage at the east end of the south band drives the
+``m_axis`` pins. Each merge stage is registered both ways. ``m_axis_tid`` names
+the head, and ``m_axis_tuser`` carries the tile position, the end-of-epoch mark
+and the epoch number.
+
+Registers and PLL control
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register port runs in ``clk_reg``. PLL control and status live in that
+domain. Core-side registers are reached through a four-phase handshake with
+two-flop synchronizers both ways and data held stable while a request is open.
+The PLL gives ``clk_ref x fb_div / 2^post_div``, which is 100 MHz x 45 / 4 =
+1.125 GHz with the reset values. The divider fields may only change while
+``PLL_CTRL.enable`` is 0.
+
+Throughput and read latency
+---------------------------
+
+One 256-bit beat carries 8 ARGB8888 pixels (16 in RGB565), and the read port
+takes one beat per cycle. The port therefore limits the whole block to 8
+ARGB8888 pixels per cycle, 8,000 per 1,000 cycles. A tile of 1,024 pixels is
+128 beats, so a head with 8 lanes composes a tile in 128 cycles while it holds
+the port. With four heads busy the port is shared and each head gets a quarter
+of it. For scale, four full 2560 x 1600 monitors are 16,000 tiles, or 2.05
+million cycles (1.8 ms) per epoch.
+
+The sustained workload must reach 7,800 pixels per 1,000 cycles, which leaves
+2.5 % (about 3 cycles per tile) for bubbles at burst and tile boundaries. At 4
+lanes a head takes a beat every second cycle. Its 4-beat FIFO lets it accept a
+whole burst at the port rate, so ``m_axi_rready`` stays high and two busy heads
+fill the port.
+
+The interface specification takes the system read latency as at most 64 cycles
+from the AR handshake at the pins to the first beat. For one head alone to
+receive a beat every cycle, it must keep 64 beats in flight at the pins, which
+is 16 bursts of 4 beats. Bursts cut at a 4 KB boundary or a window edge are
+shorter, so the count that matters is beats, not bursts. The AR merge register,
+the R ingress register and the FIFO input add about 4 cycles to the round trip
+seen from the head, so a head should allow about 68 beats and not fewer than
+64. At 4 lanes half of that would do, but the limit does not depend on the lane
+count. Because the port carries one beat per cycle, 64 beats in flight at the
+pins keep it busy however many heads are reading. With several heads busy the
+block may issue more, and the interconnect can hold ``m_axi_arready`` low when
+it has no room.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - clocks
+   * - ``clk_core``
+     - ``u_pll/clk_out``
+     - 888.9 ps
+     - heads, table, merges, epoch sequencer, core-side registers
+   * - ``clk_reg``
+     - pin
+     - 5 ns
+     - register port, its side of the handshake, PLL control
+   * - ``clk_ref``
+     - pin
+     - 10 ns
+     - PLL reference only
+   * - ``clk_test``
+     - pin
+     - 10 ns
+     - every scan flop in shift mode, through the PLL bypass
+   * - ``m_axi_aclk``, ``m_axis_aclk``
+     - generated on the output pins
+     - as ``clk_core``
+     - the interconnect and the encoder
+
+``clk_reg`` and ``clk_core`` are asynchronous. Timing uses 27 ps of setup
+uncertainty (including the PLL's 15 ps of jitter), 8 ps for hold and 5 % OCV.
+Setup is closed at SS (0.63 V, 100 C), hold at SS and FF. There are two modes,
+``func`` and ``shift``.
+
+The forwarded clocks are tapped from the core tree at the same arrival as the
+port flops, so the north and east budgets count from the ``m_axi_aclk`` and
+``m_axis_aclk`` pins.
+
+Reset structure
+~~~~~~~~~~~~~~~
+
+Both reset pins are active low, asserted asynchronously and released through a
+``cde_reset_sync`` in their domain. All other flops have a synchronous reset,
+because ASAP7 has no scan flop with an asynchronous one.
+
+The register domain has one reset source, ``rst_reg_n``, which also returns
+``PLL_CTRL`` to its reset value. The core reset synchronizer is asserted by any
+of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - active
+   * - ``rst_core_n`` low
+     - always
+   * - ``rst_reg_n`` low
+     - always
+   * - ``PLL_CTRL.enable`` = 0
+     - always
+   * - PLL lock low
+     - only with ``test_mode`` = 0
+
+The core leaves reset only after the last source is gone, which outside test
+mode includes lock going high. ``rst_reg_n`` drives the core reset directly
+rather than through lock. With ``PLL_CTRL`` already at its reset values a
+register reset does not disturb the PLL at all, lock stays high, and the core
+would otherwise keep a half-finished register handshake whose other side had
+just been reset. The requirements give the PLL no enable pin, so
+``PLL_CTRL.enable`` is a register state. It holds the core in reset and allows
+divider changes, while the PLL itself keeps running.
+
+``m_axi_aresetn`` and ``m_axis_aresetn`` are registered copies of the core
+reset, asserted asynchronously, so the interconnect and the encoder are reset
+whenever the core is, and no stale read beat or half tile survives. Valid and
+ready outputs are gated with the asynchronously asserted reset and are low
+before the first clock edge. The minimum length of each reset is given in the
+interface specification.
+
+Test mode
+~~~~~~~~~
+
+``test_mode`` forces the PLL bypass, so ``clk_out`` follows ``clk_test``
+through the combinational ``test_clk`` to ``clk_out`` arc of the PLL Liberty
+and the core tree carries the test clock. A ``cde_clock_mux`` at the root of
+the register-clock tree switches it to the core clock root, so one clock shifts
+every chain. In test mode the lock is not a core reset source, the PLL's bypass
+input is forced on, and its divider inputs are driven with their reset values
+(45 and 2). We do this because the ``PLL_CTRL`` flops sit in a scan chain and
+hold shifted values, which must not reach the PLL. ``scan_enable`` drives the
+test enable of all clock gates.
+
+The shift-mode constraints leave ``scan_enable`` free. Shift paths and capture
+paths (``scan_enable`` low) on ``clk_test`` are then both timed for setup and
+hold, including paths between the register-clock tree and the core tree.
+
+Floorplan
+---------
+
+The heads sit in the four quadrants around a vertical spine that holds the
+table. A horizontal stream band separates the upper and lower heads, and a 60
+um band along the south edge holds the PLL, the registers and the stream output
+stage. The heads are placed as mirrored copies of one abstract, so that the
+read edges face the spine and the stream edges face the band.
+
+::
+
+             north: m_axi pins, AR and R ingress (about 5 um)
+    +--------------+--------------------------+--------------+
+    | u_head0 (MY) | banks 0-1, 2-3 (MX row)  | u_head1 (R0) |  166.6
+    +--------------+------ stream band -------+--------------+   12
+    | u_head2      | banks 4-5, 6-7           | u_head3 (MX) |  166.6
+    | (R180)       |                          |              |
+    +-----+--------+--------------------------+--------------+
+    | PLL | registers, CDC, PLL control, epoch sequencer,    |   60
+    |     | stream output stage           --> east: m_axis   |
+    +-----+--------------------------------------------------+
+             south: register port, clk_ref, clk_test, scan
+         120               115                     120    (um)
+
+``u_head1`` (northeast) is in R0 with its read edge west and its stream edge
+south. ``u_head0`` is MY, ``u_head3`` is MX and ``u_head2`` is R180.
+
+Head
+~~~~
+
+The macros of one head, from the kit's LEF views, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - area (um2)
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 4
+     - 6,224
+   * - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - 1
+     - 361
+   * - total
+     -
+     -
+     - 6,586
+
+The 24,000 planned cells are taken as 4,000 um2, an average of 0.17 um2 a cell
+with flops, scan and repair buffers. At 53 % utilization the head needs (4,000
++ 6,586) / 0.53 = 19,970 um2. Its height is fixed at 166.6 um to match a table
+strip (snapped to the 0.27 um rows), so the width is 19,970 / 166.6 = 120 um.
+The width follows the first synthesis as ``W = (A_cells + 6,586) / (0.53 x
+166.6)``, which adds 11.3 um per 1,000 um2 of cells. The cell area and the
+final width are to be measured.
+
+Inside a head the data flow from the read edge to the stream edge. The four
+tile-buffer macros form a 2 x 2 block at the stream edge, mirrored so that
+their pin edges face a shared channel. The descriptor macro sits at the read
+edge. The head's clock pin is at the middle of the read edge.
+
+Spine and bands
+~~~~~~~~~~~~~~~
+
+A ``fakeram7_2048x39`` is 20.33 x 166.6 um with its pins on one long edge and
+its clock pin near one end. Strips stand in mirrored pairs (MY, then R0) with
+their pin edges facing a 14 um channel that holds the two bank controllers. Two
+pairs per row give 4 x 20.33 + 2 x 14 = 109.3 um, and with the halos on the
+head sides the spine is 115 um wide. The upper row is also flipped about x,
+which puts all eight SRAM clock pins next to the center of the cross. The
+macros block M1 to M4 only, so top wires cross the spine over them on M5 to M7.
+
+The stream band is 12 um high, the limit for a plain channel. On M4 (0.048 um
+pitch) and M6 (0.064 um) it has about 250 + 187 = 437 horizontal tracks. A head
+stream is about 280 wires, so the band carries one stream at a time, and the
+pairwise merges sit in it so that no stretch has to carry two. The merged
+stream runs down the spine and east along the south band. Its 285 ``m_axis``
+pins take the east end of the south band at about 0.2 um pitch (four M4
+tracks), which uses 55 of its 60 um.
+
+The south band is 60 um high because the PLL and its ring need 60 um. The AR
+and R ingress registers, about 310 flops, fit in the north band that remains.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - sum
+     - planned
+   * - width
+     - 120 + 115 + 120 = 355, plus edge margin
+     - 360 um
+   * - height
+     - 60 + 166.6 + 12 + 166.6 = 405.2, plus the north band
+     - 410 um
+
+The aspect ratio is 410 / 360 = 1.14 against the limit of 1.3. Holding the
+height, the limit allows a head width from 98 to 206 um, that is 2,000 to
+11,600 um2 of head cells, so a head that grows or shrinks after synthesis will
+not break it. The outline is fixed at RTL freeze from the measured head width.
+
+PLL corner
+~~~~~~~~~~
+
+The PLL macro (40 x 40 um) is placed at (10, 10) to (50, 50), and its 10 um
+keep-out ring covers (0, 0) to (60, 60). No cell is placed in the ring, and no
+wire on M1 to M7 crosses the macro or the ring except the PLL's own nets, which
+cross the ring once on a straight line to their pins. All PLL signal pins are
+on the macro's east edge, facing the south band, because ``u_head2`` stands
+over the north side of the ring. The PLL abstract blocks M1 to M7 and brings
+VDDA and VSSA as M8 stripes.
+
+Clock tree
+----------
+
+The PLL output leaves the ring on its east side. A buffered trunk runs east
+along the south band to the spine (about 120 um), then north up the spine to
+the center of the cross (about 200 um). From there, branches go to the four
+head clock pins (up to about 150 um each) and to the eight SRAM clock pins
+nearby. The top's flops are balanced to the same arrival. The SRAM clock pins
+are disconnected before the tree is built and then hung on the flop tree, so
+that the tool balances them with the flops instead of building a separate macro
+tree with a separate insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - insertion budget
+   * - inside a head
+     - 230 ps
+   * - top trunk and branches
+     - 270 ps
+   * - margin
+     - 95 ps
+   * - total, against the 595 ps limit
+     - 595 ps
+
+Skew is held to 100 ps over all flops and SRAM clock pins of both levels,
+measured flat. The trunk delay and the skew are planned figures until the top's
+tree is built.
+
+Power grid and IR drop
+----------------------
+
+VDD and VSS come from a bump array with 50 um between bumps of one rail (16 um
+pads) onto an M9 and M8 mesh that covers the die outside the PLL keep-out. The
+heads use M1 to M6, with M5 and M6 straps and supply pins on M6, and the top
+drops onto those pins through M7. VDDA and VSSA come from a separate bump pair
+over the PLL and stay on M9 straps inside the keep-out. No core strap crosses
+the keep-out.
+
+Drops of the two levels add, so the 3 % limit on VDD and VSS is split. The top
+gets 2 % on each net, which also meets the 2 % limit on VDDA and VSSA, and a
+head gets 1 %.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - level
+     - limit
+     - at 0.63 V
+   * - VDD, VSS
+     - top
+     - 2 %
+     - 12.6 mV
+   * - VDD, VSS
+     - head
+     - 1 %
+     - 6.3 mV
+   * - VDD, VSS
+     - sum
+     - 3 %
+     - 18.9 mV
+   * - VDDA, VSSA
+     - top
+     - 2 %
+     - 12.6 mV
+
+Static IR is analysed at SS with each SRAM at one access per cycle (2048 x 39
+at 4 mW, 64 x 256 at 3 mW, 128 x 64 at 1.5 mW), which is 13.5 mW of SRAM per
+head and 32 mW in the spine, and with the logic at the activity of the
+sustained workload. The PLL draws 4 mA (2.52 mW at 0.63 V), so the VDDA path
+from its bump to the PLL pins must stay under 12.6 mV / 4 mA = 3.2 ohm.
+
+Test and scan
+-------------
+
+Scan flops are ASAP7 SDFH cells, which have only a QN output. Chains are
+stitched by location after placement, and no chain ends on the first stage of a
+synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ``scan_in`` and ``scan_out`` bits
+     - flops
+   * - 4 per head
+     - ``[4h+3:4h]`` for head ``h``
+     - all flops of the head
+   * - 3 in the top
+     - ``[18:16]``
+     - core-clock flops of the top
+   * - 1 in the top
+     - ``[19]``
+     - register-clock flops of the top
+
+The register-clock flops have a separate chain because in shift mode their tree
+starts at the mux near the PLL and clocks about 350 ps before the core tree. A
+link from one tree to the other would miss hold by about as much. Where a chain
+still has to change trees, a lockup latch (DLLx1) is placed at the change.
+Shift runs at 100 MHz, and the chain lengths are still to be measured.
+
+Verification plan
+-----------------
+
+The top-level testbench drives ``cde_top`` only through its pins and checks
+each AR burst, streamed transfer and register answer against the reference
+model (the package ``cde_model``). The memory model returns each byte as a hash
+of its address after a fixed latency (64 cycles unless a run says otherwise).
+Small monitor sizes keep the runs short. Each run is selected by a plusarg:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - ``+test=workload``
+     - four full-screen ARGB8888 windows with every tile changed, memory at one
+       beat per cycle and the encoder always ready. Prints ``FIGURE
+       pixels_per_kcycle N``, which must be at least 7,800
+   * - ``+test=table``
+     - two, three and four heads hitting one bank in the same cycle, with every
+       verdict and stored signature checked
+   * - ``+test=stalls``
+     - ``tready`` stalls of varying length while every tile changes
+   * - ``+test=static``
+     - an epoch with no changed tile, one with a single changed tile, and a
+       window across two monitors committed in one epoch on both. One
+       end-of-epoch mark per head per epoch
+   * - ``+test=reset_core``
+     - ``rst_core_n`` alone in mid-traffic at the minimum length, then an
+       access in the first cycle after it
+   * - ``+test=reset_reg``
+     - the same for ``rst_reg_n``, including a reset inside a register
+       handshake
+   * - ``+test=reset_both``
+     - both resets together
+   * - ``+test=registers``
+     - the register map, reset values and all refusals, the table clear on a
+       ``HEAD_SIZE`` change, and ``TABLE_CMD`` invalidation
+   * - ``+test=formats``
+     - RGB565, misaligned bases, up to 16 overlapping windows, partial, empty
+       and invisible windows, background, a run across a 4 KB boundary, and the
+       AR bursts against the model
+   * - ``+test=one_head``
+     - one head alone at 64 cycles of read latency. Prints ``FIGURE
+       one_head_pixels_per_kcycle N``, expected to reach 7,800 as well
+   * - ``+test=commit``
+     - no scan without a commit, a commit without new descriptors keeps the
+       live bank, a commit with new ones swaps, one epoch number for all heads
+       of a commit
+
+Each reset run starts its reset at a random point, also inside a register
+handshake. It checks that no valid or ready output is high and no transfer
+happens while the logic behind it is in reset, and that no stale beat or half
+tile appears after it.
+
+Unit tests sit under ``tests/unit/``. ``tile_pipe`` checks the visibility
+resolver, fetch generator, read FIFO and compose against an address-hash memory
+at 4 and 8 lanes. ``head`` checks a whole head, with the CRC against known
+values. ``table`` checks the crossbar and the eight banks, including the
+collisions above, and prints ``FIGURE lookup_latency_cycles N``. The limit is 8
+and the pipeline above gives 7.
+
+Scripts of the project cover what the ``signoff`` command does not measure:
+flat timing across both levels, a scan shift simulation through all chains, a
+four-state reset simulation (Icarus) in which no control output is unknown
+after reset, a check that no path runs from an input pin to an output pin,
+utilization, channel widths, aspect ratio, SLVT share (at most 32 % of cells),
+clock skew and insertion, clock slew, and the PLL keep-out.
+
+Planned and measured figures
+----------------------------
+
+No run has produced these figures yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - planned
+     - measured
+   * - head cells
+     - about 24,000
+     - 24,000
+     - to be measured
+   * - head size
+     - 53 % utilization
+     - 120 x 166.6 um
+     - to be measured
+   * - outline
+     - aspect at most 1.3
+     - 360 x 410 um (1.14)
+     - to be measured
+   * - lookup latency
+     - at most 8 cycles
+     - 7 cycles
+     - to be measured
+   * - workload
+     - at least 7,800 pixels per 1,000 cycles
+     - 8,000 less boundary bubbles
+     - to be measured
+   * - one head alone
+     - at least 7,800 pixels per 1,000 cycles
+     - 8,000 less boundary bubbles
+     - to be measured
+   * - clock insertion
+     - at most 595 ps
+     - 230 + 270 ps
+     - to be measured
+   * - clock skew
+     - at most 100 ps
+     - not estimated
+     - to be measured
+   * - static IR, VDD and VSS
+     - at most 3 %
+     - 2 % top, 1 % head
+     - to be measured
+   * - static IR, VDDA and VSSA
+     - at most 2 %
+     - 2 %
+     - to be measured
