@@ -514,10 +514,11 @@ comes from the tied input ``head_id``.
      - in
      - 2
      - head index
-   * - ``read_arvalid``, ``read_arready``, ``read_araddr``, ``read_arlen``
-     - out, in, out, out
-     - 1, 1, 40, 8
-     - read address
+   * - ``read_arvalid``, ``read_arready``, ``read_araddr``, ``read_arlen``,
+       ``read_arid``
+     - out, in, out, out, out
+     - 1, 1, 40, 8, 2
+     - read address. ``read_arid`` is a registered copy of ``head_id``
    * - ``read_rvalid``, ``read_rready``, ``read_rdata``, ``read_rlast``
      - in, out, in, in
      - 1, 1, 256, 1
@@ -534,7 +535,8 @@ comes from the tied input ``head_id``.
      - in, in, in, out
      - 1, 6, 64, 1
      - descriptor word write into the shadow bank, address
-       ``{descriptor, word}``, held until ``csr_ack``
+       ``{descriptor, word}``, held until ``csr_ack``, a one-cycle pulse in
+       the cycle in which the word is written
    * - ``csr_tiles_x``, ``csr_tiles_y``, ``csr_background``
      - in
      - 7, 6, 32
@@ -546,7 +548,8 @@ comes from the tied input ``head_id``.
    * - ``epoch_busy``
      - out
      - 1
-     - high from ``epoch_start`` until the end-of-epoch beat is taken
+     - high from the cycle after ``epoch_start`` until the end-of-epoch beat
+       is taken
    * - ``stream_tvalid``, ``stream_tready``, ``stream_tdata``,
        ``stream_tlast``, ``stream_tuser``
      - out, in, out, out, out
@@ -557,4 +560,7 @@ comes from the tied input ``head_id``.
      - 1, 4, 4
      - scan chains
 
-The head's valid and ready outputs are low while ``rst_n`` is low.
+The head's valid and ready outputs come from flops with a synchronous reset,
+so they are low from the first clock edge with ``rst_n`` low. The top holds its
+own ports low before that edge. An ``epoch_start`` while the head is busy is
+ignored, because the sequencer never sends one.

@@ -1,0 +1,105 @@
+# cde_top functional mode (ps, fF)
+
+# core clock
+# The PLL output pin is the source of the core tree, so the clock is created on the macro pin.
+set core_period 888.9
+create_clock -name clk_core -period $core_period [get_pins u_pll/clk_out]
+
+# forwarded clocks
+# The interconnect and the encoder are clocked from these ports, and their budgets count from them.
+create_generated_clock -name m_axi_aclk -source [get_pins u_pll/clk_out] -divide_by 1 [get_ports m_axi_aclk]
+create_generated_clock -name m_axis_aclk -source [get_pins u_pll/clk_out] -divide_by 1 [get_ports m_axis_aclk]
+
+# register and reference clocks
+create_clock -name clk_reg -period 5000 [get_ports clk_reg]
+create_clock -name clk_ref -period 10000 [get_ports clk_ref]
+
+# uncertainty and tree
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# SRAM models come at one typical corner only, so they get 10% instead of 5%. The head SRAMs are
+# present only in a flat netlist.
+foreach macro {fakeram7_2048x39 fakeram7_128x64 fakeram7_64x256} {
+  set cells [get_lib_cells -quiet */$macro]
+  if {[llength $cells]} {
+    set_timing_derate -early -cell_delay 0.90 $cells
+    set_timing_derate -late -cell_delay 1.10 $cells
+  }
+}
+
+# test controls
+# In operation the PLL bypass is off, the register tree runs on clk_reg, and the scan chains and the
+# clock-gate test enables are held off.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_enable]
+# The test clock is held low in operation. Without this it would reach the core tree through the
+# bypass arc of the PLL view.
+set_case_analysis 0 [get_ports clk_test]
+
+# register and core crossings
+# The register handshake crosses through two-flop synchronizers with its address and data held.
+# The receiving side reads the held bits two edges after the first stage has taken the request,
+# so one core period bounds their skew with a cycle to spare. Hold does not apply across the crossing.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core] $core_period
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# Acknowledge, read data and status back to clk_reg, under the same handshake and bound.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg] $core_period
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
+# asynchronous resets and lock
+# rst_core_n, rst_reg_n and the PLL lock are asynchronous and reach only reset synchronizers and the
+# lock synchronizer. One core period keeps every synchronizer of a source within one cycle of the others.
+set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}] $core_period
+set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
+set_max_delay -ignore_clock_latency -from [get_pins u_pll/lock] $core_period
+set_false_path -hold -from [get_pins u_pll/lock]
+
+# port environment
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# read port, north edge
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival m_axi_aclk]
+set read_inputs [get_ports {m_axi_arready m_axi_rvalid m_axi_rdata[*] m_axi_rid[*] m_axi_rresp[*] m_axi_rlast}]
+set read_outputs [get_ports {m_axi_aresetn m_axi_arvalid m_axi_araddr[*] m_axi_arlen[*] m_axi_arid[*] m_axi_rready}]
+set_input_delay {*}$outside -max 400 $read_inputs
+set_input_delay {*}$outside -min 0 $read_inputs
+set_output_delay {*}$outside -max 400 $read_outputs
+set_output_delay {*}$outside -min 0 $read_outputs
+
+# stream port, east edge
+set outside [at_mean_arrival m_axis_aclk]
+set stream_outputs [get_ports {m_axis_aresetn m_axis_tvalid m_axis_tdata[*] m_axis_tlast m_axis_tid[*] m_axis_tuser[*]}]
+set_input_delay {*}$outside -max 310 [get_ports m_axis_tready]
+set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
+set_output_delay {*}$outside -max 310 $stream_outputs
+set_output_delay {*}$outside -min 0 $stream_outputs
+
+# register port, south edge
+set outside [at_mean_arrival clk_reg]
+set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*] reg_err}]
+set_input_delay {*}$outside -max 2500 $register_inputs
+set_input_delay {*}$outside -min 0 $register_inputs
+set_output_delay {*}$outside -max 2500 $register_outputs
+set_output_delay {*}$outside -min 0 $register_outputs
+
+# scan ports
+# No tester drives them at the core rate. The SI pins are timed whatever SE holds, so the ports get
+# a nominal 10% of the core period to keep those paths constrained.
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max 89 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 89 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
