@@ -1,0 +1,146 @@
+# Valbonne-CDE build: synthesis, floorplan and placement of each level, and CI
+
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+NUM_THREADS ?= 4
+export FLOW_HOME NUM_THREADS
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export FLOW_DIR := $(CURDIR)/flow
+
+BUILD := $(shell readlink -m build)
+OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
+KLAYOUT := klayout -zz
+LEF_DIR := $(PLATFORM_DIR)/lef
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+STD_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Run a tool into a log, and show the log's end when it fails
+define run
+	@mkdir -p $(dir $(1))
+	@echo "$(notdir $(1))"
+	@set -o pipefail; ( $(2) ) > $(1) 2>&1 || { tail -40 $(1); echo "failed, see $(1)"; exit 1; }
+endef
+
+# RTL lists
+# The design files name the sources once they exist. Until then the package
+# comes first and every other file follows, and read_slang keeps what the top needs.
+design_files = $(if $(wildcard designs/$(1).json),$(shell jq -r '.files[]' designs/$(1).json),rtl/cde_pkg.sv $(filter-out rtl/cde_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+RTL_HEAD := $(call design_files,cde_head)
+RTL_TOP := $(if $(wildcard design.json),$(shell jq -r '.files[]' design.json),$(call design_files,cde_top))
+
+# Synthesis settings
+export CLOCK_PERIOD_PS := 888.9
+export ABC_DELAY_FRACTION ?= 0.8
+export CLOCK_GATING ?= 1
+export CLOCK_GATING_MIN_FLOPS ?= 8
+
+.PHONY: all synth-head floorplan-head place-head image-head cts-head abstract-head check-floorplan-head check-floorplan-fault \
+	synth-top lint signoff-design signoff-early ci clean-head clean-top
+
+all: place-head
+
+# Head
+HEAD := $(BUILD)/cde_head
+HEAD_SDC ?= flow/cde_head/func.sdc
+HEAD_MACROS := fakeram7_64x256 fakeram7_128x64
+HEAD_FLOW := $(wildcard flow/lib/*.tcl) flow/cde_head/setup.tcl
+
+synth-head: $(HEAD)/synth.v
+floorplan-head: $(HEAD)/2_floorplan.odb
+place-head: $(HEAD)/3_place.odb $(HEAD)/reports/3_place.png
+
+$(HEAD)/synth.v: $(RTL_HEAD) flow/synth/synth.tcl flow/synth/scan_map.v
+	$(call run,$(HEAD)/logs/1_synth.log,DESIGN=cde_head OUT_DIR=$(HEAD) RTL_FILES="$(RTL_HEAD)" \
+		MACRO_LIBS="$(foreach m,$(HEAD_MACROS),$(LIB_DIR)/$(m).lib)" yosys -c flow/synth/synth.tcl)
+	@cat $(HEAD)/reports/synth_cells.rpt
+
+$(HEAD)/2_floorplan.odb: $(HEAD)/synth.v $(HEAD_SDC) $(HEAD_FLOW) flow/cde_head/floorplan.tcl flow/cde_head/pdn.tcl
+	$(call run,$(HEAD)/logs/2_floorplan.log,BUILD_DIR=$(HEAD) SDC_FILE=$(HEAD_SDC) $(OPENROAD) flow/cde_head/floorplan.tcl)
+
+$(HEAD)/3_place.odb: $(HEAD)/2_floorplan.odb $(HEAD_SDC) $(HEAD_FLOW) flow/cde_head/place.tcl flow/scan.tcl
+	$(call run,$(HEAD)/logs/3_place.log,BUILD_DIR=$(HEAD) SDC_FILE=$(HEAD_SDC) $(OPENROAD) flow/cde_head/place.tcl)
+	@cat $(HEAD)/reports/3_place_cells.rpt
+
+$(HEAD)/reports/3_place.png: $(HEAD)/3_place.odb flow/lib/layout_image.py
+	$(call run,$(HEAD)/logs/3_place_image.log,echo "read_db $<; write_def $(HEAD)/3_place.def" | $(OPENROAD) && \
+		$(KLAYOUT) -r flow/lib/layout_image.py -rd layout=$(HEAD)/3_place.def \
+		-rd lefs="$(STD_LEFS) $(foreach m,$(HEAD_MACROS),$(LEF_DIR)/$(m).lef)" -rd png=$@ -rd width=600 -rd height=660)
+
+image-head: $(HEAD)/reports/3_place.png
+
+cts-head: $(HEAD)/4_cts.odb
+
+$(HEAD)/4_cts.odb: $(HEAD)/3_place.odb $(HEAD_SDC) $(HEAD_FLOW) flow/cde_head/clock.tcl
+	$(call run,$(HEAD)/logs/4_cts.log,BUILD_DIR=$(HEAD) SDC_FILE=$(HEAD_SDC) $(OPENROAD) flow/cde_head/clock.tcl)
+	@cat $(HEAD)/reports/4_cts_cells.rpt
+
+check-floorplan-head: $(HEAD)/3_place.odb
+	$(call run,$(HEAD)/logs/floorplan_check.log,BUILD_DIR=$(HEAD) LEVEL=cde_head DATABASE=$< $(OPENROAD) flow/checks/floorplan_check.tcl)
+	@grep -E "^(PASS|FAIL)" $(HEAD)/logs/floorplan_check.log
+
+# The check must reject a database that breaks the floorplan on purpose.
+check-floorplan-fault: $(HEAD)/3_place.odb
+	$(call run,$(HEAD)/faults/make_fault.log,BUILD_DIR=$(HEAD) DATABASE=$< FAULT_DATABASE=$(HEAD)/faults/bad_floorplan.odb \
+		$(OPENROAD) tests/faults/bad_floorplan.tcl)
+	@if BUILD_DIR=$(HEAD) LEVEL=cde_head DATABASE=$(HEAD)/faults/bad_floorplan.odb $(OPENROAD) flow/checks/floorplan_check.tcl \
+		> $(HEAD)/faults/floorplan_check.log 2>&1; then \
+		echo "floorplan check passed a bad database, see $(HEAD)/faults/floorplan_check.log"; exit 1; fi
+	@for item in macros keepouts pins chains supplies; do \
+		grep -q "^FAIL $$item" $(HEAD)/faults/floorplan_check.log || { echo "floorplan check missed the broken $$item"; exit 1; }; done
+	@echo "floorplan check rejected the bad database: $$(grep -c '^FAIL' $(HEAD)/faults/floorplan_check.log) items failed"
+
+# Abstract for the top, one corner a session
+ABSTRACT_STAGE ?= 3_place
+
+abstract-head: $(foreach corner,ss tt ff,$(HEAD)/cde_head_$(corner).lib)
+
+$(HEAD)/cde_head_%.lib: $(HEAD)/$(ABSTRACT_STAGE).odb flow/cde_head/abstract.tcl
+	$(call run,$(HEAD)/logs/abstract_$*.log,BUILD_DIR=$(HEAD) SDC_FILE=$(HEAD_SDC) CORNER=$$(echo $* | tr a-z A-Z) \
+		ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(OPENROAD) flow/cde_head/abstract.tcl)
+
+clean-head:
+	rm -rf $(HEAD)
+
+# Top
+# The head is a black box here. Its Liberty and LEF come from the placed head.
+TOP := $(BUILD)/cde_top
+TOP_MACROS := fakeram7_2048x39
+
+synth-top: $(TOP)/synth.v
+
+$(TOP)/synth.v: $(RTL_TOP) flow/synth/synth.tcl flow/synth/scan_map.v
+	$(call run,$(TOP)/logs/1_synth.log,DESIGN=cde_top OUT_DIR=$(TOP) RTL_FILES="$(RTL_TOP)" BLACK_BOXES="cde_head" \
+		MACRO_LIBS="$(foreach m,$(TOP_MACROS) $(HEAD_MACROS),$(LIB_DIR)/$(m).lib) $(wildcard views/cde_pll_ss.lib)" yosys -c flow/synth/synth.tcl)
+	@cat $(TOP)/reports/synth_cells.rpt
+
+clean-top:
+	rm -rf $(TOP)
+
+# Checks
+lint:
+	$(call run,$(BUILD)/lint/lint.log,yosys -p "read_liberty -lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+		$(foreach m,$(HEAD_MACROS) $(TOP_MACROS),$(LIB_DIR)/$(m).lib); read_slang --top cde_top $(RTL_TOP); hierarchy -check -top cde_top; proc; check -assert")
+	@echo "lint clean"
+
+# SIGNOFF_OUT sends the reports to a folder of one's own instead of build/signoff.
+SIGNOFF_OUT ?=
+signoff_out = $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/$(1))
+
+signoff-design:
+	@status=0; \
+	signoff run signoff/cde_head.toml -j $(NUM_THREADS) --only lock,design,bench $(call signoff_out,cde_head) || status=1; \
+	signoff run signoff/cde_top.toml -j $(NUM_THREADS) --only lock,design,bench $(call signoff_out,cde_top) || status=1; \
+	exit $$status
+
+# CI places the head only. The top is judged on its synthesized netlist.
+signoff-early: $(HEAD)/3_place.odb $(TOP)/synth.v
+	@status=0; \
+	signoff run signoff/cde_head.toml -j $(NUM_THREADS) --early $(HEAD)/3_place.odb $(call signoff_out,cde_head.early) || status=1; \
+	signoff run signoff/cde_top.toml -j $(NUM_THREADS) --early $(TOP)/synth.v $(call signoff_out,cde_top.early) || status=1; \
+	exit $$status
+
+# Every step runs, so one CI report shows every miss.
+CI_STEPS := lint signoff-design place-head check-floorplan-head check-floorplan-fault synth-top signoff-early
+
+ci:
+	@status=0; for step in $(CI_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; exit $$status

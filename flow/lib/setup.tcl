@@ -1,0 +1,83 @@
+# Kit, design and session setup shared by every OpenROAD stage
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+
+if {![info exists ::env(NUM_THREADS)]} {
+  set ::env(NUM_THREADS) 4
+}
+set_thread_count $::env(NUM_THREADS)
+
+# Cells that the resizer may not pick
+# The fractional drives are kept out for routability, as in the platform, and
+# DFFHQx4 because it has no scan twin.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDFL* ICGx*DC*}
+
+# Vt flavors: LVT carries the netlist, RVT and SLVT are there for sizing
+set vt_tags {L R SL}
+set vt_names {LVT RVT SLVT}
+
+proc read_kit {corner macros} {
+  global platform_dir lib_dir vt_tags vt_names
+
+  source $platform_dir/liberty_suppressions.tcl
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach tag $vt_tags {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  foreach macro $macros {
+    read_lef $platform_dir/lef/$macro.lef
+  }
+
+  foreach vt $vt_names {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
+    }
+    read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
+  }
+  foreach macro $macros {
+    read_liberty $lib_dir/$macro.lib
+  }
+}
+
+proc set_layers_rc {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+}
+
+proc load_stage {db sdc} {
+  read_db $db
+  read_sdc $sdc
+  set_layers_rc
+  set_dont_use $::dont_use_cells
+}
+
+proc level_sdc {} {
+  if {[info exists ::env(SDC_FILE)] && $::env(SDC_FILE) ne ""} {
+    return $::env(SDC_FILE)
+  }
+  return $::level_sdc_default
+}
+
+proc snap {value grid} {
+  return [expr {round(floor($value / $grid + 1e-6)) * $grid}]
+}
+
+proc snap_up {value grid} {
+  return [expr {round(ceil($value / $grid - 1e-6)) * $grid}]
+}
+
+proc instances_of {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_names $found]
+}
+
+proc compare_names {a b} {
+  return [string compare -nocase [$a getName] [$b getName]]
+}
