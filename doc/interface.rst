@@ -162,8 +162,9 @@ interleave. The system read latency, from ``m_axi_arvalid`` and
 ``m_axi_arready`` to the first beat, is taken as at most 64 cycles. One head
 keeps enough bursts outstanding to receive one beat per cycle at that latency
 on its own, so the interconnect must accept at least 16 bursts (64 beats) in
-flight on one ID. One head alone composes at least 7,800 pixels per 1,000
-cycles at that latency.
+flight on one ID. One head alone composes at its full rate at that latency,
+at least 97.5% of ``PIXEL_LANES`` pixels per cycle (3,900 pixels per 1,000
+cycles with the 4 lanes that the design uses).
 
 East edge, AXI4-Stream to the encoder, 310 ps from ``m_axis_aclk``.
 

@@ -138,6 +138,7 @@ module cde_fetch (
   logic [3:0]  fetched_index;
   logic [11:0] fetched_dx;
   logic [10:0] fetched_dy;
+  logic        fetched_rgb565;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -156,6 +157,7 @@ module cde_fetch (
     fetched_index <= tag_index;
     fetched_dx <= tag_dx;
     fetched_dy <= tag_dy;
+    fetched_rgb565 <= live_rgb565[tag_index];
   end
 
   // dy * stride + dx * size in carry-save form
@@ -171,7 +173,7 @@ module cde_fetch (
     for (int k = 0; k < 11; k++) begin
       window_operand[k] = fetched_dy[k] ? (27'(fetched_stride) << k) : 27'd0;
     end
-    window_operand[11] = live_rgb565[fetched_index] ? {14'd0, fetched_dx, 1'b0} : {13'd0, fetched_dx, 2'b00};
+    window_operand[11] = fetched_rgb565 ? {14'd0, fetched_dx, 1'b0} : {13'd0, fetched_dx, 2'b00};
   end
 
   for (genvar g = 0; g < 4; g++) begin : g_window_level1
@@ -237,7 +239,7 @@ module cde_fetch (
   logic [21:0] low_total;
   logic [19:0] low_address;
   logic [1:0]  low_carry;
-  logic [6:0]  low_high_part;
+  logic [2:0][6:0] low_high_part;
   logic [19:0] low_base_high;
   logic [15:0] low_stride;
   logic [3:0]  low_index;
@@ -263,26 +265,47 @@ module cde_fetch (
 
     low_address <= low_total[19:0];
     low_carry <= low_total[21:20];
-    low_high_part <= product_sum[26:20] + product_carry[26:20];
+    low_high_part[0] <= product_sum[26:20] + product_carry[26:20];
+    low_high_part[1] <= product_sum[26:20] + product_carry[26:20] + 7'd1;
+    low_high_part[2] <= product_sum[26:20] + product_carry[26:20] + 7'd2;
     low_base_high <= product_base[39:20];
     low_stride <= product_stride;
     low_index <= product_index;
   end
 
+  // high 20 bits
+  logic              high_valid;
+  logic [39:0]       high_address;
+  logic [15:0]       high_stride;
+  logic [3:0]        high_index;
+  logic [6:0]        window_high_part;
+
+  // The carry-save pair is exact only modulo 2^27, so the high part wraps at 7 bits. Its
+  // three values for a low carry of 0, 1 and 2 are ready a cycle early.
+  assign window_high_part = low_high_part[low_carry];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      high_valid <= 1'b0;
+    end else begin
+      high_valid <= low_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    high_address <= {low_base_high + {13'd0, window_high_part}, low_address};
+    high_stride <= low_stride;
+    high_index <= low_index;
+  end
+
   // window table
   logic [15:0][39:0] window_address;
   logic [15:0][15:0] window_stride;
-  logic [6:0]        window_high_part;
-  logic [19:0]       window_high;
-
-  // The carry-save pair is exact only modulo 2^27, so the high part wraps at 7 bits.
-  assign window_high_part = low_high_part + {5'd0, low_carry};
-  assign window_high = low_base_high + {13'd0, window_high_part};
 
   always_ff @(posedge clk) begin
-    if (low_valid) begin
-      window_address[low_index] <= {window_high, low_address};
-      window_stride[low_index] <= low_stride;
+    if (high_valid) begin
+      window_address[high_index] <= high_address;
+      window_stride[high_index] <= high_stride;
     end
   end
 
@@ -290,7 +313,8 @@ module cde_fetch (
                       & (tag_count == 3'd0)
                       & ~fetched_valid
                       & ~product_valid
-                      & ~low_valid;
+                      & ~low_valid
+                      & ~high_valid;
 
   // ---------------------------------------------------------------------------
   // run addresses
@@ -609,7 +633,8 @@ module cde_fetch (
     end
   end
 
-  assign read_arvalid = rst_n & burst_valid;
+  // from the flop alone, so no path runs from rst_n to the head's port
+  assign read_arvalid = burst_valid;
   assign read_araddr = {burst_beat, 5'd0};
   assign read_arlen = {6'd0, burst_length};
 

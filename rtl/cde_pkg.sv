@@ -1,7 +1,7 @@
 package cde_pkg;
 
   // pixel lanes of every head, 4 to 8
-  localparam int PIXEL_LANES = 8;
+  localparam int PIXEL_LANES = 4;
 
   // monitor and tile geometry
   localparam int TILE_SIZE = 32;

@@ -23,7 +23,8 @@ module cde_read_fifo (
   logic              push;
   logic [2:0]        count_next;
 
-  assign read_rready = ready_q & rst_n;
+  // from the flop alone, so no path runs from rst_n to the head's port
+  assign read_rready = ready_q;
   assign push = read_rvalid & read_rready;
 
   // The oldest beat is odd when the read pointer is odd, and compose then swaps the two.

@@ -319,21 +319,15 @@ module cde_visibility (
     end
   end
 
-  // run output buffer, with the run's offsets from the window's first pixel on the tile
-  logic [3:0]  run_owner;
-  logic [4:0]  push_row_offset;
-  logic [4:0]  push_column_offset;
-  logic [25:0] run_push_data;
-  logic [25:0] run_pop_data;
+  // run output buffer
+  logic [20:0] run_push_data;
+  logic [20:0] run_pop_data;
+  logic [4:0]  run_row;
 
-  assign run_owner = row_window[row_start];
-  assign push_row_offset = row_index - row_first[run_owner];
-  assign push_column_offset = row_start - column_first[run_owner];
-  assign run_push_data = {~row_covered[row_start], run_owner, push_row_offset, push_column_offset,
-                          row_start, pending_column};
+  assign run_push_data = {~row_covered[row_start], row_window[row_start], row_index, row_start, pending_column};
 
   cde_skid_buffer #(
-    .WIDTH (26)
+    .WIDTH (21)
   ) u_run_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -345,7 +339,11 @@ module cde_visibility (
     .out_data  (run_pop_data)
   );
 
-  assign {run_background, run_window, run_row_offset, run_column_offset, run_start, run_end} = run_pop_data;
+  assign {run_background, run_window, run_row, run_start, run_end} = run_pop_data;
+
+  // offsets from the window's first pixel on the tile
+  assign run_row_offset = run_row - row_first[run_window];
+  assign run_column_offset = run_start - column_first[run_window];
 
   // The fetch generator reads its window table when it takes a run, so the next walk
   // may start once the last run has left the buffer.
