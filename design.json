@@ -5,6 +5,7 @@
     "rtl/cde_clock_gate.sv",
     "rtl/cde_clock_mux.sv",
     "rtl/cde_compose.sv",
+    "rtl/cde_compressor.sv",
     "rtl/cde_core_regs.sv",
     "rtl/cde_crc32.sv",
     "rtl/cde_desc_store.sv",

@@ -2,23 +2,24 @@
   "top": "cde_head",
   "files": [
     "rtl/cde_pkg.sv",
+    "rtl/cde_clock_gate.sv",
+    "rtl/cde_compose.sv",
+    "rtl/cde_compressor.sv",
+    "rtl/cde_crc32.sv",
+    "rtl/cde_desc_store.sv",
+    "rtl/cde_fetch.sv",
     "rtl/cde_head.sv",
     "rtl/cde_head_ctrl.sv",
-    "rtl/cde_desc_store.sv",
-    "rtl/cde_visibility.sv",
-    "rtl/cde_fetch.sv",
-    "rtl/cde_read_fifo.sv",
-    "rtl/cde_compose.sv",
-    "rtl/cde_crc32.sv",
-    "rtl/cde_tile_pipe.sv",
     "rtl/cde_lookup.sv",
-    "rtl/cde_tile_buffer.sv",
-    "rtl/cde_slot_queue.sv",
-    "rtl/cde_stream_out.sv",
+    "rtl/cde_read_fifo.sv",
     "rtl/cde_skid_buffer.sv",
-    "rtl/cde_clock_gate.sv",
+    "rtl/cde_slot_queue.sv",
     "rtl/cde_sram_128x64.sv",
-    "rtl/cde_sram_64x256.sv"
+    "rtl/cde_sram_64x256.sv",
+    "rtl/cde_stream_out.sv",
+    "rtl/cde_tile_buffer.sv",
+    "rtl/cde_tile_pipe.sv",
+    "rtl/cde_visibility.sv"
   ],
   "inc": [],
   "clocks": [
