@@ -103,7 +103,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/cde_top/config.mk",
+    "config": "flow/cde_top/setup.tcl",
     "sdc": [
       "flow/cde_top/func.sdc"
     ]

@@ -85,7 +85,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/cde_head/config.mk",
+    "config": "flow/cde_head/setup.tcl",
     "sdc": [
       "flow/cde_head/func.sdc"
     ]

@@ -1,4 +1,4 @@
-// Reference model of Valbonne-CDE: composition, tile signature, tile-state table and streams
+// Reference model of the composition, tile signatures, tile-state table and streams
 package cde_model;
 
   // register map
@@ -204,9 +204,6 @@ package cde_model;
     // scan state
     window_t windows[WINDOWS];
     logic [31:0] pixels[TILE_PIXELS];
-    int tiles_changed;
-    int tiles_scanned;
-    int scans;
 
     function new(int head);
       index = head;
@@ -237,9 +234,6 @@ package cde_model;
       end
       stream.delete();
       reads.delete();
-      tiles_changed = 0;
-      tiles_scanned = 0;
-      scans = 0;
     endfunction
 
     function void write_word(int window, int word, logic [63:0] value);
@@ -414,12 +408,10 @@ package cde_model;
         logic [31:0] crc;
         compose_tile(tile);
         crc = tile_signature();
-        tiles_scanned++;
         if (!valid[tile] || signature[tile] != crc) begin
           valid[tile] = 1'b1;
           signature[tile] = crc;
           changed_epoch[tile] = epoch[5:0];
-          tiles_changed++;
           send_tile(tile, epoch);
         end
       end
@@ -427,7 +419,6 @@ package cde_model;
       mark.last = 1'b1;
       mark.user = {epoch, 1'b1, 13'b0};
       stream.push_back(mark);
-      scans++;
       return "";
     endfunction
 

@@ -17,3 +17,52 @@ model = ["tb/models/fakeram7_2048x39.sv"]
 [[macro]]
 name = "cde_pll"
 model = ["tb/models/cde_pll_model.sv"]
+
+[files]
+synth = "build/cde_head/synth.v"
+odb = "build/cde_head/6_final.odb"
+gds = "build/cde_head/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["flow/cde_head/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/cde_head/shift.sdc"]
+
+# One set of head port budgets holds in all four placements. rst_n is the
+# synchronous reset of every flop, so it gets most of the period inside.
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Scan is stitched after placement; the RTL has the ports with outputs tied low.
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "synthesis"
+reason = "scan flops and clock-gate test enables are in the synthesized netlist, chains are stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["read_rlast"]
+reason = "the head knows the length of every burst it issued and counts its beats"

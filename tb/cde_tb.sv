@@ -526,17 +526,6 @@ module cde_tb;
     $display("commit %b as epoch %0d at core cycle %0d", mask, model.last_epoch, core_cycles);
   endtask
 
-  task automatic wait_commit_started();
-    logic [31:0] pending;
-    for (int poll = 0; poll < 5000; poll++) begin
-      reg_read(EPOCH_COMMIT, pending);
-      if (pending[3:0] == 4'b0) begin
-        return;
-      end
-    end
-    fail("a commit stays pending");
-  endtask
-
   // Wait until every expected beat and burst was seen, then check that the
   // sequencer reports no pending commit and no scan.
   task automatic wait_idle(string what);

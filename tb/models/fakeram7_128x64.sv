@@ -1,9 +1,10 @@
 `timescale 1ns / 1ps
 
-// Single-port SRAM: registered read, write replaces the word, read during write returns the old word
+// Behavioural single-port SRAM with a registered read. A write replaces the
+// word, and a read during a write returns the old word.
 module fakeram7_128x64 (
   output reg [63:0] rd_out,
-  input      [6:0] addr_in,
+  input      [6:0]  addr_in,
   input             we_in,
   input      [63:0] wd_in,
   input             clk,

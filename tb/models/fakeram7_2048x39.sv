@@ -1,6 +1,7 @@
 `timescale 1ns / 1ps
 
-// Single-port SRAM: registered read, write replaces the word, read during write returns the old word
+// Behavioural single-port SRAM with a registered read. A write replaces the
+// word, and a read during a write returns the old word.
 module fakeram7_2048x39 (
   output reg [38:0] rd_out,
   input      [10:0] addr_in,

@@ -1,13 +1,14 @@
 `timescale 1ns / 1ps
 
-// Single-port SRAM: registered read, write replaces the word, read during write returns the old word
+// Behavioural single-port SRAM with a registered read. A write replaces the
+// word, and a read during a write returns the old word.
 module fakeram7_64x256 (
   output reg [255:0] rd_out,
-  input      [5:0] addr_in,
-  input             we_in,
+  input      [5:0]   addr_in,
+  input              we_in,
   input      [255:0] wd_in,
-  input             clk,
-  input             ce_in
+  input              clk,
+  input              ce_in
 );
 
   reg [255:0] mem [0:63];
