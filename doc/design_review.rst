@@ -55,8 +55,8 @@ Findings
      - high
      - Each head has a 4-beat read FIFO that takes a whole burst at the port
        rate. Its area is counted before ``PIXEL_LANES`` is chosen.
-     - ``+test=workload`` built with ``PIXEL_LANES`` = 4 (planned regression
-       target), unit test ``tests/unit/tile_pipe`` at 4 lanes
+     - ``+test=workload``, now at ``PIXEL_LANES`` = 4, the design's value, and the
+       unit test ``tests/unit/tile_pipe`` at 4 and 8 lanes
    * - R5
      - A combinational path from ``m_axi_rid`` to ``m_axi_rready`` gets 888.9 -
        400 - 400 - 27 = 62 ps, while two port buffers and a 4:1 select need

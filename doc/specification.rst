@@ -37,8 +37,11 @@ Levels and instances
 
 The four heads are identical netlists. A head learns its index from the tied
 input ``head_id`` and takes no parameter. The pixel lane count is the package
-constant ``PIXEL_LANES`` in ``cde_pkg``. It is 8 now and may be set anywhere
-from 4 to 8 once the first synthesis shows how many lanes fit in 24,000 cells.
+constant ``PIXEL_LANES`` in ``cde_pkg``, which may lie between 4 and 8. It is 4.
+At the first synthesis a head had 43,286 cells with 8 lanes and 38,208 with 4
+(see the runs), so 4 lanes is nearest the planned 24,000. A head then composes
+4 pixels per cycle and a tile in 256 cycles, and the read port still carries 8
+pixels per cycle when two or more heads are busy.
 Memories, clock gates, clock muxes and synchronizers are only used through the
 ``cde_sram_*``, ``cde_clock_gate``, ``cde_clock_mux``, ``cde_sync`` and
 ``cde_reset_sync`` wrappers.
@@ -138,7 +141,7 @@ again at ``n+3``, which is one request every 3 cycles. When all four heads hit
 the same bank in one cycle, the last one is granted 9 cycles after the first
 and sees its verdict after 16 cycles. A ``TABLE_CMD`` joins the round-robin as
 a fifth requester and can add 3 more. This costs no throughput, because a head
-asks at most once per tile (128 cycles at 8 lanes) and the second slot keeps
+asks at most once per tile (256 cycles at 4 lanes) and the second slot keeps
 compose busy while it waits.
 
 After a core reset the banks clear the valid bit of all 2,048 rows in parallel,
@@ -200,8 +203,8 @@ Throughput and read latency
 One 256-bit beat carries 8 ARGB8888 pixels (16 in RGB565), and the read port
 takes one beat per cycle. The port therefore limits the whole block to 8
 ARGB8888 pixels per cycle, 8,000 per 1,000 cycles. A tile of 1,024 pixels is
-128 beats, so a head with 8 lanes composes a tile in 128 cycles while it holds
-the port. With four heads busy the port is shared and each head gets a quarter
+128 beats, so a head with 8 lanes would compose a tile in 128 cycles while it
+held the port, and one with the 4 lanes that the design uses takes 256. With four heads busy the port is shared and each head gets a quarter
 of it. For scale, four full 2560 x 1600 monitors are 16,000 tiles, or 2.05
 million cycles (1.8 ms) per epoch.
 
@@ -588,7 +591,8 @@ Small monitor sizes keep the runs short. Each run is selected by a plusarg:
        AR bursts against the model
    * - ``+test=one_head``
      - one head alone at 64 cycles of read latency. Prints ``FIGURE
-       one_head_pixels_per_kcycle N``, expected to reach 7,800 as well
+       one_head_pixels_per_kcycle N``, which must reach 97.5% of the head's
+       own rate, 3,900 at 4 lanes
    * - ``+test=commit``
      - no scan without a commit, a commit without new descriptors keeps the
        live bank, a commit with new ones swaps, one epoch number for all heads
@@ -646,8 +650,8 @@ No run has produced these figures yet.
      - 8,000 less boundary bubbles
      - to be measured
    * - one head alone
-     - at least 7,800 pixels per 1,000 cycles
-     - 8,000 less boundary bubbles
+     - at least 97.5% of ``PIXEL_LANES`` x 1,000 pixels per 1,000 cycles
+     - 4,000 less boundary bubbles
      - to be measured
    * - clock insertion
      - at most 595 ps
