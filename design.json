@@ -99,7 +99,8 @@
     "fakeram7_2048x39",
     "fakeram7_128x64",
     "fakeram7_64x256",
-    "cde_pll"
+    "cde_pll",
+    "cde_head"
   ],
   "platform": "asap7",
   "flow": {
