@@ -193,8 +193,10 @@ module cde_tb;
 
   // core cycles, counted on the forwarded clock
   longint core_cycles = 0;
+  realtime core_edge = 0;
   always @(posedge m_axi_aclk) begin
     core_cycles++;
+    core_edge = $realtime;
   end
 
   // Reset sources applied by the bench. Transfers decided after the last
@@ -268,6 +270,9 @@ module cde_tb;
       end
       fail($sformatf("head %0d beat %0d of %s: tdata differs from the model", id, transfer_beat, user_text(user)));
     end
+    if (transfer_beat == 0) begin
+      check_turn(int'(id));
+    end
     transfer_beat++;
     transfer_head = int'(id);
     if (last) begin
@@ -281,6 +286,36 @@ module cde_tb;
       transfer_beat = 0;
     end
     last_progress = $realtime;
+  endfunction
+
+  // Turns of the stream merge. While armed, every head in turn_waiting has a
+  // composed tile ready, so none may start a second transfer before each of
+  // the others has started one.
+  bit turn_waiting[HEADS];
+  int turns_taken[HEADS];
+  int turn_rounds = 0;
+
+  function automatic void check_turn(int head);
+    bit round_done;
+    if (turn_rounds == 0 || !turn_waiting[head]) begin
+      return;
+    end
+    for (int other = 0; other < HEADS; other++) begin
+      if (turn_waiting[other] && turns_taken[other] == 0 && turns_taken[head] != 0) begin
+        fail($sformatf("head %0d starts a second transfer before waiting head %0d has sent one", head, other));
+      end
+    end
+    turns_taken[head]++;
+    round_done = 1'b1;
+    for (int other = 0; other < HEADS; other++) begin
+      round_done &= !turn_waiting[other] || turns_taken[other] != 0;
+    end
+    if (round_done) begin
+      turn_rounds--;
+      for (int other = 0; other < HEADS; other++) begin
+        turns_taken[other] = 0;
+      end
+    end
   endfunction
 
   // Transfers and reset behaviour, seen on the falling edge of the forwarded clock
@@ -352,13 +387,35 @@ module cde_tb;
 
   realtime ack_time = 0;
 
+  // clk_reg edges since rst_reg_n was last released, for the answer times
+  realtime register_released = 0;
+  realtime register_edge = 0;
+  int register_edges = 0;
+  bit register_release_close = 1'b0;
+
+  always @(posedge clk_reg) begin
+    register_edges++;
+    if (register_edges == 1 && $realtime - register_released < 0.002) begin
+      register_release_close = 1'b1;
+    end
+    register_edge = $realtime;
+  end
+
+  always @(posedge rst_reg_n) begin
+    register_released = $realtime;
+    register_edges = 0;
+    register_release_close = $realtime - register_edge < 0.002;
+  end
+
   task automatic reg_access(input bit write, input logic [10:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit error, output bit aborted);
     int waited;
+    int request_edge;
     read_data = '0;
     error = 1'b0;
     aborted = 1'b0;
     @(negedge clk_reg);
+    request_edge = register_edges;
     reg_write = write;
     reg_addr = address;
     reg_wdata = data;
@@ -382,6 +439,16 @@ module cde_tb;
     ack_time = $realtime;
     read_data = reg_rdata;
     error = reg_err;
+
+    // Register-domain registers answer on the second clk_reg edge after the
+    // request. The two-flop reset synchronizer keeps the domain in reset for
+    // two edges after rst_reg_n rises, so a request made earlier is answered
+    // on the fourth edge after the release.
+    if ((address == PLL_CTRL || address == PLL_STATUS) && !(request_edge < 2 && register_release_close)
+        && register_edges != (request_edge < 2 ? 2 : request_edge) + 2) begin
+      fail($sformatf("access to %h (write %0d) made %0d clk_reg edges after the register reset is answered after edge %0d, expected %0d",
+                     address, write, request_edge, register_edges, (request_edge < 2 ? 2 : request_edge) + 2));
+    end
 
     // the block holds ack, data and error for as long as the request stays
     repeat (random_range(0, 3)) begin
@@ -677,6 +744,39 @@ module cde_tb;
       end
     end
     core_reset_held = 1'b0;
+    if (core && !register) begin
+      fork
+        check_reset_release();
+      join_none
+    end
+  endtask
+
+  // With the PLL locked, rst_core_n is the last core reset source, and both
+  // port resets must rise on exactly the 8th core edge after its release. A
+  // release in the time step of an edge may or may not count that edge.
+  task automatic check_reset_release();
+    realtime released;
+    int edges;
+    bit close;
+    released = $realtime;
+    close = released - core_edge < 0.002;
+    edges = 0;
+    while (edges < 12 && !(m_axi_aresetn && m_axis_aresetn)) begin
+      @(posedge m_axi_aclk);
+      if (edges == 0) begin
+        close |= $realtime - released < 0.002;
+      end
+      #0.1;
+      edges++;
+      if (m_axi_aresetn != m_axis_aresetn) begin
+        fail($sformatf("m_axi_aresetn %0d and m_axis_aresetn %0d differ %0d core edges after the release of rst_core_n",
+                       m_axi_aresetn, m_axis_aresetn, edges));
+      end
+    end
+    if (edges != 8 && !(close && edges == 9)) begin
+      fail($sformatf("m_axi_aresetn %0d and m_axis_aresetn %0d after %0d core edges from the release of rst_core_n, expected 8",
+                     m_axi_aresetn, m_axis_aresetn, edges));
+    end
   endtask
 
   // Tests
@@ -715,6 +815,7 @@ module cde_tb;
   endfunction
 
   task automatic test_workload();
+    int figure;
     power_up();
     for (int head = 0; head < HEADS; head++) begin
       set_size(head, 8, 4);
@@ -726,10 +827,16 @@ module cde_tb;
     for (int head = 0; head < HEADS; head++) begin
       expect_sent(head, 32, 1);
     end
-    $display("FIGURE pixels_per_kcycle %0d", throughput(8));
+    figure = throughput(8);
+    $display("FIGURE pixels_per_kcycle %0d", figure);
+    if (figure < 7800) begin
+      fail($sformatf("workload composes %0d pixels per 1,000 cycles, below 7,800", figure));
+    end
   endtask
 
   task automatic test_one_head();
+    int figure;
+    latency = 64;
     power_up();
     set_size(0, 8, 4);
     load_full_screen(0, head_base(0));
@@ -737,7 +844,14 @@ module cde_tb;
     commit(4'h1);
     wait_idle("one head");
     expect_sent(0, 32, 1);
-    $display("FIGURE one_head_pixels_per_kcycle %0d", throughput(4));
+    figure = throughput(4);
+    $display("FIGURE one_head_pixels_per_kcycle %0d", figure);
+
+    // One head alone must keep 97.5% of its lanes busy at 64 cycles of read latency.
+    if (figure * 40 < cde_pkg::PIXEL_LANES * 1000 * 39) begin
+      fail($sformatf("one head composes %0d pixels per 1,000 cycles, below %0d for %0d lanes",
+                     figure, cde_pkg::PIXEL_LANES * 975, cde_pkg::PIXEL_LANES));
+    end
   endtask
 
   // Heads with equal content look up tile t in one bank at about the same time.
@@ -876,6 +990,37 @@ module cde_tb;
     clear_counts();
     commit(4'hf);
     wait_idle("unchanged after stalls on four heads");
+    for (int head = 0; head < HEADS; head++) begin
+      expect_sent(head, 0, 1);
+    end
+
+    // Encoder held off until every head has filled both tile slots, then
+    // two rounds of whole transfers, one from each head in turn
+    for (int head = 0; head < HEADS; head++) begin
+      load_full_screen(head, head_base(head) + 64'h80_0000);
+    end
+    stall_mode = 4;
+    clear_counts();
+    commit(4'hf);
+    wait_core_cycles(3000);
+    for (int head = 0; head < HEADS; head++) begin
+      turn_waiting[head] = model.heads[head].stream.size() > 2 * TILE_BEATS;
+      turns_taken[head] = 0;
+    end
+    turn_rounds = 2;
+    stall_mode = 0;
+    wait_idle("turns after a long stall");
+    if (turn_rounds != 0) begin
+      fail($sformatf("%0d rounds of turns left after the long stall", turn_rounds));
+    end
+    for (int head = 0; head < HEADS; head++) begin
+      expect_sent(head, tile_count(head), 1);
+    end
+
+    stall_mode = 3;
+    clear_counts();
+    commit(4'hf);
+    wait_idle("unchanged after the long stall");
     for (int head = 0; head < HEADS; head++) begin
       expect_sent(head, 0, 1);
     end
@@ -1022,6 +1167,7 @@ module cde_tb;
   endtask
 
   task automatic test_registers();
+    window_t stack[WINDOWS];
     power_up();
 
     // reset values
@@ -1182,7 +1328,30 @@ module cde_tb;
     load_full_screen(3, head_base(3));
     clear_counts();
     commit(4'h8);
+
+    // At 100 MHz the bank load after the swap spans several register accesses,
+    // so these writes wait for the descriptor SRAM while the next ones arrive.
+    // The commit first waits for the table clear of the new size.
+    begin
+      logic [31:0] status;
+      status = 32'hf;
+      for (int poll = 0; poll < 2000 && status[3]; poll++) begin
+        reg_read(EPOCH_STATUS, status);
+      end
+      if (status[3]) begin
+        fail("the commit of head 3 stays pending in bypass");
+      end
+    end
+    clear_stack(stack);
+    stack[0] = make_window(0, 0, 32, 32, head_base(3) + 64'h6000, 128, 1'b0);
+    stack[1] = make_window(4, 6, 20, 30, head_base(2) + 64'h100, 256, 1'b1);
+    stack[7] = make_window(10, 0, 32, 9, head_base(1) + 64'h40, 96, 1'b0);
+    load_stack(3, stack);
     wait_idle("bypass");
+    expect_sent(3, 1, 1);
+    clear_counts();
+    commit(4'h8);
+    wait_idle("descriptors written during the bank load");
     expect_sent(3, 1, 1);
   endtask
 

@@ -37,7 +37,7 @@ module cde_tb_sink (
 
   // Stall modes: 0 always ready, 1 ready in 70% of the cycles, 2 stalls of 1
   // to 60 cycles between ready runs of 1 to 40, 3 stalls of 1 to 400 cycles
-  // between ready runs of 1 to 130.
+  // between ready runs of 1 to 130, 4 never ready.
   always @(negedge aclk) begin
     bit ready;
     seen_valid <= 1'b0;
@@ -60,6 +60,7 @@ module cde_tb_sink (
           run_left--;
           ready = !stalled;
         end
+        4: ready = 1'b0;
         default: ready = 1'b1;
       endcase
       tready <= ready;
