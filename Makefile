@@ -21,6 +21,26 @@ define run
 	@set -o pipefail; ( $(2) ) > $(1) 2>&1 || { tail -40 $(1); echo "failed, see $(1)"; exit 1; }
 endef
 
+# Content stamps
+# A stage depends on a stamp file that holds the sha256 of its input files and
+# settings, and the stamp is rewritten only when that hash changes. A fresh
+# checkout gives every source a new date, so dates alone would redo every stage
+# on a kept build/.
+STAMPS = $(BUILD)/stamps
+YOSYS_VERSION = $(eval YOSYS_VERSION := $$(shell yosys -V 2>/dev/null))$(YOSYS_VERSION)
+OPENROAD_VERSION = $(eval OPENROAD_VERSION := $$(shell openroad -version 2>/dev/null))$(OPENROAD_VERSION)
+
+# $(call content_stamp,name,files,settings)
+define content_stamp
+$(STAMPS)/$(1).sha256: FORCE
+	@mkdir -p $$(dir $$@)
+	@{ sha256sum $(2) | awk '{print $$$$1}'; echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 # RTL lists
 # The design files name the sources once they exist. Until then the package
 # comes first and every other file follows, and read_slang keeps what the top needs.
@@ -35,9 +55,9 @@ export CLOCK_GATING ?= 1
 export CLOCK_GATING_MIN_FLOPS ?= 8
 
 .PHONY: all synth-head floorplan-head place-head image-head cts-head abstract-head check-floorplan-head check-floorplan-fault \
-	synth-top lint signoff-design signoff-early ci clean-head clean-top
+	synth-top floorplan-top place-top image-top check-floorplan-top check-floorplan-top-fault lint signoff-design signoff-early ci clean-head clean-top
 
-all: place-head
+all: place-head place-top
 
 # Head
 HEAD := $(BUILD)/cde_head
@@ -49,19 +69,27 @@ synth-head: $(HEAD)/synth.v
 floorplan-head: $(HEAD)/2_floorplan.odb
 place-head: $(HEAD)/3_place.odb $(HEAD)/reports/3_place.png
 
-$(HEAD)/synth.v: $(RTL_HEAD) flow/synth/synth.tcl flow/synth/scan_map.v
+$(eval $(call content_stamp,head_synth,$(RTL_HEAD) flow/synth/synth.tcl flow/synth/scan_map.v,\
+	$(CLOCK_PERIOD_PS) $(ABC_DELAY_FRACTION) $(CLOCK_GATING) $(CLOCK_GATING_MIN_FLOPS) $(HEAD_MACROS) $(YOSYS_VERSION)))
+$(eval $(call content_stamp,head_floorplan,$(HEAD_SDC) $(HEAD_FLOW) flow/cde_head/floorplan.tcl flow/cde_head/pdn.tcl,\
+	$(HEAD_SDC) $(OPENROAD_VERSION)))
+$(eval $(call content_stamp,head_place,$(HEAD_SDC) $(HEAD_FLOW) flow/cde_head/place.tcl flow/scan.tcl,$(HEAD_SDC) $(OPENROAD_VERSION)))
+
+$(HEAD)/synth.v: $(STAMPS)/head_synth.sha256
 	$(call run,$(HEAD)/logs/1_synth.log,DESIGN=cde_head OUT_DIR=$(HEAD) RTL_FILES="$(RTL_HEAD)" \
 		MACRO_LIBS="$(foreach m,$(HEAD_MACROS),$(LIB_DIR)/$(m).lib)" yosys -c flow/synth/synth.tcl)
 	@cat $(HEAD)/reports/synth_cells.rpt
 
-$(HEAD)/2_floorplan.odb: $(HEAD)/synth.v $(HEAD_SDC) $(HEAD_FLOW) flow/cde_head/floorplan.tcl flow/cde_head/pdn.tcl
+$(HEAD)/2_floorplan.odb: $(HEAD)/synth.v $(STAMPS)/head_floorplan.sha256
 	$(call run,$(HEAD)/logs/2_floorplan.log,BUILD_DIR=$(HEAD) SDC_FILE=$(HEAD_SDC) $(OPENROAD) flow/cde_head/floorplan.tcl)
 
-$(HEAD)/3_place.odb: $(HEAD)/2_floorplan.odb $(HEAD_SDC) $(HEAD_FLOW) flow/cde_head/place.tcl flow/scan.tcl
+$(HEAD)/3_place.odb: $(HEAD)/2_floorplan.odb $(STAMPS)/head_place.sha256
 	$(call run,$(HEAD)/logs/3_place.log,BUILD_DIR=$(HEAD) SDC_FILE=$(HEAD_SDC) $(OPENROAD) flow/cde_head/place.tcl)
 	@cat $(HEAD)/reports/3_place_cells.rpt
 
-$(HEAD)/reports/3_place.png: $(HEAD)/3_place.odb flow/lib/layout_image.py
+$(eval $(call content_stamp,layout_image,flow/lib/layout_image.py,))
+
+$(HEAD)/reports/3_place.png: $(HEAD)/3_place.odb $(STAMPS)/layout_image.sha256
 	$(call run,$(HEAD)/logs/3_place_image.log,echo "read_db $<; write_def $(HEAD)/3_place.def" | $(OPENROAD) && \
 		$(KLAYOUT) -r flow/lib/layout_image.py -rd layout=$(HEAD)/3_place.def \
 		-rd lefs="$(STD_LEFS) $(foreach m,$(HEAD_MACROS),$(LEF_DIR)/$(m).lef)" -rd png=$@ -rd width=600 -rd height=660)
@@ -70,7 +98,9 @@ image-head: $(HEAD)/reports/3_place.png
 
 cts-head: $(HEAD)/4_cts.odb
 
-$(HEAD)/4_cts.odb: $(HEAD)/3_place.odb $(HEAD_SDC) $(HEAD_FLOW) flow/cde_head/clock.tcl
+$(eval $(call content_stamp,head_cts,$(HEAD_SDC) $(HEAD_FLOW) flow/cde_head/clock.tcl,$(HEAD_SDC) $(OPENROAD_VERSION)))
+
+$(HEAD)/4_cts.odb: $(HEAD)/3_place.odb $(STAMPS)/head_cts.sha256
 	$(call run,$(HEAD)/logs/4_cts.log,BUILD_DIR=$(HEAD) SDC_FILE=$(HEAD_SDC) $(OPENROAD) flow/cde_head/clock.tcl)
 	@cat $(HEAD)/reports/4_cts_cells.rpt
 
@@ -90,13 +120,19 @@ check-floorplan-fault: $(HEAD)/3_place.odb
 	@echo "floorplan check rejected the bad database: $$(grep -c '^FAIL' $(HEAD)/faults/floorplan_check.log) items failed"
 
 # Abstract for the top, one corner a session
+# The LEF is written in the slow corner's session.
 ABSTRACT_STAGE ?= 3_place
 
-abstract-head: $(foreach corner,ss tt ff,$(HEAD)/cde_head_$(corner).lib)
+abstract-head: $(foreach corner,ss tt ff,$(HEAD)/cde_head_$(corner).lib) $(HEAD)/cde_head.lef
 
-$(HEAD)/cde_head_%.lib: $(HEAD)/$(ABSTRACT_STAGE).odb flow/cde_head/abstract.tcl
+$(eval $(call content_stamp,head_abstract,$(HEAD_SDC) $(HEAD_FLOW) flow/cde_head/abstract.tcl,\
+	$(HEAD_SDC) $(ABSTRACT_STAGE) $(OPENROAD_VERSION)))
+
+$(HEAD)/cde_head_%.lib: $(HEAD)/$(ABSTRACT_STAGE).odb $(STAMPS)/head_abstract.sha256
 	$(call run,$(HEAD)/logs/abstract_$*.log,BUILD_DIR=$(HEAD) SDC_FILE=$(HEAD_SDC) CORNER=$$(echo $* | tr a-z A-Z) \
 		ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(OPENROAD) flow/cde_head/abstract.tcl)
+
+$(HEAD)/cde_head.lef: $(HEAD)/cde_head_ss.lib
 
 clean-head:
 	rm -rf $(HEAD)
@@ -108,10 +144,55 @@ TOP_MACROS := fakeram7_2048x39
 
 synth-top: $(TOP)/synth.v
 
-$(TOP)/synth.v: $(RTL_TOP) flow/synth/synth.tcl flow/synth/scan_map.v
+$(eval $(call content_stamp,top_synth,$(RTL_TOP) flow/synth/synth.tcl flow/synth/scan_map.v $(wildcard views/cde_pll_ss.lib),\
+	$(CLOCK_PERIOD_PS) $(ABC_DELAY_FRACTION) $(CLOCK_GATING) $(CLOCK_GATING_MIN_FLOPS) $(TOP_MACROS) $(YOSYS_VERSION)))
+
+$(TOP)/synth.v: $(STAMPS)/top_synth.sha256
 	$(call run,$(TOP)/logs/1_synth.log,DESIGN=cde_top OUT_DIR=$(TOP) RTL_FILES="$(RTL_TOP)" BLACK_BOXES="cde_head" \
 		MACRO_LIBS="$(foreach m,$(TOP_MACROS) $(HEAD_MACROS),$(LIB_DIR)/$(m).lib) $(wildcard views/cde_pll_ss.lib)" yosys -c flow/synth/synth.tcl)
 	@cat $(TOP)/reports/synth_cells.rpt
+
+TOP_SDC ?= flow/cde_top/func.sdc
+TOP_FLOW := $(wildcard flow/lib/*.tcl) flow/cde_top/setup.tcl
+TOP_VIEWS := views/cde_pll.lef views/cde_pll_ss.lib
+HEAD_VIEWS := $(HEAD)/cde_head.lef $(HEAD)/cde_head_ss.lib
+
+floorplan-top: $(TOP)/2_floorplan.odb
+place-top: $(TOP)/3_place.odb $(TOP)/reports/3_place.png
+
+$(eval $(call content_stamp,top_floorplan,$(TOP_SDC) $(TOP_FLOW) $(TOP_VIEWS) flow/cde_top/floorplan.tcl flow/cde_top/pdn.tcl \
+	flow/cde_top/bumps.toml,$(TOP_SDC) $(OPENROAD_VERSION)))
+$(eval $(call content_stamp,top_place,$(TOP_SDC) $(TOP_FLOW) $(TOP_VIEWS) flow/cde_top/place.tcl flow/scan.tcl,\
+	$(TOP_SDC) $(OPENROAD_VERSION)))
+
+$(TOP)/2_floorplan.odb: $(TOP)/synth.v $(HEAD_VIEWS) $(STAMPS)/top_floorplan.sha256
+	$(call run,$(TOP)/logs/2_floorplan.log,BUILD_DIR=$(TOP) HEAD_DIR=$(HEAD) SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/cde_top/floorplan.tcl)
+
+$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(HEAD_VIEWS) $(STAMPS)/top_place.sha256
+	$(call run,$(TOP)/logs/3_place.log,BUILD_DIR=$(TOP) HEAD_DIR=$(HEAD) SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/cde_top/place.tcl)
+	@cat $(TOP)/reports/3_place_cells.rpt
+
+$(TOP)/reports/3_place.png: $(TOP)/3_place.odb $(HEAD_VIEWS) $(STAMPS)/layout_image.sha256
+	$(call run,$(TOP)/logs/3_place_image.log,echo "read_db $<; write_def $(TOP)/3_place.def" | $(OPENROAD) && \
+		$(KLAYOUT) -r flow/lib/layout_image.py -rd layout=$(TOP)/3_place.def \
+		-rd lefs="$(STD_LEFS) $(foreach m,$(TOP_MACROS),$(LEF_DIR)/$(m).lef) $(HEAD)/cde_head.lef $(CURDIR)/views/cde_pll.lef" \
+		-rd png=$@ -rd width=600 -rd height=610)
+
+image-top: $(TOP)/reports/3_place.png
+
+check-floorplan-top: $(TOP)/3_place.odb
+	$(call run,$(TOP)/logs/floorplan_check.log,HEAD_DIR=$(HEAD) DATABASE=$< $(OPENROAD) flow/checks/top_floorplan_check.tcl)
+	@grep -E "^(PASS|FAIL)" $(TOP)/logs/floorplan_check.log
+
+check-floorplan-top-fault: $(TOP)/3_place.odb
+	$(call run,$(TOP)/faults/make_fault.log,HEAD_DIR=$(HEAD) DATABASE=$< FAULT_DATABASE=$(TOP)/faults/bad_floorplan.odb \
+		$(OPENROAD) tests/faults/bad_top_floorplan.tcl)
+	@if HEAD_DIR=$(HEAD) DATABASE=$(TOP)/faults/bad_floorplan.odb $(OPENROAD) flow/checks/top_floorplan_check.tcl \
+		> $(TOP)/faults/floorplan_check.log 2>&1; then \
+		echo "top floorplan check passed a bad database, see $(TOP)/faults/floorplan_check.log"; exit 1; fi
+	@for item in macros keepouts pins chains supplies; do \
+		grep -q "^FAIL $$item" $(TOP)/faults/floorplan_check.log || { echo "top floorplan check missed the broken $$item"; exit 1; }; done
+	@echo "top floorplan check rejected the bad database: $$(grep -c '^FAIL' $(TOP)/faults/floorplan_check.log) items failed"
 
 clean-top:
 	rm -rf $(TOP)
@@ -126,14 +207,17 @@ lint:
 SIGNOFF_OUT ?=
 signoff_out = $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/$(1))
 
+# The top's mutants cover every module of both levels, since the head is
+# tested where it stands in the top's bench.
 signoff-design:
 	@status=0; \
 	signoff run signoff/cde_head.toml -j $(NUM_THREADS) --only lock,design,bench $(call signoff_out,cde_head) || status=1; \
-	signoff run signoff/cde_top.toml -j $(NUM_THREADS) --only lock,design,bench $(call signoff_out,cde_top) || status=1; \
+	signoff run signoff/cde_top.toml -j $(NUM_THREADS) --only lock,design,bench,mutants $(call signoff_out,cde_top) || status=1; \
 	exit $$status
 
-# CI places the head only. The top is judged on its synthesized netlist.
-signoff-early: $(HEAD)/3_place.odb $(TOP)/synth.v
+# CI places the head only. The top is judged on its synthesized netlist, with
+# the head's views from its placed database.
+signoff-early: $(HEAD)/3_place.odb $(TOP)/synth.v abstract-head
 	@status=0; \
 	signoff run signoff/cde_head.toml -j $(NUM_THREADS) --early $(HEAD)/3_place.odb $(call signoff_out,cde_head.early) || status=1; \
 	signoff run signoff/cde_top.toml -j $(NUM_THREADS) --early $(TOP)/synth.v $(call signoff_out,cde_top.early) || status=1; \

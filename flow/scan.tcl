@@ -3,7 +3,9 @@
 # Synthesis leaves every SDFH flop with SE on scan_enable and SI open. Here the
 # flops are split into equal bands from south to north, one chain a band, and
 # each band is walked as a serpentine of an even number of stripes, so a chain
-# starts and ends at the west (read) edge where its scan ports are placed.
+# starts and ends on the side where its scan ports are placed. Where two
+# neighbours on a chain hang on different clock trees, a lockup latch on the
+# first one's clock goes between them.
 
 proc scan_flops {} {
   set flops {}
@@ -51,10 +53,57 @@ proc port_net {name} {
   return $net
 }
 
-proc stitch_scan_chains {chain_count stripe_height} {
+set lockup_master DLLx1_ASAP7_75t_L
+
+# Root of a flop's clock: the first net up its clock pin that no clock gate or
+# buffer drives
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICGx* $master]} {
+      set net [[[$driver getInst] findITerm CLK] getNet]
+    } elseif {[string match BUF* $master] || [string match CKBUF* $master]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
+# Lockup latch behind a flop, open while the flop's clock is low, so the next
+# flop on another tree takes the shifted bit half a cycle late
+proc lockup_latch {flop} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::lockup_master]
+  set latch [odb::dbInst_create $block $master "[$flop getName]_lockup"]
+  [$latch findITerm D] connect [output_net $flop]
+  [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
+  set net [odb::dbNet_create $block "[$flop getName]_lockup"]
+  [$latch findITerm Q] connect $net
+  lassign [$flop getLocation] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  return $net
+}
+
+proc stitch_scan_chains {chain_count stripe_height {ports {}} {flops {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set flops [lsort -command compare_y [scan_flops]]
+  if {[llength $ports] == 0} {
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+      lappend ports $chain
+    }
+  }
+  if {[llength $flops] == 0} {
+    set flops [scan_flops]
+  }
+  set flops [lsort -command compare_y $flops]
   set flop_count [llength $flops]
   if {$flop_count < $chain_count} {
     error "only $flop_count scan flops for $chain_count chains"
@@ -93,20 +142,30 @@ proc stitch_scan_chains {chain_count stripe_height} {
     }
 
     # Connections
-    set previous [port_net "scan_in\[$chain\]"]
+    set port [lindex $ports $chain]
+    set previous [port_net "scan_in\[$port\]"]
+    set previous_root ""
+    set latches 0
     foreach flop $order {
+      set root [clock_root $flop]
+      if {$previous_root ne "" && $root ne $previous_root} {
+        set previous [lockup_latch $previous_flop]
+        incr latches
+      }
       [$flop findITerm SI] connect $previous
       set previous [output_net $flop]
+      set previous_flop $flop
+      set previous_root $root
     }
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$port\]"]
     set old_net [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $previous
     if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
       remove_tie_net $old_net
     }
-    puts [format "scan chain %d: %d flops in %d stripes, %s to %s" $chain [llength $order] $stripes \
-      [[lindex $order 0] getName] [[lindex $order end] getName]]
+    puts [format "scan chain %d: %d flops in %d stripes, %d lockup latches, %s to %s" $port [llength $order] $stripes \
+      $latches [[lindex $order 0] getName] [[lindex $order end] getName]]
   }
 }
 

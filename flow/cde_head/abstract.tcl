@@ -7,8 +7,22 @@ source [file dirname [info script]]/setup.tcl
 
 set corner $::env(CORNER)
 read_kit $corner $macros
+
+# The clock port gets no driving cell here. write_timing_model would count its
+# delay (about 25 ps) into every arc, and the top would read hold at the head's
+# ports that much better than flat timing does.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {
+  set ports [lsearch -all -inline -not -exact [lindex $args end] [get_ports clk]]
+  sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
+}
 load_stage [stage_path $::env(ABSTRACT_STAGE)] [level_sdc]
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
 estimate_parasitics -placement
 
-write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/$design.lef
-write_timing_model -library_name ${design}_[string tolower $corner] $::env(BUILD_DIR)/${design}_[string tolower $corner].lib
+set view_name ${design}_[string tolower $corner]
+write_timing_model -library_name $view_name $::env(BUILD_DIR)/$view_name.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/$design.lef
+}

@@ -44,6 +44,10 @@ proc read_kit {corner macros} {
 proc set_layers_rc {} {
   global platform_dir
   source $platform_dir/setRC.tcl
+  # The platform gives M8 and M9 no resistance, which stops the power grid
+  # analysis of the top (PSM-0021). These are the extraction rules' values.
+  set_layer_rc -layer M8 -resistance 8.4E-03
+  set_layer_rc -layer M9 -resistance 8.9E-03
 }
 
 proc load_stage {db sdc} {

@@ -1,0 +1,146 @@
+# Settings of the top level
+
+set design cde_top
+set macros {fakeram7_2048x39}
+set level_sdc_default [file dirname [info script]]/func.sdc
+
+# Hardened head and PLL views
+# The head's LEF and Liberty come from its own build, one corner a file.
+set head_master cde_head
+set head_dir [file normalize [file dirname [info script]]/../../build/cde_head]
+if {[info exists ::env(HEAD_DIR)]} {
+  set head_dir $::env(HEAD_DIR)
+}
+set pll_master cde_pll
+set views_dir [file normalize [file dirname [info script]]/../../views]
+
+proc read_top_kit {corner} {
+  global macros head_dir head_master pll_master views_dir
+  read_kit $corner $macros
+  read_lef $head_dir/$head_master.lef
+  read_lef $views_dir/$pll_master.lef
+  read_liberty $head_dir/${head_master}_[string tolower $corner].lib
+  read_liberty $views_dir/${pll_master}_[string tolower $corner].lib
+}
+
+# Outline
+# The width is two heads and the spine, the height the south band, two head
+# rows with the stream band between them, and the north band. Head and SRAM
+# sizes are read from their views.
+set core_margin 1.08
+set row_height 0.27
+set site_width 0.054
+set width_grid 0.432
+set south_band 60.0
+set stream_band 12.0
+set north_band 8.0
+set max_aspect 1.3
+set max_channel 12.0
+
+# Spine
+# Strips stand in pairs whose pin edges face a channel for the two bank
+# controllers. The gap between a head and its strips is a plain channel that
+# only carries the head's read-edge wires up to M5.
+set bank_master fakeram7_2048x39
+set bank_channel 14.0
+set head_gap 2.84
+set macro_halo 2.0
+
+# Orientations, upper row first
+# The upper row is flipped about x, so all eight SRAM clock pins face the
+# stream band at the center of the cross.
+set head_orient {u_head0 MY u_head1 R0 u_head2 R180 u_head3 MX}
+set bank_orient {u_bank0 R180 u_bank1 MX u_bank2 R180 u_bank3 MX u_bank4 MY u_bank5 R0 u_bank6 MY u_bank7 R0}
+
+# PLL corner
+# The macro origin y is a multiple of 0.048 um, which puts its M4 pins on the
+# tracks. The ring around it is kept free of cells and, on M1 to M7, of wires,
+# except for an M4 corridor that takes the PLL's nets straight east to its pins.
+set pll_instance u_pll
+set pll_origin {10.0 10.0}
+set pll_track_y 0.048
+set pll_ring 10.0
+set pll_corridor_layer M4
+
+# Placement regions
+# Each is a list of name patterns of the region's registers and gates. The bank
+# channels are not fenced. As fences they left the crossbar and the head
+# control logic, which serve every channel, no free rows near the spine, and
+# about 4,000 cells stayed over the heads after global placement. The table
+# logic reaches its channels through the SRAM pins.
+set output_stage_width 40.0
+set region_cells {
+  read_ingress {u_read_merge.* head_rdata* head_rlast* head_arready* m_axi_*}
+  stream_west {u_stream_west.*}
+  stream_east {u_stream_east.*}
+  stream_center {u_stream_center.* east_data* center_data* center_valid*}
+  stream_output {u_stream_output.* m_axis_* output_valid*}
+  registers {u_reg_port.* u_reg_cdc.* u_pll_ctrl.* u_core_regs.* u_epoch_seq.* u_reset_ctrl.* reg_* pll_* access_* core_*}
+}
+
+# Pins
+# Horizontal edges take M5 and vertical edges M4. The stream port takes the
+# east end of the south band at four M4 tracks a pin.
+set pin_layer_horizontal_edge M5
+set pin_layer_vertical_edge M4
+set pin_spacing_tracks 4
+set read_ports {m_axi_*}
+set stream_ports {m_axis_*}
+
+# Rows, taps and routing
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_routing_layer M7
+set supply_layers {M8 M9}
+
+# Placement and scan
+set place_density 0.55
+set scan_chains {16 17 18}
+set register_chain 19
+set register_clock_root clk_reg_root
+set scan_stripe 8.0
+set synchronizer_first_stage {*stage1*}
+
+# Box of a placement region or blockage, in microns
+proc region_box {name} {
+  set block [ord::get_db_block]
+  set region [$block findRegion $name]
+  if {$region eq "NULL"} {
+    error "region $name is missing"
+  }
+  set box [lindex [$region getBoundaries] 0]
+  set dbu [$block getDbUnitsPerMicron]
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+}
+
+# The read port takes the north edge over the ingress band, the stream port the
+# east edge of the south band, and every other port the south edge between the
+# PLL ring and the spine, under the register region.
+proc constrain_pins {} {
+  set read_edge {}
+  set stream_edge {}
+  set south_edge {}
+  foreach port [get_ports *] {
+    set name [get_name $port]
+    if {[string match $::read_ports $name]} {
+      lappend read_edge $name
+    } elseif {[string match $::stream_ports $name]} {
+      lappend stream_edge $name
+    } else {
+      lappend south_edge $name
+    }
+  }
+  lassign [region_box read_ingress] read_x0 read_y0 read_x1 read_y1
+  lassign [region_box registers] register_x0 register_y0 register_x1 register_y1
+  set_io_pin_constraint -pin_names $read_edge -region top:$read_x0-$read_x1
+  set_io_pin_constraint -pin_names $stream_edge -region right:0-$::south_band
+  set_io_pin_constraint -pin_names $south_edge -region bottom:[expr {$register_x0 + 2}]-$register_x1
+}
+
+proc place_top_pins {} {
+  constrain_pins
+  place_pins -hor_layers $::pin_layer_vertical_edge -ver_layers $::pin_layer_horizontal_edge -corner_avoidance 1 \
+    -min_distance $::pin_spacing_tracks -min_distance_in_tracks
+}
