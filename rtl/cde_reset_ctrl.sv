@@ -2,7 +2,8 @@
 // The core domain is reset by either reset port and, outside test mode, by a disabled PLL
 // or a PLL without lock. Three synchronizer pairs in series hold it 6 cycles past the last
 // source, and a fourth pair per consumer gives the core logic, each head and both port
-// resets their own flop, all released 8 cycles after the source.
+// resets their own flop, all released 8 cycles after the source. Every stage is cleared
+// by the source itself, so a stage whose input was low from power-up is cleared too.
 module cde_reset_ctrl
   import cde_pkg::*;
 (
@@ -29,6 +30,7 @@ module cde_reset_ctrl
   cde_reset_sync u_reg_reset (
     .clk         (clk_reg),
     .async_rst_n (rst_reg_n),
+    .release_in  (1'b1),
     .sync_rst_n  (reg_rst_n)
   );
 
@@ -40,31 +42,36 @@ module cde_reset_ctrl
   cde_reset_sync u_core_stage0 (
     .clk         (clk_core),
     .async_rst_n (core_source_n),
+    .release_in  (1'b1),
     .sync_rst_n  (core_stage0_n)
   );
 
   cde_reset_sync u_core_stage1 (
     .clk         (clk_core),
-    .async_rst_n (core_stage0_n),
+    .async_rst_n (core_source_n),
+    .release_in  (core_stage0_n),
     .sync_rst_n  (core_stage1_n)
   );
 
   cde_reset_sync u_core_stage2 (
     .clk         (clk_core),
-    .async_rst_n (core_stage1_n),
+    .async_rst_n (core_source_n),
+    .release_in  (core_stage1_n),
     .sync_rst_n  (core_stage2_n)
   );
 
   cde_reset_sync u_core_reset (
     .clk         (clk_core),
-    .async_rst_n (core_stage2_n),
+    .async_rst_n (core_source_n),
+    .release_in  (core_stage2_n),
     .sync_rst_n  (core_rst_n)
   );
 
   for (genvar head = 0; head < HEADS; head++) begin : g_head
     cde_reset_sync u_head_reset (
       .clk         (clk_core),
-      .async_rst_n (core_stage2_n),
+      .async_rst_n (core_source_n),
+      .release_in  (core_stage2_n),
       .sync_rst_n  (head_rst_n[head])
     );
   end
@@ -72,13 +79,15 @@ module cde_reset_ctrl
   // port resets, placed at the north and east edges
   cde_reset_sync u_axi_reset (
     .clk         (clk_core),
-    .async_rst_n (core_stage2_n),
+    .async_rst_n (core_source_n),
+    .release_in  (core_stage2_n),
     .sync_rst_n  (axi_rst_n)
   );
 
   cde_reset_sync u_axis_reset (
     .clk         (clk_core),
-    .async_rst_n (core_stage2_n),
+    .async_rst_n (core_source_n),
+    .release_in  (core_stage2_n),
     .sync_rst_n  (axis_rst_n)
   );
 

@@ -1,19 +1,22 @@
 module cde_reset_sync (
   input  logic clk,
   input  logic async_rst_n,
+  input  logic release_in,
   output logic sync_rst_n
 );
 
-  logic stage1;
-  logic stage2;
+  // Kept apart, because synthesis would otherwise merge the equal stages of the
+  // per-head and port resets into one flop that drives the whole die.
+  (* keep *) logic stage1;
+  (* keep *) logic stage2;
 
-  // asserted at once, released after two edges of clk
+  // asserted at once, released two edges after release_in is high
   always_ff @(posedge clk or negedge async_rst_n) begin
     if (!async_rst_n) begin
       stage1 <= 1'b0;
       stage2 <= 1'b0;
     end else begin
-      stage1 <= 1'b1;
+      stage1 <= release_in;
       stage2 <= stage1;
     end
   end
