@@ -382,8 +382,9 @@ with flops, scan and repair buffers. At 53 % utilization the head needs (4,000
 + 6,586) / 0.53 = 19,970 um2. Its height is fixed at 166.6 um to match a table
 strip (snapped to the 0.27 um rows), so the width is 19,970 / 166.6 = 120 um.
 The width follows the first synthesis as ``W = (A_cells + 6,586) / (0.53 x
-166.6)``, which adds 11.3 um per 1,000 um2 of cells. The cell area and the
-final width are to be measured.
+166.6)``, which adds 11.3 um per 1,000 um2 of cells. The first synthesis at 4
+lanes gave 5,597.6 um2 of cells (38,208 cells), and with the taps the head is
+143.856 x 166.6 um (run head-placement-5a87341).
 
 Inside a head the data flow from the read edge to the stream edge. The four
 tile-buffer macros form a 2 x 2 block at the stream edge, mirrored so that
@@ -620,7 +621,7 @@ clock skew and insertion, clock slew, and the PLL keep-out.
 Planned and measured figures
 ----------------------------
 
-No run has produced these figures yet.
+Measured figures name their run in ``runs/``. Placed timing uses ideal clocks.
 
 .. list-table::
    :header-rows: 1
@@ -632,11 +633,12 @@ No run has produced these figures yet.
    * - head cells
      - about 24,000
      - 24,000
-     - to be measured
+     - 38,208 after synthesis (head-placement-5a87341)
    * - head size
      - 53 % utilization
      - 120 x 166.6 um
-     - to be measured
+     - 143.856 x 166.6 um, 52.7 % at floorplan, 54.0 % placed
+       (head-placement-5a87341)
    * - outline
      - aspect at most 1.3
      - 360 x 410 um (1.14)
@@ -644,15 +646,15 @@ No run has produced these figures yet.
    * - lookup latency
      - at most 8 cycles
      - 7 cycles
-     - to be measured
+     - 7 cycles (``tests/unit/table``)
    * - workload
      - at least 7,800 pixels per 1,000 cycles
      - 8,000 less boundary bubbles
-     - to be measured
+     - 8,000 (``+test=workload``)
    * - one head alone
      - at least 97.5% of ``PIXEL_LANES`` x 1,000 pixels per 1,000 cycles
      - 4,000 less boundary bubbles
-     - to be measured
+     - 4,000 (``+test=one_head``)
    * - clock insertion
      - at most 595 ps
      - 230 + 270 ps

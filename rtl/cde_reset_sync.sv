@@ -5,10 +5,8 @@ module cde_reset_sync (
   output logic sync_rst_n
 );
 
-  // Kept apart, because synthesis would otherwise merge the equal stages of the
-  // per-head and port resets into one flop that drives the whole die.
-  (* keep *) logic stage1;
-  (* keep *) logic stage2;
+  logic stage1;
+  logic stage2;
 
   // asserted at once, released two edges after release_in is high
   always_ff @(posedge clk or negedge async_rst_n) begin

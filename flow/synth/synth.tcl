@@ -41,6 +41,14 @@ tee -q -o $out/reports/synth_modules.rpt stat
 
 # Flat mapping
 flatten
+
+# Reset synchronizer stages
+# Each head and port has a reset flop of its own beside it. Their inputs are
+# equal, so they are kept, or they would merge into one flop whose net crosses
+# the die.
+select -set reset_stages {w:*u_reset_ctrl.*stage*} {%ci1} {t:$adff} {%i}
+setattr -set keep 1 @reset_stages
+
 opt -full
 if {$::env(CLOCK_GATING)} {
   clockgate -pos ICGx1_ASAP7_75t_$vt ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATING_MIN_FLOPS)
@@ -85,7 +93,7 @@ yosys cd ..
 
 # Netlist clean-up
 setundef -zero
-hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$vt H -locell TIELOx1_ASAP7_75t_$vt L
+hilomap -hicell TIEHIx1_ASAP7_75t_$vt H -locell TIELOx1_ASAP7_75t_$vt L
 opt_clean -purge
 insbuf -buf BUFx2_ASAP7_75t_$vt A Y
 check -assert

@@ -1,0 +1,50 @@
+Runs
+====
+
+Each row is one run that decided something. Figures are at SS with the
+``func`` constraints. Until the clock tree is built the clocks are ideal,
+so hold is not yet judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - `head-placement-trials <head-placement-trials.rst>`_
+     - ``cde_head``
+     - working tree
+     - placement
+     - -307 to +2.5
+     - see record
+     - not run
+     - not run
+     - not run
+     - 43,286 cells, 152.064 x 166.6 um
+   * - `head-placement-5a87341 <head-placement-5a87341.rst>`_
+     - ``cde_head``
+     - 5a87341
+     - placement
+     - -24.5
+     - -32.3
+     - not run
+     - not run
+     - not run
+     - 38,208 cells (5,597.6 um2), 143.856 x 166.6 um
+   * - `top-placement-fad3f17 <top-placement-fad3f17.rst>`_
+     - ``cde_top``
+     - fad3f17
+     - placement
+     - -37.6
+     - -109.3
+     - not run
+     - not run
+     - not run
+     - 22,818 cells, 405.216 x 413.370 um
