@@ -45,8 +45,8 @@ set_case_analysis 1 [get_ports test_mode]
 set core_period 888.9
 set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}] $core_period
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
-set_max_delay -ignore_clock_latency -through [get_pins u_pll/lock] $core_period
-set_false_path -hold -through [get_pins u_pll/lock]
+set_max_delay -ignore_clock_latency -from [get_pins u_pll/lock] $core_period
+set_false_path -hold -from [get_pins u_pll/lock]
 
 # port environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
