@@ -67,7 +67,9 @@ set pll_corridor_layer M4
 # channels are not fenced. As fences they left the crossbar and the head
 # control logic, which serve every channel, no free rows near the spine, and
 # about 4,000 cells stayed over the heads after global placement. The table
-# logic reaches its channels through the SRAM pins.
+# logic reaches its channels through the SRAM pins. The reset flops of each head
+# and port stay out of the register band, so that each can stand beside the
+# pin that it drives.
 set output_stage_width 40.0
 set region_cells {
   read_ingress {u_read_merge.* head_rdata* head_rlast* head_arready* m_axi_*}
@@ -75,7 +77,7 @@ set region_cells {
   stream_east {u_stream_east.*}
   stream_center {u_stream_center.* east_data* center_data* center_valid*}
   stream_output {u_stream_output.* m_axis_* output_valid*}
-  registers {u_reg_port.* u_reg_cdc.* u_pll_ctrl.* u_core_regs.* u_epoch_seq.* u_reset_ctrl.* reg_* pll_* access_* core_*}
+  registers {u_reg_port.* u_reg_cdc.* u_pll_ctrl.* u_core_regs.* u_epoch_seq.* u_reset_ctrl.u_reg_reset.* u_reset_ctrl.u_core_* u_reset_ctrl.core_* reg_* pll_* access_* core_*}
 }
 
 # Pins
