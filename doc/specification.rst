@@ -642,7 +642,7 @@ Measured figures name their run in ``runs/``. Placed timing uses ideal clocks.
    * - outline
      - aspect at most 1.3
      - 360 x 410 um (1.14)
-     - to be measured
+     - 405.216 x 413.370 um (1.020), run top-placement
    * - lookup latency
      - at most 8 cycles
      - 7 cycles

@@ -38,7 +38,7 @@ so hold is not yet judged.
      - not run
      - not run
      - 38,208 cells (5,597.6 um2), 143.856 x 166.6 um
-   * - `top-placement-fad3f17 <top-placement-fad3f17.rst>`_
+   * - `top-placement <top-placement.rst>`_
      - ``cde_top``
      - fad3f17
      - placement
@@ -48,3 +48,33 @@ so hold is not yet judged.
      - not run
      - not run
      - 22,818 cells, 405.216 x 413.370 um
+   * - `head-placement-1e10ee4 <head-placement-1e10ee4.rst>`_
+     - ``cde_head``
+     - 1e10ee4
+     - placement
+     - +6.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 38,208 cells (5,597.6 um2), 143.856 x 166.6 um
+   * - `top-placement <top-placement.rst>`_
+     - ``cde_top``
+     - cf44f08
+     - placement
+     - -55.2
+     - -55.2
+     - not run
+     - not run
+     - not run
+     - 23,739 cells, 405.216 x 413.370 um
+   * - `top-placement <top-placement.rst>`_
+     - ``cde_top``
+     - 901eacc
+     - placement
+     - +9.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 22,900 cells, 405.216 x 413.370 um

@@ -1,5 +1,5 @@
-Top placement with the head abstract, commit fad3f17
-====================================================
+Top placement with the head abstract, commits fad3f17 to 901eacc
+================================================================
 
 ``make place-head abstract-head place-top check-floorplan-top
 check-floorplan-top-fault`` on a clean checkout of commit fad3f17, at SS with
@@ -57,9 +57,48 @@ apart in synthesis and gives each tie its own cell. The trial run on the
 working tree gave -13.7 ps on the same path, with a different placement of
 that flop. The worst slack is within the 44 ps (5%) that the trial allows.
 
+Two more runs followed. At commit cf44f08, with the reset flops kept apart by
+synthesis and a tie cell per constant, the worst path still ended at a head's
+``rst_n`` (-55.2 ps into ``u_head0``): head 0's reset flop had been fenced
+into the south band with the other register logic, 116 ps of wire away. At
+commit 901eacc the reset flops of each head and port stay out of that fence,
+and the placer puts each beside the pin that it drives. ``make place-top``,
+8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fad3f17
+     - cf44f08
+     - 901eacc
+   * - placed cells, no taps
+     - 22,818
+     - 23,739
+     - 22,900
+   * - WNS / TNS (ps)
+     - -37.6 / -109.3
+     - -55.2 / -55.2
+     - +9.8 / 0
+   * - worst endpoint
+     - ``u_head3/rst_n``
+     - ``u_head0/rst_n``
+     - ``east_data[64]`` (stream merge)
+
+From the last run's report::
+
+    wns max 0.00
+    worst slack max 9.78
+    east_data[64]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  812.10  802.32    9.78 (MET)
+    u_head3/read_rvalid (cde_head)        475.73  456.66   19.07 (MET)
+
+The last run still has 13 slew misses on placement buffers (up to 366 ps
+against 320), which repair leaves for the clock-tree stage. Vt mix 94.5% LVT,
+5.5% RVT, 0.1% SLVT. The floorplan check passes all nine items.
+
 Not run: clock tree, hold, global route, IR drop. The table logic is not
 fenced into the spine channel, because exclusive regions there left the
 crossbar no free rows.
 
-.. image:: images/top-place-fad3f17.png
+.. image:: images/top-place-901eacc.png
    :width: 300
