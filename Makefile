@@ -55,15 +55,19 @@ export CLOCK_GATING ?= 1
 export CLOCK_GATING_MIN_FLOPS ?= 8
 
 .PHONY: all synth-head floorplan-head place-head image-head cts-head abstract-head check-floorplan-head check-floorplan-fault \
-	synth-top floorplan-top place-top image-top check-floorplan-top check-floorplan-top-fault lint signoff-design signoff-early ci clean-head clean-top
+	synth-top floorplan-top place-top image-top check-floorplan-top check-floorplan-top-fault lint signoff-design signoff-early ci clean-head clean-top \
+	cts-head route-head final-head cts-top route-top final-top signoff
 
-all: place-head place-top
+all: final-head abstract-head final-top
 
 # Head
 HEAD := $(BUILD)/cde_head
 HEAD_SDC ?= flow/cde_head/func.sdc
 HEAD_MACROS := fakeram7_64x256 fakeram7_128x64
-HEAD_FLOW := $(wildcard flow/lib/*.tcl) flow/cde_head/setup.tcl
+# Each stage's stamp holds the flow files that the stage sources.
+FLOW_BASE := flow/lib/setup.tcl flow/lib/reports.tcl flow/lib/database.tcl
+FLOW_CLOCK := flow/lib/placement.tcl flow/lib/clock.tcl flow/scan.tcl
+HEAD_FLOW := $(FLOW_BASE) flow/cde_head/setup.tcl
 
 synth-head: $(HEAD)/synth.v
 floorplan-head: $(HEAD)/2_floorplan.odb
@@ -97,12 +101,53 @@ $(HEAD)/reports/3_place.png: $(HEAD)/3_place.odb $(STAMPS)/layout_image.sha256
 image-head: $(HEAD)/reports/3_place.png
 
 cts-head: $(HEAD)/4_cts.odb
+route-head: $(HEAD)/5_route.odb
+final-head: $(HEAD)/6_final.odb $(HEAD)/6_final.gds $(HEAD)/reports/6_final.png
 
-$(eval $(call content_stamp,head_cts,$(HEAD_SDC) $(HEAD_FLOW) flow/cde_head/clock.tcl,$(HEAD_SDC) $(OPENROAD_VERSION)))
+$(eval $(call content_stamp,head_cts,$(HEAD_SDC) $(HEAD_FLOW) $(FLOW_CLOCK) flow/cde_head/clock.tcl,$(HEAD_SDC) $(OPENROAD_VERSION)))
+$(eval $(call content_stamp,head_global_route,$(HEAD_SDC) $(HEAD_FLOW) flow/lib/placement.tcl flow/lib/global_route.tcl,$(HEAD_SDC) $(OPENROAD_VERSION)))
+$(eval $(call content_stamp,head_route,$(HEAD_SDC) $(HEAD_FLOW) flow/lib/detail_route.tcl,$(HEAD_SDC) $(OPENROAD_VERSION)))
+$(eval $(call content_stamp,head_final,$(HEAD_SDC) $(HEAD_FLOW) flow/lib/final.tcl,$(HEAD_SDC) $(OPENROAD_VERSION)))
 
 $(HEAD)/4_cts.odb: $(HEAD)/3_place.odb $(STAMPS)/head_cts.sha256
 	$(call run,$(HEAD)/logs/4_cts.log,BUILD_DIR=$(HEAD) SDC_FILE=$(HEAD_SDC) $(OPENROAD) flow/cde_head/clock.tcl)
 	@cat $(HEAD)/reports/4_cts_cells.rpt
+
+$(HEAD)/5_1_global_route.odb: $(HEAD)/4_cts.odb $(STAMPS)/head_global_route.sha256
+	$(call run,$(HEAD)/logs/5_1_global_route.log,LEVEL=cde_head BUILD_DIR=$(HEAD) SDC_FILE=$(HEAD_SDC) $(OPENROAD) flow/lib/global_route.tcl)
+	@head -3 $(HEAD)/reports/5_1_route_timing.rpt
+
+$(HEAD)/5_route.odb: $(HEAD)/5_1_global_route.odb $(STAMPS)/head_route.sha256
+	$(call run,$(HEAD)/logs/5_route.log,LEVEL=cde_head BUILD_DIR=$(HEAD) SDC_FILE=$(HEAD_SDC) $(OPENROAD) flow/lib/detail_route.tcl)
+	@cat $(HEAD)/reports/5_route_cells.rpt
+
+# The ECO stage, once there is one, takes the place of the routed database here.
+HEAD_FINAL_SOURCE ?= 5_route
+
+$(HEAD)/6_final.odb: $(HEAD)/$(HEAD_FINAL_SOURCE).odb $(STAMPS)/head_final.sha256
+	$(call run,$(HEAD)/logs/6_final.log,LEVEL=cde_head BUILD_DIR=$(HEAD) SDC_FILE=$(HEAD_SDC) \
+		FINAL_SOURCE=$(HEAD_FINAL_SOURCE) $(OPENROAD) flow/lib/final.tcl)
+
+# GDS
+# The fakeram views have no layout, so their cells stay empty in the stream.
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+STD_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# $(call stream_gds,level dir,design,lefs,gds files)
+define stream_gds
+	$(call run,$(1)/logs/6_gds.log,python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+		--output $(1)/klayout.lyt --lef-files $(3) --reference-dir $(1) && \
+		GDS_ALLOW_EMPTY='fakeram.*|cde_pll' $(KLAYOUT) -rd design_name=$(2) -rd in_def=$(1)/6_final.def -rd in_files="$(4)" \
+		-rd seal_file="" -rd out_file=$(1)/6_final.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py)
+endef
+
+$(HEAD)/6_final.gds: $(HEAD)/6_final.odb
+	$(call stream_gds,$(HEAD),cde_head,$(STD_LEFS) $(foreach m,$(HEAD_MACROS),$(LEF_DIR)/$(m).lef),$(STD_GDS))
+
+$(HEAD)/reports/6_final.png: $(HEAD)/6_final.odb $(STAMPS)/layout_image.sha256
+	$(call run,$(HEAD)/logs/6_final_image.log,$(KLAYOUT) -r flow/lib/layout_image.py -rd layout=$(HEAD)/6_final.def \
+		-rd lefs="$(STD_LEFS) $(foreach m,$(HEAD_MACROS),$(LEF_DIR)/$(m).lef)" -rd png=$@ -rd width=600 -rd height=660)
 
 check-floorplan-head: $(HEAD)/3_place.odb
 	$(call run,$(HEAD)/logs/floorplan_check.log,BUILD_DIR=$(HEAD) LEVEL=cde_head DATABASE=$< $(OPENROAD) flow/checks/floorplan_check.tcl)
@@ -121,7 +166,7 @@ check-floorplan-fault: $(HEAD)/3_place.odb
 
 # Abstract for the top, one corner a session
 # The LEF is written in the slow corner's session.
-ABSTRACT_STAGE ?= 3_place
+ABSTRACT_STAGE ?= 6_final
 
 abstract-head: $(foreach corner,ss tt ff,$(HEAD)/cde_head_$(corner).lib) $(HEAD)/cde_head.lef
 
@@ -153,7 +198,7 @@ $(TOP)/synth.v: $(STAMPS)/top_synth.sha256
 	@cat $(TOP)/reports/synth_cells.rpt
 
 TOP_SDC ?= flow/cde_top/func.sdc
-TOP_FLOW := $(wildcard flow/lib/*.tcl) flow/cde_top/setup.tcl
+TOP_FLOW := $(FLOW_BASE) flow/cde_top/setup.tcl
 TOP_VIEWS := views/cde_pll.lef views/cde_pll_ss.lib
 HEAD_VIEWS := $(HEAD)/cde_head.lef $(HEAD)/cde_head_ss.lib
 
@@ -162,7 +207,7 @@ place-top: $(TOP)/3_place.odb $(TOP)/reports/3_place.png
 
 $(eval $(call content_stamp,top_floorplan,$(TOP_SDC) $(TOP_FLOW) $(TOP_VIEWS) flow/cde_top/floorplan.tcl flow/cde_top/pdn.tcl \
 	flow/cde_top/bumps.toml,$(TOP_SDC) $(OPENROAD_VERSION)))
-$(eval $(call content_stamp,top_place,$(TOP_SDC) $(TOP_FLOW) $(TOP_VIEWS) flow/cde_top/place.tcl flow/scan.tcl,\
+$(eval $(call content_stamp,top_place,$(TOP_SDC) $(TOP_FLOW) $(TOP_VIEWS) flow/lib/placement.tcl flow/cde_top/place.tcl flow/scan.tcl,\
 	$(TOP_SDC) $(OPENROAD_VERSION)))
 
 $(TOP)/2_floorplan.odb: $(TOP)/synth.v $(HEAD_VIEWS) $(STAMPS)/top_floorplan.sha256
@@ -179,6 +224,42 @@ $(TOP)/reports/3_place.png: $(TOP)/3_place.odb $(HEAD_VIEWS) $(STAMPS)/layout_im
 		-rd png=$@ -rd width=600 -rd height=610)
 
 image-top: $(TOP)/reports/3_place.png
+
+cts-top: $(TOP)/4_cts.odb
+route-top: $(TOP)/5_route.odb
+final-top: $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/reports/6_final.png
+
+$(eval $(call content_stamp,top_cts,$(TOP_SDC) $(TOP_FLOW) $(TOP_VIEWS) $(FLOW_CLOCK) flow/cde_top/clock.tcl,$(TOP_SDC) $(OPENROAD_VERSION)))
+$(eval $(call content_stamp,top_global_route,$(TOP_SDC) $(TOP_FLOW) $(TOP_VIEWS) flow/lib/placement.tcl flow/lib/global_route.tcl,$(TOP_SDC) $(OPENROAD_VERSION)))
+$(eval $(call content_stamp,top_route,$(TOP_SDC) $(TOP_FLOW) $(TOP_VIEWS) flow/lib/detail_route.tcl,$(TOP_SDC) $(OPENROAD_VERSION)))
+$(eval $(call content_stamp,top_final,$(TOP_SDC) $(TOP_FLOW) $(TOP_VIEWS) flow/lib/final.tcl,$(TOP_SDC) $(OPENROAD_VERSION)))
+
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(HEAD_VIEWS) $(STAMPS)/top_cts.sha256
+	$(call run,$(TOP)/logs/4_cts.log,BUILD_DIR=$(TOP) HEAD_DIR=$(HEAD) SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/cde_top/clock.tcl)
+	@cat $(TOP)/reports/4_cts_cells.rpt
+
+$(TOP)/5_1_global_route.odb: $(TOP)/4_cts.odb $(STAMPS)/top_global_route.sha256
+	$(call run,$(TOP)/logs/5_1_global_route.log,LEVEL=cde_top BUILD_DIR=$(TOP) HEAD_DIR=$(HEAD) SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/lib/global_route.tcl)
+	@head -3 $(TOP)/reports/5_1_route_timing.rpt
+
+$(TOP)/5_route.odb: $(TOP)/5_1_global_route.odb $(STAMPS)/top_route.sha256
+	$(call run,$(TOP)/logs/5_route.log,LEVEL=cde_top BUILD_DIR=$(TOP) HEAD_DIR=$(HEAD) SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/lib/detail_route.tcl)
+	@cat $(TOP)/reports/5_route_cells.rpt
+
+TOP_FINAL_SOURCE ?= 5_route
+
+$(TOP)/6_final.odb: $(TOP)/$(TOP_FINAL_SOURCE).odb $(STAMPS)/top_final.sha256
+	$(call run,$(TOP)/logs/6_final.log,LEVEL=cde_top BUILD_DIR=$(TOP) HEAD_DIR=$(HEAD) SDC_FILE=$(TOP_SDC) \
+		FINAL_SOURCE=$(TOP_FINAL_SOURCE) $(OPENROAD) flow/lib/final.tcl)
+
+TOP_LEFS := $(STD_LEFS) $(foreach m,$(TOP_MACROS),$(LEF_DIR)/$(m).lef) $(HEAD)/cde_head.lef $(CURDIR)/views/cde_pll.lef
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(HEAD)/6_final.gds
+	$(call stream_gds,$(TOP),cde_top,$(TOP_LEFS),$(STD_GDS) $(HEAD)/6_final.gds)
+
+$(TOP)/reports/6_final.png: $(TOP)/6_final.odb $(STAMPS)/layout_image.sha256
+	$(call run,$(TOP)/logs/6_final_image.log,$(KLAYOUT) -r flow/lib/layout_image.py -rd layout=$(TOP)/6_final.def \
+		-rd lefs="$(TOP_LEFS)" -rd png=$@ -rd width=600 -rd height=610)
 
 check-floorplan-top: $(TOP)/3_place.odb
 	$(call run,$(TOP)/logs/floorplan_check.log,HEAD_DIR=$(HEAD) DATABASE=$< $(OPENROAD) flow/checks/top_floorplan_check.tcl)
@@ -215,6 +296,23 @@ signoff-design:
 	signoff run signoff/cde_top.toml -j $(NUM_THREADS) --only lock,design,bench,mutants $(call signoff_out,cde_top) || status=1; \
 	exit $$status
 
+# Full sign-off
+# Both levels to GDS, the command on each, then the project's own checks of the
+# targets that the command does not measure, all on the final layouts. Every
+# step runs, so one report shows every miss.
+OWN_CHECKS := flat-timing check-layout scan-shift-sim reset-x-sim check-lookup-latency
+OWN_CHECK_FAULTS := $(addsuffix -fault,$(OWN_CHECKS))
+FINAL_NETLISTS := HEAD_NETLIST=$(HEAD)/6_final.v TOP_NETLIST=$(TOP)/6_final.v
+
+signoff: final-head abstract-head final-top
+	@status=0; \
+	signoff run signoff/cde_head.toml -j $(NUM_THREADS) $(call signoff_out,cde_head) || status=1; \
+	signoff run signoff/cde_top.toml -j $(NUM_THREADS) $(call signoff_out,cde_top) || status=1; \
+	for check in $(OWN_CHECKS) $(OWN_CHECK_FAULTS); do \
+		$(MAKE) --no-print-directory $(FINAL_NETLISTS) $$check || { echo "$$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
 # CI places the head only. The top is judged on its synthesized netlist, with
 # the head's views from its placed database.
 signoff-early: $(HEAD)/3_place.odb $(TOP)/synth.v abstract-head
@@ -226,5 +324,11 @@ signoff-early: $(HEAD)/3_place.odb $(TOP)/synth.v abstract-head
 # Every step runs, so one CI report shows every miss.
 CI_STEPS := lint signoff-design place-head check-floorplan-head check-floorplan-fault synth-top signoff-early
 
+# CI stops at placement, so the top's early run takes the head's views from
+# its placed database.
 ci:
-	@status=0; for step in $(CI_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; exit $$status
+	@status=0; for step in $(CI_STEPS); do $(MAKE) --no-print-directory ABSTRACT_STAGE=3_place $$step || status=1; done; \
+	exit $$status
+
+# Own target checks and simulations, one file per area
+include $(wildcard flow/checks/*.mk tests/*/*.mk)

@@ -1,4 +1,4 @@
-include = "signoff/cde_top.limits.toml"
+include = ["signoff/cde_top.limits.toml", "flow/cde_top/bumps.toml"]
 design = "design.json"
 
 [[macro]]
@@ -24,10 +24,11 @@ synth = "build/cde_top/synth.v"
 odb = "build/cde_top/6_final.odb"
 gds = "build/cde_top/6_final.gds"
 
-# The head is a hardened block: its views come from the placed head.
+# The head is a hardened block: its views come from the routed head.
 [[macro]]
 name = "cde_head"
 lef = "build/cde_head/cde_head.lef"
+gds = "build/cde_head/6_final.gds"
 lib = { slow = "build/cde_head/cde_head_ss.lib", typical = "build/cde_head/cde_head_tt.lib", fast = "build/cde_head/cde_head_ff.lib" }
 
 # modes

@@ -16,10 +16,20 @@ proc set_driving_cell {args} {
   set ports [lsearch -all -inline -not -exact [lindex $args end] [get_ports clk]]
   sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
 }
-load_stage [stage_path $::env(ABSTRACT_STAGE)] [level_sdc]
+set stage $::env(ABSTRACT_STAGE)
+if {$stage ne "3_place"} {
+  set ::clock_tree_built 1
+}
+load_stage [stage_path $stage] [level_sdc]
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
-estimate_parasitics -placement
+
+# A routed stage is extracted, a placed one estimated.
+if {[string match {[56]_*} $stage]} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 set view_name ${design}_[string tolower $corner]
 write_timing_model -library_name $view_name $::env(BUILD_DIR)/$view_name.lib

@@ -28,12 +28,13 @@ set core_height [expr {floor(($die_height - 2 * $core_margin) / $row_height + 1e
 set rows [expr {round($core_height / $row_height)}]
 set tap_master_db [[ord::get_db] findMaster $tap_master]
 set tap_area [expr {double([$tap_master_db getWidth]) * [$tap_master_db getHeight] / $dbu / $dbu}]
+set cell_area [expr {$cell_area * $cell_growth}]
 set core_width [expr {($cell_area + $macro_area) / $target_utilization / $core_height}]
 set tap_area_total [expr {$rows * (ceil($core_width / $tap_distance) + 2) * $tap_area}]
 set core_width [expr {($cell_area + $macro_area + $tap_area_total) / $target_utilization / $core_height}]
 set die_width [snap_up [expr {$core_width + 2 * $core_margin}] $width_grid]
 set core_width [snap [expr {$die_width - 2 * $core_margin}] $site_width]
-puts [format "outline: cells %.1f um2, macros %.1f um2, taps %.1f um2, die %.3f x %.3f um, %d rows" \
+puts [format "outline: cells with growth %.1f um2, macros %.1f um2, taps %.1f um2, die %.3f x %.3f um, %d rows" \
   $cell_area $macro_area $tap_area_total $die_width $die_height $rows]
 
 initialize_floorplan -site asap7sc7p5t \

@@ -10,6 +10,10 @@ set level_sdc_default [file dirname [info script]]/func.sdc
 # utilization.
 set die_height 166.6
 set target_utilization 0.53
+# The clock tree, hold buffers and repairs add cell area after synthesis. The
+# factor is the growth measured from the synthesized to the clock-tree head
+# (5,597 to 6,139 um2 in the first full pass), with a point for routing.
+set cell_growth 1.11
 set core_margin 1.08
 set row_height 0.27
 set site_width 0.054
@@ -20,8 +24,8 @@ set width_grid 0.432
 # is mirrored, so both columns face their pins into one vertical channel that
 # holds the read multiplexer and the write data fan-out.
 set tile_master fakeram7_64x256
-set tile_channel 20.0
-set stream_strip 10.0
+set tile_channel 30.0
+set stream_strip 14.0
 set stream_region_cells {u_stream.*}
 set descriptor_master fakeram7_128x64
 set descriptor_margin 8.0
@@ -64,4 +68,35 @@ proc constrain_pins {} {
   }
   set_io_pin_constraint -pin_names $stream_edge -region bottom:*
   set_io_pin_constraint -pin_names $read_edge -region left:*
+}
+
+# Clock tree
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+# Long wires of the tree are buffered as it is built. Without that, a fenced
+# group of leaves at the stream edge hung 140 ps of wire behind its parent.
+set clock_options {-sink_clustering_size 20 -sink_clustering_max_diameter 40 -repair_clock_nets}
+
+# Repair
+set setup_margin 10
+set hold_margin 8
+set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Global route
+# M2 and M3 carry the cells' pin access, so they keep more of their tracks
+# free than the upper layers do. M4 to M6 carry the tile buffer's 2,000 data
+# wires through its channel and over the SRAMs, and keep nearly all of theirs.
+set route_adjustments {M2 0.3 M3 0.2 M4-M6 0.05}
+
+# Fill, with decaps first where they fit
+# Each Vt flavor has its own implant, so every flavor needs its own fill.
+set fill_cells {}
+foreach tag {L R SL} {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${master}_ASAP7_75t_$tag
+  }
+}
+
+proc read_level_kit {corners} {
+  read_kit $corners $::macros
 }

@@ -1,72 +1,231 @@
-# Top clock tree
+# Top clock tree, then setup and hold repair at SS and FF
 source [file dirname [info script]]/../lib/setup.tcl
 source [file dirname [info script]]/../lib/reports.tcl
 source [file dirname [info script]]/../lib/database.tcl
+source [file dirname [info script]]/../lib/placement.tcl
+source [file dirname [info script]]/../lib/clock.tcl
 source [file dirname [info script]]/../scan.tcl
 source [file dirname [info script]]/setup.tcl
 
-read_top_kit SS
+read_top_kit {SS FF}
 load_stage [stage_path 3_place] [level_sdc]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Sinks off the root
+# The SRAM clock pins and the forwarded clocks are hung on leaf copies of the
+# register tree afterwards, and the heads get branches of their own.
+set detached [detach_sram_clocks $macros]
+set forwarded [detach_forwarded_clocks $forwarded_clocks]
+set heads [instances_of $head_master]
+foreach head $heads {
+  [$head findITerm clk] disconnect
+}
+
+# Trunk
+# The tree builder takes no macro pin as a root, so the PLL output first gets
+# a buffered trunk of our own. It leaves the ring east in the south band, turns
+# north in the bank channel nearest the spine's center, and runs east along the
+# stream band to the center of the cross, where the builder's tree starts. A
+# buffer stands at each corner and at least every trunk_step.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pll_clock [[$block findInst $pll_instance] findITerm clk_out]
+lassign [box_center [$pll_clock getBBox]] pll_x pll_y
+lassign [region_box stream_center] center_x0 center_y0 center_x1 center_y1
+set start_x [expr {$pll_x / double($dbu) + $pll_ring + 2.0}]
+set start_y [expr {$pll_y / double($dbu)}]
+set center_x [expr {($center_x0 + $center_x1) / 2}]
+set center_y [expr {($center_y0 + $center_y1) / 2}]
 
-# SRAM clock pins off the tree
-# The tree builder would give the strips a macro tree of their own, with an
-# insertion delay apart from the flops. They are hung on a flop leaf instead.
-set sram_clocks {}
-foreach sram [instances_of $bank_master] {
-  set pin [$sram findITerm clk]
-  lappend sram_clocks [list $sram [$pin getNet]]
-  $pin disconnect
+set edges {}
+foreach bank [instances_of $bank_master] {
+  set box [$bank getBBox]
+  if {[$box yMax] / double($dbu) < $center_y} {
+    lappend edges [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+  }
+}
+set edges [lsort -real -index 0 $edges]
+set channel_x ""
+for {set index 1} {$index < [llength $edges]} {incr index} {
+  set left [lindex $edges [expr {$index - 1}] 1]
+  set right [lindex $edges $index 0]
+  if {$right - $left > 2 * $macro_halo} {
+    set x [expr {($left + $right) / 2}]
+    if {$channel_x eq "" || abs($x - $center_x) < abs($channel_x - $center_x)} {
+      set channel_x $x
+    }
+  }
+}
+if {$channel_x eq ""} {
+  error "no bank channel for the clock trunk"
 }
 
-# Tree
-# Clock wires are estimated on M5, which the trunk uses, instead of the
-# platform's average clock resistance.
+set corners [list $start_x $start_y $channel_x $start_y $channel_x $center_y $center_x $center_y]
+set trunk_points [list [list $start_x $start_y]]
+foreach {x0 y0} [lrange $corners 0 end-2] {x1 y1} [lrange $corners 2 end] {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set steps [expr {max(1, int(ceil($length / $trunk_step)))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    lappend trunk_points [list [expr {$x0 + ($x1 - $x0) * $step / $steps}] [expr {$y0 + ($y1 - $y0) * $step / $steps}]]
+  }
+}
+
+# The resizer finds no driver on a macro pin, so the trunk is built in the
+# database directly and all the PLL output's loads move to its end.
+set pll_net [$pll_clock getNet]
+set loads [lsearch -all -inline -not -exact [$pll_net getITerms] $pll_clock]
+set trunk_net $pll_net
+set index 0
+foreach point $trunk_points {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] clkbuf_trunk_$index]
+  [$buffer findITerm A] connect $trunk_net
+  set trunk_net [odb::dbNet_create $block clknet_trunk_$index]
+  $trunk_net setSigType CLOCK
+  [$buffer findITerm Y] connect $trunk_net
+  lassign $point x y
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  join_region $buffer
+  incr index
+}
+foreach load $loads {
+  $load disconnect
+  $load connect $trunk_net
+}
+puts "clock trunk: [llength $trunk_points] buffers from ($start_x, $start_y) over x = $channel_x to ($center_x, $center_y)"
+
+# Register root and head branches
+# The trunk's end drives the root of the register tree and a buffer for each
+# head, placed at the head's clock pin. The register tree must
+# reach the top's flops when the heads' own trees reach theirs, so delay
+# buffers go ahead of its root below.
+proc clock_buffer {name master input x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block clknet_[string range $name 7 end]]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  join_region $buffer
+  return $buffer
+}
+
+set register_loads [$trunk_net getITerms]
+set register_root [clock_buffer clkbuf_registers $trunk_buffer $trunk_net $center_x $center_y]
+set register_net [[$register_root findITerm Y] getNet]
+foreach load $register_loads {
+  if {[$load isInputSignal] && [$load getInst] ne $register_root} {
+    $load disconnect
+    $load connect $register_net
+  }
+}
+foreach head $heads {
+  set pin [$head findITerm clk]
+  lassign [box_center [$pin getBBox]] x y
+  set branch [clock_buffer clkbuf_[$head getName] $head_buffer $trunk_net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  $pin connect [[$branch findITerm Y] getNet]
+}
+
+# Register tree
+# The tree builder takes no macro pin as a root and would balance the heads
+# against the flops by their Liberty insertion delays, which put 420 ps of
+# delay buffers ahead of the flops in a trial. The core clock is defined at the
+# register root while the tree is built, and the forwarded clocks, which stop
+# the builder (CTS-0114), are taken out until the SDC is read again below.
+delete_generated_clock [get_clocks $forwarded_clocks]
+create_clock -name clk_core -period [get_property [get_clocks clk_core] period] [get_pins clkbuf_registers/Y]
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable
-
-# Each SRAM takes the leaf net of the nearest ungated flop of its own root net.
-foreach entry $sram_clocks {
-  lassign $entry sram root
-  lassign [$sram getLocation] sram_x sram_y
-  set best ""
-  set best_distance 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} {
-      continue
-    }
-    set leaf [[$inst findITerm CLK] getNet]
-    if {$leaf eq "NULL" || [clock_root $inst] ne [$root getName]} {
-      continue
-    }
-    set driver [$leaf getFirstOutput]
-    if {$driver eq "NULL" || [string match ICGx* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no flop leaf for [$sram getName]"
-  }
-  [$sram findITerm clk] connect $best
-  puts "[$sram getName] clock on [$best getName]"
-}
-set_propagated_clock [all_clocks]
-
-# Timing with the tree
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable {*}$clock_options
+attach_sram_clocks $detached
+attach_forwarded_clocks $forwarded
+legalize
 set ::clock_tree_built 1
 read_sdc [level_sdc]
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
-detailed_placement
+
+# Balance
+# A head's flops are clocked at its pin's arrival plus the head's own insertion
+# delay, taken as the middle of the range that its Liberty view gives. The mean
+# arrival at the top's flops is brought within balance_tolerance of that.
+proc head_insertion {} {
+  set stream [open $::head_dir/${::head_master}_ss.lib]
+  set lines [split [read $stream] \n]
+  close $stream
+  foreach kind {min max} {
+    set start [lsearch -regexp $lines "timing_type : ${kind}_clock_tree_path"]
+    set found [lsearch -regexp -start $start -inline $lines {values\(}]
+    if {$start < 0 || ![regexp {values\("([0-9.]+)"} $found -> value]} {
+      error "no ${kind}_clock_tree_path in the head view"
+    }
+    set $kind $value
+  }
+  return [expr {($min + $max) / 2}]
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+set insertion [head_insertion]
+set flop_clocks {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  if {[get_property $pin lib_pin_name] eq "CLK"} {
+    lappend flop_clocks $pin
+  }
+}
+set head_clocks [get_pins [lmap head $heads {string cat [$head getName] /clk}]]
+set branches [lmap head $heads {$block findInst clkbuf_[$head getName]}]
+
+# Delay buffers go ahead of the register root or of all four head branches,
+# whichever side is early. The heads' delay drives four long branches, so it
+# is a trunk buffer.
+proc delay_ahead {name master inputs} {
+  global center_x center_y
+  set input [[[lindex $inputs 0] findITerm A] getNet]
+  set buffer [clock_buffer $name $master $input $center_x $center_y]
+  foreach inst $inputs {
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect [[$buffer findITerm Y] getNet]
+  }
+  estimate_parasitics -placement
+}
+
+for {set delay 0} {$delay < $max_clock_delays} {incr delay} {
+  set target [expr {[mean_arrival $head_clocks] + $insertion}]
+  set flops [mean_arrival $flop_clocks]
+  puts [format "balance: heads' flops at %.1f ps, top flops at %.1f ps" $target $flops]
+  if {$flops < $target - $balance_tolerance} {
+    delay_ahead clkbuf_delay_registers_$delay $delay_buffer [list $register_root]
+  } elseif {$flops > $target + $balance_tolerance} {
+    delay_ahead clkbuf_delay_heads_$delay $trunk_buffer $branches
+  } else {
+    break
+  }
+}
+legalize
+estimate_parasitics -placement
+
+# Timing with the tree
+# The port budgets count from the mean arrival at the port registers, so the
+# SDC was read again once the tree was there.
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# Hold at both corners
+# The platform bars the fractional cells, the hold buffers among them. They
+# are allowed here because each takes the place of two or three full buffers.
+unset_dont_use $hold_buffers
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+set_dont_use $hold_buffers
+legalize
+check_placement -verbose
 global_connect
 
 estimate_parasitics -placement

@@ -2,6 +2,7 @@
 source [file dirname [info script]]/../lib/setup.tcl
 source [file dirname [info script]]/../lib/reports.tcl
 source [file dirname [info script]]/../lib/database.tcl
+source [file dirname [info script]]/../lib/placement.tcl
 source [file dirname [info script]]/../scan.tcl
 source [file dirname [info script]]/setup.tcl
 
@@ -102,12 +103,8 @@ foreach inst [$block getInsts] {
 puts "fences took $adopted added cells"
 
 # A few shared cells still stand over a head, more than the stock reach of
-# 27 um from a free row. Repair's long-wire buffers can stand further out over
-# a head, so a second pass reaches across a whole head for those alone.
-if {[catch {detailed_placement -max_displacement {60 60}} message]} {
-  puts "detailed placement at 60 um: $message"
-  detailed_placement -max_displacement {200 200}
-}
+# 27 um from a free row.
+legalize
 optimize_mirroring
 check_placement -verbose
 

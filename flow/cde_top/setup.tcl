@@ -14,13 +14,21 @@ if {[info exists ::env(HEAD_DIR)]} {
 set pll_master cde_pll
 set views_dir [file normalize [file dirname [info script]]/../../views]
 
-proc read_top_kit {corner} {
+proc top_view_libs {corner} {
+  global head_dir head_master pll_master views_dir
+  set corner [string tolower $corner]
+  return [list $head_dir/${head_master}_$corner.lib $views_dir/${pll_master}_$corner.lib]
+}
+
+proc read_top_kit {corners} {
   global macros head_dir head_master pll_master views_dir
-  read_kit $corner $macros
+  read_kit $corners $macros top_view_libs
   read_lef $head_dir/$head_master.lef
   read_lef $views_dir/$pll_master.lef
-  read_liberty $head_dir/${head_master}_[string tolower $corner].lib
-  read_liberty $views_dir/${pll_master}_[string tolower $corner].lib
+}
+
+proc read_level_kit {corners} {
+  read_top_kit $corners
 }
 
 # Outline
@@ -145,4 +153,39 @@ proc place_top_pins {} {
   constrain_pins
   place_pins -hor_layers $::pin_layer_vertical_edge -ver_layers $::pin_layer_horizontal_edge -corner_avoidance 1 \
     -min_distance $::pin_spacing_tracks -min_distance_in_tracks
+}
+
+# Clock tree
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+# Long wires of the tree are buffered as it is built. The builder's own
+# balancing of gated against free branches put 180 ps of delay buffers ahead
+# of the whole register tree in a trial, so it is left out, and the register
+# tree is balanced against the heads by the clock script instead.
+set clock_options {-sink_clustering_size 20 -sink_clustering_max_diameter 40 -repair_clock_nets -no_insertion_delay}
+set forwarded_clocks {m_axi_aclk m_axis_aclk}
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set trunk_step 100.0
+set head_buffer BUFx16f_ASAP7_75t_SL
+set delay_buffer BUFx4_ASAP7_75t_SL
+set max_clock_delays 30
+set balance_tolerance 10.0
+
+# Repair
+set setup_margin 10
+set hold_margin 8
+set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Global route
+# Wires cross the spine over the SRAMs on M5 to M7, so the upper layers keep
+# most of their tracks.
+set route_adjustments {M2 0.3 M3 0.2 M4-M7 0.05}
+
+# Fill, with decaps first where they fit
+# Each Vt flavor has its own implant, so every flavor needs its own fill.
+set fill_cells {}
+foreach tag {L R SL} {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${master}_ASAP7_75t_$tag
+  }
 }

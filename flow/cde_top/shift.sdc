@@ -18,6 +18,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# clock slew
+# The tree is built to 80 ps at the slow corner, which leaves the typical corner under 60 ps.
+set_max_transition -clock_path 80 [all_clocks]
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -26,15 +26,16 @@ proc microns {value} {
 }
 
 # Utilization
-# The floorplan is sized for 53% with the synthesized cells. Port buffers and
-# repair at placement may add up to 3 points, later stages are judged later.
+# The floorplan is sized for 53% on the routed head, with the synthesized
+# cells grown by the measured factor. The placed head stands 1 to 3 points
+# below that, since the clock tree and hold buffers come later.
 set problems {}
 if {abs($target_utilization - 0.53) > 1e-6} {
   lappend problems "flow setting target_utilization is $target_utilization, not 0.53"
 }
 set utilization [core_utilization]
-if {$utilization < 0.52 || $utilization > 0.56} {
-  lappend problems [format "placed utilization %.1f%% is outside 52%% to 56%%" [expr {100 * $utilization}]]
+if {$utilization < 0.50 || $utilization > 0.54} {
+  lappend problems [format "placed utilization %.1f%% is outside 50%% to 54%%" [expr {100 * $utilization}]]
 }
 verdict utilization $problems
 

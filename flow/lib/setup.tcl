@@ -18,8 +18,26 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDFL* ICGx*DC*}
 set vt_tags {L R SL}
 set vt_names {LVT RVT SLVT}
 
-proc read_kit {corner macros} {
-  global platform_dir lib_dir vt_tags vt_names
+# Liberty of one corner: every Vt flavor, then the macros
+proc kit_liberty_files {corner macros} {
+  global lib_dir vt_names
+  set files {}
+  foreach vt $vt_names {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
+    }
+    lappend files [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
+  }
+  foreach macro $macros {
+    lappend files $lib_dir/$macro.lib
+  }
+  return $files
+}
+
+# With more than one corner, each gets its own scene, named in lower case.
+# extra_libs is a proc that returns further Liberty files of a corner.
+proc read_kit {corners macros {extra_libs ""}} {
+  global platform_dir vt_tags
 
   source $platform_dir/liberty_suppressions.tcl
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -30,14 +48,21 @@ proc read_kit {corner macros} {
     read_lef $platform_dir/lef/$macro.lef
   }
 
-  foreach vt $vt_names {
-    foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
-    }
-    read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
+  if {[llength $corners] > 1} {
+    define_corners {*}[lmap corner $corners {string tolower $corner}]
   }
-  foreach macro $macros {
-    read_liberty $lib_dir/$macro.lib
+  foreach corner $corners {
+    set files [kit_liberty_files $corner $macros]
+    if {$extra_libs ne ""} {
+      lappend files {*}[$extra_libs $corner]
+    }
+    foreach file $files {
+      if {[llength $corners] > 1} {
+        read_liberty -corner [string tolower $corner] $file
+      } else {
+        read_liberty $file
+      }
+    }
   }
 }
 

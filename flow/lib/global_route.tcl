@@ -1,0 +1,35 @@
+# Global route of a level, with repair on its parasitics
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/reports.tcl
+source [file dirname [info script]]/database.tcl
+source [file dirname [info script]]/placement.tcl
+source [file dirname [info script]]/../$::env(LEVEL)/setup.tcl
+
+read_level_kit {SS FF}
+load_stage [stage_path 4_cts] [level_sdc]
+set ::clock_tree_built 1
+read_sdc [level_sdc]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Global route
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+pin_access
+global_route -guide_file $::env(BUILD_DIR)/5_1_route.guide \
+  -congestion_iterations 30 -congestion_report_file [report_file 5_1_route congestion]
+estimate_parasitics -global_routing
+report_timing_summary 5_1_global_route
+
+# Repair on global-route parasitics
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_dont_use $hold_buffers
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+set_dont_use $hold_buffers
+legalize
+global_route -end_incremental -congestion_report_file [report_file 5_1_route congestion_repair]
+estimate_parasitics -global_routing
+report_timing_summary 5_1_route
+save_stage 5_1_global_route
