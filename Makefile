@@ -56,7 +56,7 @@ export CLOCK_GATING_MIN_FLOPS ?= 8
 
 .PHONY: all synth-head floorplan-head place-head image-head cts-head abstract-head check-floorplan-head check-floorplan-fault \
 	synth-top floorplan-top place-top image-top check-floorplan-top check-floorplan-top-fault lint signoff-design signoff-early ci clean-head clean-top \
-	cts-head route-head final-head cts-top route-top final-top signoff
+	cts-head route-head final-head cts-top route-top final-top eco-head eco-top signoff
 
 all: final-head abstract-head final-top
 
@@ -121,8 +121,17 @@ $(HEAD)/5_route.odb: $(HEAD)/5_1_global_route.odb $(STAMPS)/head_route.sha256
 	$(call run,$(HEAD)/logs/5_route.log,LEVEL=cde_head BUILD_DIR=$(HEAD) SDC_FILE=$(HEAD_SDC) $(OPENROAD) flow/lib/detail_route.tcl)
 	@cat $(HEAD)/reports/5_route_cells.rpt
 
-# The ECO stage, once there is one, takes the place of the routed database here.
-HEAD_FINAL_SOURCE ?= 5_route
+# ECO
+# A scripted timing repair on the routed database, whose result the final
+# stage takes.
+HEAD_FINAL_SOURCE ?= 5_3_eco
+eco-head: $(HEAD)/5_3_eco.odb
+
+$(eval $(call content_stamp,head_eco,$(HEAD_SDC) $(HEAD_FLOW) flow/lib/placement.tcl flow/lib/eco.tcl,$(HEAD_SDC) $(OPENROAD_VERSION)))
+
+$(HEAD)/5_3_eco.odb: $(HEAD)/5_route.odb $(STAMPS)/head_eco.sha256
+	$(call run,$(HEAD)/logs/5_3_eco.log,LEVEL=cde_head BUILD_DIR=$(HEAD) SDC_FILE=$(HEAD_SDC) $(OPENROAD) flow/lib/eco.tcl)
+	@cat $(HEAD)/reports/5_3_eco_cells.rpt
 
 $(HEAD)/6_final.odb: $(HEAD)/$(HEAD_FINAL_SOURCE).odb $(STAMPS)/head_final.sha256
 	$(call run,$(HEAD)/logs/6_final.log,LEVEL=cde_head BUILD_DIR=$(HEAD) SDC_FILE=$(HEAD_SDC) \
@@ -246,7 +255,17 @@ $(TOP)/5_route.odb: $(TOP)/5_1_global_route.odb $(STAMPS)/top_route.sha256
 	$(call run,$(TOP)/logs/5_route.log,LEVEL=cde_top BUILD_DIR=$(TOP) HEAD_DIR=$(HEAD) SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/lib/detail_route.tcl)
 	@cat $(TOP)/reports/5_route_cells.rpt
 
-TOP_FINAL_SOURCE ?= 5_route
+# ECO
+# A scripted timing repair on the routed database, whose result the final
+# stage takes.
+TOP_FINAL_SOURCE ?= 5_3_eco
+eco-top: $(TOP)/5_3_eco.odb
+
+$(eval $(call content_stamp,top_eco,$(TOP_SDC) $(TOP_FLOW) flow/lib/placement.tcl flow/lib/eco.tcl,$(TOP_SDC) $(OPENROAD_VERSION)))
+
+$(TOP)/5_3_eco.odb: $(TOP)/5_route.odb $(STAMPS)/top_eco.sha256
+	$(call run,$(TOP)/logs/5_3_eco.log,LEVEL=cde_top BUILD_DIR=$(TOP) HEAD_DIR=$(HEAD) SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/lib/eco.tcl)
+	@cat $(TOP)/reports/5_3_eco_cells.rpt
 
 $(TOP)/6_final.odb: $(TOP)/$(TOP_FINAL_SOURCE).odb $(STAMPS)/top_final.sha256
 	$(call run,$(TOP)/logs/6_final.log,LEVEL=cde_top BUILD_DIR=$(TOP) HEAD_DIR=$(HEAD) SDC_FILE=$(TOP_SDC) \
@@ -293,7 +312,7 @@ signoff_out = $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/$(1))
 signoff-design:
 	@status=0; \
 	signoff run signoff/cde_head.toml -j $(NUM_THREADS) --only lock,design,bench $(call signoff_out,cde_head) || status=1; \
-	signoff run signoff/cde_top.toml -j $(NUM_THREADS) --only lock,design,bench,mutants $(call signoff_out,cde_top) || status=1; \
+	signoff run signoff/cde_top.toml -j $(NUM_THREADS) --only lock,design,bench,mutants,coverage $(call signoff_out,cde_top) || status=1; \
 	exit $$status
 
 # Full sign-off

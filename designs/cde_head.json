@@ -69,6 +69,7 @@
       "+test=stalls +seed=3",
       "+test=static",
       "+test=reset_core +seed=5",
+      "+test=reset_core +seed=12",
       "+test=reset_reg +seed=6",
       "+test=reset_both +seed=7",
       "+test=registers",

@@ -54,8 +54,11 @@ synchronizer in their own domain.
      - core domain
      - ports
    * - ``rst_core_n`` low
-     - keeps running. A core-side register access in progress or started
-       during the reset is answered with ``reg_err`` and has no effect
+     - keeps running. A core-side access that the core had already completed
+       when ``rst_core_n`` fell may still be answered normally, with
+       ``reg_ack`` no later than the fourth ``clk_reg`` rising edge after the
+       fall. Every other core-side access in progress at the fall, or started
+       during the reset, is answered with ``reg_err`` and has no effect
      - reset, table cleared afterwards
      - ``m_axi_aresetn`` and ``m_axis_aresetn`` low, every valid and ready
        output low
@@ -444,6 +447,13 @@ transfer: one beat with ``tlast`` set, the mark set, tile row and column 0,
 ``tdata`` zero and the epoch number. Every scan ends with exactly one such
 transfer from each head in the commit.
 
+The heads share ``m_axis`` by whole transfers, and a transfer's beats are never
+interleaved with another head's. Heads 0 and 2 take turns, heads 1 and 3 take
+turns, and the two pairs take turns. A head with a transfer ready therefore
+starts it after at most three transfers of other heads, and with three heads
+waiting, the one whose partner is idle gets every second transfer (for
+example, heads 0, 1 and 2 waiting give the order 0 1 2 1 0 1 2 1).
+
 The composed pixel at monitor position (x, y) is the pixel of the highest
 visible window whose rectangle holds (x, y), read from
 ``base + (y - y0) x stride + (x - x0) x size``, or ``BACKGROUND`` where no
@@ -485,7 +495,9 @@ Requests that meet
    * - ``HEAD_SIZE`` write and a scan of that head
      - refused while scanning or with a commit pending
    * - core reset and a register access in progress
-     - answered with ``reg_err``; the access may or may not have taken effect
+     - answered normally if the core completed it before the reset fell (by the
+       fourth ``clk_reg`` edge after the fall), otherwise answered with
+       ``reg_err`` and without effect
 
 Lookup latency
 --------------

@@ -272,6 +272,7 @@ module cde_tb;
     end
     if (transfer_beat == 0) begin
       check_turn(int'(id));
+      check_order(int'(id));
     end
     transfer_beat++;
     transfer_head = int'(id);
@@ -316,6 +317,56 @@ module cde_tb;
         turns_taken[other] = 0;
       end
     end
+  endfunction
+
+  // Order of the stream merge for heads whose transfers all wait. Heads 0 and 2
+  // share the west merge and heads 1 and 3 the east one, and the center
+  // alternates the pairs. order_left counts the transfers each head still holds.
+  // While both pairs hold transfers the pairs alternate, inside a pair the heads
+  // alternate, and no waiting head sees more than three transfers of others.
+  bit order_armed = 1'b0;
+  int order_left[HEADS];
+  int order_passed[HEADS];
+  int order_last_head = -1;
+  int order_last_of_pair[2] = '{-1, -1};
+  string order_text = "";
+
+  function automatic bit pair_waiting(int pair);
+    return order_left[pair] + order_left[pair + 2] != 0;
+  endfunction
+
+  function automatic void check_order(int head);
+    int pair;
+    int partner;
+    if (!order_armed) begin
+      return;
+    end
+    pair = head % 2;
+    partner = head ^ 2;
+    order_text = {order_text, $sformatf(" %0d", head)};
+    if (order_left[head] == 0) begin
+      fail($sformatf("head %0d starts a transfer that it had not composed before the encoder was released (order%s)", head, order_text));
+    end
+    if (order_last_head >= 0 && order_last_head % 2 == pair && pair_waiting(1 - pair)) begin
+      fail($sformatf("head %0d follows head %0d of its own pair while the other pair waits (order%s)",
+                     head, order_last_head, order_text));
+    end
+    if (order_last_of_pair[pair] == head && order_left[partner] != 0) begin
+      fail($sformatf("head %0d starts two transfers of its pair while head %0d waits (order%s)", head, partner, order_text));
+    end
+    for (int other = 0; other < HEADS; other++) begin
+      if (other != head && order_left[other] != 0) begin
+        order_passed[other]++;
+        if (order_passed[other] > 3) begin
+          fail($sformatf("waiting head %0d is passed by %0d transfers of other heads (order%s)",
+                         other, order_passed[other], order_text));
+        end
+      end
+    end
+    order_passed[head] = 0;
+    order_left[head]--;
+    order_last_head = head;
+    order_last_of_pair[pair] = head;
   endfunction
 
   // Transfers and reset behaviour, seen on the falling edge of the forwarded clock
@@ -386,6 +437,15 @@ module cde_tb;
   // Register port
 
   realtime ack_time = 0;
+  longint ack_cycle = 0;
+
+  // clk_reg rising edges since the start, and the count when a core reset fell
+  longint register_cycles = 0;
+  longint core_reset_cycle = 0;
+
+  always @(posedge clk_reg) begin
+    register_cycles++;
+  end
 
   // clk_reg edges since rst_reg_n was last released, for the answer times
   realtime register_released = 0;
@@ -437,6 +497,7 @@ module cde_tb;
       end
     end
     ack_time = $realtime;
+    ack_cycle = register_cycles;
     read_data = reg_rdata;
     error = reg_err;
 
@@ -719,6 +780,7 @@ module cde_tb;
     $display("reset core %0d register %0d at %0.3f ns, core cycle %0d, %0d bursts due, stream at beat %0d",
              core, register, start, core_cycles, bursts_due, transfer_beat);
     reset_asserted = start;
+    core_reset_cycle = register_cycles;
     core_reset_held = 1'b1;
     transfer_head = -1;
     transfer_beat = 0;
@@ -1026,6 +1088,37 @@ module cde_tb;
     end
     for (int tile = 0; tile < 10; tile++) begin
       table_check(2, tile);
+    end
+    three_heads_waiting();
+  endtask
+
+  // Three heads of two tiles each compose both tiles against a stalled
+  // encoder. A head then holds three transfers (two tiles and its end-of-epoch
+  // beat) and needs no further reads, so none of them can block the shared
+  // read port for the others. Head 1 has no partner in the east pair.
+  task automatic three_heads_waiting();
+    for (int head = 0; head < 3; head++) begin
+      set_size(head, 2, 1);
+      load_full_screen(head, head_base(head) + 64'hc0_0000);
+    end
+    stall_mode = 4;
+    clear_counts();
+    commit(4'h7);
+    wait_core_cycles(3000);
+    for (int head = 0; head < HEADS; head++) begin
+      order_left[head] = head < 3 ? 3 : 0;
+      order_passed[head] = 0;
+    end
+    order_last_head = -1;
+    order_last_of_pair = '{-1, -1};
+    order_text = "";
+    order_armed = 1'b1;
+    stall_mode = 0;
+    wait_idle("three heads waiting");
+    order_armed = 1'b0;
+    $display("merge order of three waiting heads:%s", order_text);
+    for (int head = 0; head < 3; head++) begin
+      expect_sent(head, 2, 1);
     end
   endtask
 
@@ -1435,6 +1528,21 @@ module cde_tb;
     set_background(1, 32'h0012_3456);
     random_stacks();
 
+    // Head 0: an ARGB8888 window whose edges and base fall inside lane groups,
+    // and over it eight strips one pixel wide, one on each lane of a beat
+    // (x = 8, 25, 42 and so on). Each strip is a run of its own, so every lane
+    // takes a one-pixel segment.
+    for (int word = 0; word < 4; word++) begin
+      write_word(0, 7, word, window_word(make_window(13, 7, 151, 90, 64'h23_4567_8004, 8004, 1'b0), word));
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      window_t strip;
+      strip = make_window(17 * lane + 8, 3 + 4 * lane, 17 * lane + 9, 70 + 2 * lane, 64'h23_4568_0004 + 64'h1000 * lane, 36, 1'b0);
+      for (int word = 0; word < 4; word++) begin
+        write_word(0, 8 + lane, word, window_word(strip, word));
+      end
+    end
+
     // head 2: RGB565 on a misaligned base, runs across a 4 KB boundary
     clear_stack(stack);
     stack[0] = make_window(0, 0, 128, 64, 64'h40_0000_0002, 262, 1'b1);
@@ -1485,8 +1593,11 @@ module cde_tb;
     end
   endtask
 
-  // A core-side access that a reset may cut. A core reset must answer it with
-  // reg_err unless its acknowledge came within about two register cycles.
+  // A core-side access that a reset may cut. The core may have finished it just
+  // before rst_core_n fell, and its acknowledge then still crosses to clk_reg
+  // in two synchronizer stages and two more registers. Such an answer may come
+  // without reg_err up to the fourth clk_reg edge after the fall, and any later
+  // one must carry reg_err.
   task automatic access_during_reset(bit core_only, bit write);
     logic [31:0] data;
     bit error;
@@ -1494,10 +1605,13 @@ module cde_tb;
     realtime started;
     started = $realtime;
     reg_access(write, write ? background_address(1) : EPOCH_STATUS, 32'hff11_2233, data, error, aborted);
-    if (core_only && !aborted && !error && ack_time > reset_asserted + 15.0 && reset_asserted > started) begin
-      fail("a core-side access cut by a core reset is answered without reg_err");
+    if (core_only && !aborted && !error && ack_time > reset_asserted && reset_asserted > started
+        && ack_cycle - core_reset_cycle > 4) begin
+      fail($sformatf("a core-side access cut by a core reset is answered without reg_err on clk_reg edge %0d after the reset fell, at most 4 allowed",
+                     ack_cycle - core_reset_cycle));
     end
-    $display("access around the reset: error %0d aborted %0d", error, aborted);
+    $display("access around the reset: error %0d aborted %0d, answered on clk_reg edge %0d after the reset fell",
+             error, aborted, ack_cycle - core_reset_cycle);
   endtask
 
   // Resets at random points of the traffic, one of them inside a register

@@ -7,8 +7,8 @@ THREADS ?= 4
 
 HEAD_RTL := cde_pkg.sv cde_clock_gate.sv cde_sram_128x64.sv cde_sram_64x256.sv cde_crc32.sv cde_lookup.sv \
 	cde_slot_queue.sv cde_desc_store.sv cde_tile_buffer.sv cde_stream_out.sv cde_head_ctrl.sv cde_head.sv
-PIPE_RTL := cde_skid_buffer.sv cde_read_fifo.sv cde_visibility.sv cde_fetch.sv cde_compose.sv cde_tile_pipe.sv
-SIM_MODELS := $(MODELS)/fakeram7_128x64.sv $(MODELS)/fakeram7_64x256.sv icg_model.sv
+PIPE_RTL := cde_compressor.sv cde_skid_buffer.sv cde_read_fifo.sv cde_visibility.sv cde_fetch.sv cde_compose.sv cde_tile_pipe.sv
+SIM_MODELS := $(MODELS)/fakeram7_128x64.sv $(MODELS)/fakeram7_64x256.sv icg_model.sv clock_gate_check.sv
 
 ifeq ($(PIPE),rtl)
 SOURCES := $(addprefix $(ROOT)/rtl/, $(HEAD_RTL) $(PIPE_RTL)) head_tb_pkg.sv tb_head.sv

@@ -101,6 +101,14 @@ module tb_head;
     end
   endfunction
 
+  // With two tile slots the stream queue holds at most one slot, because the
+  // stream output takes the next queued slot in the cycle of its last read.
+  always @(posedge clk) begin
+    if (rst_n && u_head.u_ctrl.u_stream_queue.count > 2'd1) begin
+      fail("the stream queue holds two slots");
+    end
+  end
+
   // descriptor reference
   logic [63:0] sram_ref [2][16][4];
   int          live_bank_ref;
@@ -397,9 +405,16 @@ module tb_head;
     end
   end
 
-  // outputs in reset
+  // Outputs in reset. The flops reset synchronously, so the outputs must be low
+  // from the first rising edge with rst_n low, and not before it.
+  bit reset_on_edge = 1'b0;
+
+  always @(posedge clk) begin
+    reset_on_edge <= !rst_n;
+  end
+
   always @(negedge clk) begin
-    if (!rst_n && (read_arvalid || read_rready || lookup_valid || csr_ack || stream_tvalid)) begin
+    if (!rst_n && reset_on_edge && (read_arvalid || read_rready || lookup_valid || csr_ack || stream_tvalid)) begin
       fail("valid or ready output high in reset");
     end
   end
