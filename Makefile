@@ -122,9 +122,9 @@ $(HEAD)/5_route.odb: $(HEAD)/5_1_global_route.odb $(STAMPS)/head_route.sha256
 	@cat $(HEAD)/reports/5_route_cells.rpt
 
 # ECO
-# A scripted timing repair on the routed database, whose result the final
-# stage takes.
-HEAD_FINAL_SOURCE ?= 5_3_eco
+# A scripted timing repair on the routed database. The final stage takes the
+# routed database until HEAD_FINAL_SOURCE is set to 5_3_eco.
+HEAD_FINAL_SOURCE ?= 5_route
 eco-head: $(HEAD)/5_3_eco.odb
 
 $(eval $(call content_stamp,head_eco,$(HEAD_SDC) $(HEAD_FLOW) flow/lib/placement.tcl flow/lib/eco.tcl,$(HEAD_SDC) $(OPENROAD_VERSION)))
@@ -209,7 +209,7 @@ $(TOP)/synth.v: $(STAMPS)/top_synth.sha256
 TOP_SDC ?= flow/cde_top/func.sdc
 TOP_FLOW := $(FLOW_BASE) flow/cde_top/setup.tcl
 TOP_VIEWS := views/cde_pll.lef views/cde_pll_ss.lib
-HEAD_VIEWS := $(HEAD)/cde_head.lef $(HEAD)/cde_head_ss.lib
+HEAD_VIEWS := $(HEAD)/cde_head.lef $(foreach corner,ss tt ff,$(HEAD)/cde_head_$(corner).lib)
 
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_place.odb $(TOP)/reports/3_place.png
@@ -256,9 +256,9 @@ $(TOP)/5_route.odb: $(TOP)/5_1_global_route.odb $(STAMPS)/top_route.sha256
 	@cat $(TOP)/reports/5_route_cells.rpt
 
 # ECO
-# A scripted timing repair on the routed database, whose result the final
-# stage takes.
-TOP_FINAL_SOURCE ?= 5_3_eco
+# A scripted timing repair on the routed database. The final stage takes the
+# routed database until TOP_FINAL_SOURCE is set to 5_3_eco.
+TOP_FINAL_SOURCE ?= 5_route
 eco-top: $(TOP)/5_3_eco.odb
 
 $(eval $(call content_stamp,top_eco,$(TOP_SDC) $(TOP_FLOW) flow/lib/placement.tcl flow/lib/eco.tcl,$(TOP_SDC) $(OPENROAD_VERSION)))

@@ -1,0 +1,75 @@
+# Timing ECO on the routed database of a level
+#
+# The routed database is extracted (the kit has one set of RC rules for every
+# corner) and repaired: setup at SS, then hold at SS and FF.
+# Cells that were there before stay where they are. New and resized cells are
+# legalized, the nets whose pins changed lose their wires, and the router
+# mends them incrementally.
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/reports.tcl
+source [file dirname [info script]]/database.tcl
+source [file dirname [info script]]/placement.tcl
+source [file dirname [info script]]/../$::env(LEVEL)/setup.tcl
+
+read_level_kit {SS FF}
+load_stage [stage_path 5_route] [level_sdc]
+set ::clock_tree_built 1
+read_sdc [level_sdc]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# Parasitics of the routed wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_timing_summary 5_3_eco_before
+
+# Snapshot of every instance and the nets on its pins
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# Repair
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_dont_use $hold_buffers
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+set_dont_use $hold_buffers
+legalize
+
+# Nets to reroute: those on a new, resized or moved instance
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to reroute"
+global_route -end_incremental
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+detailed_route -output_drc [report_file 5_3_eco drc] -droute_end_iter 64 -verbose 1
+
+report_cells 5_3_eco
+save_stage 5_3_eco
