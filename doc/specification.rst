@@ -381,14 +381,23 @@ The 24,000 planned cells are taken as 4,000 um2, an average of 0.17 um2 a cell
 with flops, scan and repair buffers. At 53 % utilization the head needs (4,000
 + 6,586) / 0.53 = 19,970 um2. Its height is fixed at 166.6 um to match a table
 strip (snapped to the 0.27 um rows), so the width is 19,970 / 166.6 = 120 um.
-The width follows the first synthesis as ``W = (A_cells + 6,586) / (0.53 x
-166.6)``, which adds 11.3 um per 1,000 um2 of cells. The first synthesis at 4
-lanes gave 5,597.6 um2 of cells (38,208 cells), and with the taps the head is
-143.856 x 166.6 um (run head-placement-5a87341).
+The width follows the first synthesis as ``W = (g x A_cells + A_taps +
+6,586) / (0.53 x 166.6)``, which adds 11.3 um per 1,000 um2 of cells. The
+factor ``g`` is the growth of the cell area from synthesis to the routed head
+(clock tree, hold buffers and repair), measured at 1.11 in the first full pass,
+so that the routed partition rather than the netlist stands at 53%. The first
+synthesis at 4 lanes gave 5,597.6 um2 of cells (38,208 cells), which makes the
+head 150.768 x 166.6 um (50.2% at floorplan, 52.5% routed, run
+head-route-b78b114). Without the factor it was 143.856 um wide and stood at
+55% after its clock tree.
 
 Inside a head the data flow from the read edge to the stream edge. The four
 tile-buffer macros form a 2 x 2 block at the stream edge, mirrored so that
-their pin edges face a shared channel. The descriptor macro sits at the read
+their pin edges face a shared channel 30 um wide, and a 14 um strip under the
+block holds the stream's output registers. The channel carries the read data
+of four SRAMs down to the stream registers and the write data up to them,
+about 2,000 wires beside 2,080 SRAM pins. At 20 um, with a 10 um strip, the
+first global route overflowed 553 times there. The descriptor macro sits at the read
 edge. The head's clock pin is at the middle of the read edge.
 
 Spine and bands
@@ -448,14 +457,34 @@ VDDA and VSSA as M8 stripes.
 Clock tree
 ----------
 
-The PLL output leaves the ring on its east side. A buffered trunk runs east
-along the south band to the spine (about 120 um), then north up the spine to
-the center of the cross (about 200 um). From there, branches go to the four
-head clock pins (up to about 150 um each) and to the eight SRAM clock pins
-nearby. The top's flops are balanced to the same arrival. The SRAM clock pins
-are disconnected before the tree is built and then hung on the flop tree, so
-that the tool balances them with the flops instead of building a separate macro
-tree with a separate insertion delay.
+The tree is built in three parts, because the tree builder takes no macro pin
+as its root and, left to balance the heads against the flops by their Liberty
+insertion delays, put about 420 ps of delay buffers ahead of the top's flops in
+a trial.
+
+The trunk is our own. It starts with a buffer just outside the PLL ring on the
+east side, runs east along the south band to the bank channel nearest the
+spine's center, north up that channel, and west along the stream band to the
+center of the cross, with a ``BUFx16f`` at each corner and at least every
+100 um. From the trunk's end, one buffer per head stands at the head's clock
+pin, in the middle of its read edge, and one buffer is the root of the top's
+register tree. The register tree is built by the tree builder with the core
+clock defined at that root, long wires buffered as it goes, and gated branches
+balanced against free ones.
+
+A head's flops are clocked at its pin's arrival plus its own insertion delay,
+which the clock script takes as the middle of the range that the head's Liberty
+view gives (``min_clock_tree_path`` and ``max_clock_tree_path``). Delay buffers
+then go ahead of the register root, or ahead of the four head branches, until
+the mean arrival at the top's flops is within 10 ps of that figure.
+
+SRAM clock pins of both levels are taken off the clock before the tree is
+built. Each then gets a copy of the nearest ungated leaf buffer of its root,
+driven from that leaf's parent net and placed at the SRAM's pin. Hung directly
+on a flop leaf, an SRAM pin and its wire made that leaf up to 100 ps late in the
+first head tree. The forwarded clocks ``m_axi_aclk`` and ``m_axis_aclk`` are
+driven the same way, by a copy of the leaf buffer nearest to their port, so
+they leave the tree at the arrival of the port registers beside them.
 
 .. list-table::
    :header-rows: 1
@@ -472,8 +501,9 @@ tree with a separate insertion delay.
      - 595 ps
 
 Skew is held to 100 ps over all flops and SRAM clock pins of both levels,
-measured flat. The trunk delay and the skew are planned figures until the top's
-tree is built.
+measured flat. The SDCs limit the slew on every clock path to 80 ps, which
+leaves the typical corner under the 60 ps that sign-off asks at clock pins.
+The measured figures are in the runs.
 
 Power grid and IR drop
 ----------------------

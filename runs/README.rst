@@ -3,7 +3,9 @@ Runs
 
 Each row is one run that decided something. Figures are at SS with the
 ``func`` constraints. Until the clock tree is built the clocks are ideal,
-so hold is not yet judged.
+so hold is not yet judged. From the first full pass on, WNS, TNS and hold are
+sign-off's (worst over its modes and corners), and DRC counts sign-off's
+routing markers.
 
 .. list-table::
    :header-rows: 1
@@ -78,3 +80,13 @@ so hold is not yet judged.
      - not run
      - not run
      - 22,900 cells, 405.216 x 413.370 um
+   * - `head-route-b78b114 <head-route-b78b114.rst>`_
+     - ``cde_head``
+     - b78b114
+     - GDS, sign-off
+     - -17.4
+     - -43.8
+     - -18.4 (shift), -6.1 (func FF)
+     - 0 (global route)
+     - 2
+     - 43,415 cells (6,158.9 um2), 150.768 x 166.6 um, 52.5%

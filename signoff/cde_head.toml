@@ -59,10 +59,18 @@ load_ff = 10.0
 [[inserted]]
 hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
-reason = "scan flops and clock-gate test enables are in the synthesized netlist, chains are stitched after placement"
+stage = "layout"
+reason = "scan flops and clock-gate test enables are in the synthesized netlist, but the chains are stitched after placement"
 
 [[allow]]
 what = "unread_input"
 names = ["read_rlast"]
 reason = "the head knows the length of every burst it issued and counts its beats"
+
+# Reads are 32-byte aligned and a burst is at most four beats, so these
+# address and length bits are tied.
+[[allow]]
+what = "constant_output"
+names = ["read_araddr[0]", "read_araddr[1]", "read_araddr[2]", "read_araddr[3]", "read_araddr[4]",
+         "read_arlen[2]", "read_arlen[3]", "read_arlen[4]", "read_arlen[5]", "read_arlen[6]", "read_arlen[7]"]
+reason = "reads are 32-byte aligned (ARSIZE is 32 bytes) and a burst is at most four beats, the depth of a head's read FIFO"

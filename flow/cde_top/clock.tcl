@@ -142,6 +142,16 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
 attach_sram_clocks $detached
 attach_forwarded_clocks $forwarded
 legalize
+
+# The tree's nets come with double spacing. In the stream bands the global
+# router took that back one net at a time, restarting its congestion passes
+# after each, and had not finished in an hour, so the tree is routed at the
+# default rule.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 set ::clock_tree_built 1
 read_sdc [level_sdc]
 estimate_parasitics -placement

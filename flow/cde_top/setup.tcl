@@ -178,8 +178,12 @@ set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB
 
 # Global route
 # Wires cross the spine over the SRAMs on M5 to M7, so the upper layers keep
-# most of their tracks.
-set route_adjustments {M2 0.3 M3 0.2 M4-M7 0.05}
+# all of their tracks. The heads' stream pins meet the band beside the spine,
+# where the first pass overflowed (24,251 at 10 iterations): the router is
+# allowed to finish there, and the detailed router stops after 10 passes.
+set route_adjustments {M2 0.2 M3 0.1 M4-M7 0.0}
+set global_route_options {-allow_congestion}
+set detail_route_iterations 10
 
 # Fill, with decaps first where they fit
 # Each Vt flavor has its own implant, so every flavor needs its own fill.

@@ -16,7 +16,10 @@ global_connect
 check_placement -verbose
 
 # Detailed route
+if {![info exists detail_route_iterations]} {
+  set detail_route_iterations 64
+}
 detailed_route -output_drc [report_file 5_2_route drc] \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter $detail_route_iterations -verbose 1
 report_cells 5_route
 save_stage 5_route

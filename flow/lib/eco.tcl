@@ -32,9 +32,22 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
+# The port buffer of scan_enable is put in here by hand, because buffer_ports
+# passes over an input under case analysis. Slew is repaired with the case
+# analysis lifted, so that the enable's tree is buffered too, which also adds
+# the delay that shift mode's hold at the SE pins asks for.
 remove_fillers
 global_route -start_incremental
-estimate_parasitics -global_routing
+set port_buffer BUFx4_ASAP7_75t_L
+set scan_enable_net [[$block findBTerm scan_enable] getNet]
+if {[llength [$scan_enable_net getITerms]] > 1} {
+  insert_buffer -buffer_cell $port_buffer -net [$scan_enable_net getName] \
+    -buffer_name input_scan_enable -net_name scan_enable_buffered
+}
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_enable]
+repair_design
+set_case_analysis 0 [get_ports scan_enable]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0

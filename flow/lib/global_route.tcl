@@ -16,8 +16,13 @@ foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 pin_access
+# A level may let the router finish with overflow (global_route_options), so
+# that the congestion map and a routed database exist to judge it by.
+if {![info exists global_route_options]} {
+  set global_route_options {}
+}
 global_route -guide_file $::env(BUILD_DIR)/5_1_route.guide \
-  -congestion_iterations 30 -congestion_report_file [report_file 5_1_route congestion]
+  -congestion_iterations 30 -congestion_report_file [report_file 5_1_route congestion] {*}$global_route_options
 estimate_parasitics -global_routing
 report_timing_summary 5_1_global_route
 
