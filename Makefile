@@ -56,7 +56,7 @@ export CLOCK_GATING_MIN_FLOPS ?= 8
 
 .PHONY: all synth-head floorplan-head place-head image-head cts-head abstract-head check-floorplan-head check-floorplan-fault \
 	synth-top floorplan-top place-top image-top check-floorplan-top check-floorplan-top-fault lint signoff-design signoff-early ci clean-head clean-top \
-	cts-head route-head final-head cts-top route-top final-top eco-head eco-top signoff
+	cts-head route-head final-head cts-top route-top final-top eco-head eco-top signoff handoff
 
 all: final-head abstract-head final-top
 
@@ -115,7 +115,7 @@ $(HEAD)/4_cts.odb: $(HEAD)/3_place.odb $(STAMPS)/head_cts.sha256
 
 $(HEAD)/5_1_global_route.odb: $(HEAD)/4_cts.odb $(STAMPS)/head_global_route.sha256
 	$(call run,$(HEAD)/logs/5_1_global_route.log,LEVEL=cde_head BUILD_DIR=$(HEAD) SDC_FILE=$(HEAD_SDC) $(OPENROAD) flow/lib/global_route.tcl)
-	@head -3 $(HEAD)/reports/5_1_route_timing.rpt
+	@head -3 $(HEAD)/reports/5_1_global_route_timing.rpt
 
 $(HEAD)/5_route.odb: $(HEAD)/5_1_global_route.odb $(STAMPS)/head_route.sha256
 	$(call run,$(HEAD)/logs/5_route.log,LEVEL=cde_head BUILD_DIR=$(HEAD) SDC_FILE=$(HEAD_SDC) $(OPENROAD) flow/lib/detail_route.tcl)
@@ -249,7 +249,7 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(HEAD_VIEWS) $(STAMPS)/top_cts.sha256
 
 $(TOP)/5_1_global_route.odb: $(TOP)/4_cts.odb $(STAMPS)/top_global_route.sha256
 	$(call run,$(TOP)/logs/5_1_global_route.log,LEVEL=cde_top BUILD_DIR=$(TOP) HEAD_DIR=$(HEAD) SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/lib/global_route.tcl)
-	@head -3 $(TOP)/reports/5_1_route_timing.rpt
+	@head -3 $(TOP)/reports/5_1_global_route_timing.rpt
 
 $(TOP)/5_route.odb: $(TOP)/5_1_global_route.odb $(STAMPS)/top_route.sha256
 	$(call run,$(TOP)/logs/5_route.log,LEVEL=cde_top BUILD_DIR=$(TOP) HEAD_DIR=$(HEAD) SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/lib/detail_route.tcl)
@@ -331,6 +331,26 @@ signoff: final-head abstract-head final-top
 		$(MAKE) --no-print-directory $(FINAL_NETLISTS) $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# Hand-off views
+# The top GDS with its four heads, the head's abstract and timing views, the
+# PLL views, both final netlists, the extracted parasitics of sign-off's runs
+# and the constraints by mode.
+HANDOFF := $(BUILD)/handoff
+
+handoff: final-head abstract-head final-top
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/spef $(HANDOFF)/sdc
+	cp $(TOP)/6_final.gds $(HANDOFF)/cde_top.gds
+	cp $(HEAD)/6_final.gds $(HANDOFF)/cde_head.gds
+	cp $(HEAD)/cde_head.lef $(HEAD)/cde_head_ss.lib $(HEAD)/cde_head_tt.lib $(HEAD)/cde_head_ff.lib $(HANDOFF)/
+	cp views/cde_pll.lef views/cde_pll_ss.lib views/cde_pll_tt.lib views/cde_pll_ff.lib $(HANDOFF)/
+	cp $(TOP)/6_final.v $(HANDOFF)/cde_top.v
+	cp $(HEAD)/6_final.v $(HANDOFF)/cde_head.v
+	for level in cde_head cde_top; do for corner in SS TT FF; do \
+		cp $(BUILD)/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/spef/$${level}_$$corner.spef || exit 1; done; done
+	for level in cde_head cde_top; do for mode in func shift; do \
+		cp flow/$$level/$$mode.sdc $(HANDOFF)/sdc/$${level}_$$mode.sdc; done; done
+	@ls $(HANDOFF)
 
 # CI places the head only. The top is judged on its synthesized netlist, with
 # the head's views from its placed database.

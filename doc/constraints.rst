@@ -61,6 +61,12 @@ single typical corner, so their cells get 10% instead. The top applies that
 derate to the head SRAMs only when they are present, which is the case in a
 flat netlist.
 
+Every clock path is limited to 80 ps of slew (``set_max_transition
+-clock_path``). The trees are built to meet it at SS, which leaves the typical
+corner under the 60 ps that sign-off asks at clock pins. The project's flat
+timing reads the limit from the SDC and checks every pin of every clock tree
+against it, at each corner and in each mode.
+
 In shift mode ``clk_test`` reaches the core tree through the bypass arc of the
 PLL view and the register-clock tree through the test-mode clock mux. The
 forwarded clocks still exist in shift mode, so that their ports are clock

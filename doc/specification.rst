@@ -667,12 +667,12 @@ Measured figures name their run in ``runs/``. Placed timing uses ideal clocks.
    * - head size
      - 53 % utilization
      - 120 x 166.6 um
-     - 143.856 x 166.6 um, 52.7 % at floorplan, 54.0 % placed
-       (head-placement-5a87341)
+     - 150.768 x 166.6 um, 50.2 % at floorplan, 52.5 % routed
+       (head-route-b78b114)
    * - outline
      - aspect at most 1.3
      - 360 x 410 um (1.14)
-     - 405.216 x 413.370 um (1.020), run top-placement
+     - 419.04 x 413.37 um (1.014), run top-route-first-pass
    * - lookup latency
      - at most 8 cycles
      - 7 cycles
@@ -688,15 +688,18 @@ Measured figures name their run in ``runs/``. Placed timing uses ideal clocks.
    * - clock insertion
      - at most 595 ps
      - 230 + 270 ps
-     - to be measured
+     - head alone 211 ps mean at SS (head-route-b78b114); the whole design
+       not yet measured flat, placement estimates put the mean at about
+       573 ps (top-route-first-pass)
    * - clock skew
      - at most 100 ps
      - not estimated
-     - to be measured
+     - head alone 110 ps (head-route-b78b114); not yet measured flat
    * - static IR, VDD and VSS
      - at most 3 %
      - 2 % top, 1 % head
-     - to be measured
+     - head 1.08 % (VDD) and 1.26 % (VSS), head-route-b78b114; top not
+       yet measured
    * - static IR, VDDA and VSSA
      - at most 2 %
      - 2 %

@@ -90,3 +90,13 @@ routing markers.
      - 0 (global route)
      - 2
      - 43,415 cells (6,158.9 um2), 150.768 x 166.6 um, 52.5%
+   * - `top-route-first-pass <top-route-first-pass.rst>`_
+     - ``cde_top``
+     - this record's
+     - detailed route, one pass
+     - -346.7 (global route)
+     - -5,706.6 (global route)
+     - not run
+     - 24,214
+     - 339,324 (router)
+     - 26,580 cells, 419.04 x 413.37 um

@@ -179,11 +179,14 @@ set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB
 # Global route
 # Wires cross the spine over the SRAMs on M5 to M7, so the upper layers keep
 # all of their tracks. The heads' stream pins meet the band beside the spine,
-# where the first pass overflowed (24,251 at 10 iterations): the router is
-# allowed to finish there, and the detailed router stops after 10 passes.
+# where the first pass overflowed (24,251 after 10 passes, and 30 passes had
+# not ended after 45 minutes): the router is allowed to finish there after 10,
+# no repair runs on its detours, and the detailed router makes one pass (a
+# pass took about 30 minutes there, with some 100,000 markers).
 set route_adjustments {M2 0.2 M3 0.1 M4-M7 0.0}
-set global_route_options {-allow_congestion}
-set detail_route_iterations 10
+set global_route_options {-congestion_iterations 10 -allow_congestion -verbose}
+set global_route_repair 0
+set detail_route_iterations 1
 
 # Fill, with decaps first where they fit
 # Each Vt flavor has its own implant, so every flavor needs its own fill.

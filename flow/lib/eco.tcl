@@ -2,9 +2,11 @@
 #
 # The routed database is extracted (the kit has one set of RC rules for every
 # corner) and repaired: setup at SS, then hold at SS and FF.
-# Cells that were there before stay where they are. New and resized cells are
-# legalized, the nets whose pins changed lose their wires, and the router
-# mends them incrementally.
+# Timing rests on the extracted wires, and the resizer estimates only the nets
+# that it changes. New and resized cells are legalized, which may move some
+# neighbours (locked neighbours left a resized flop of the full stream region
+# without a site), and every net on a new, resized or moved cell loses its
+# wires and is routed again.
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/reports.tcl
 source [file dirname [info script]]/database.tcl
@@ -22,13 +24,10 @@ set block [ord::get_db_block]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_timing_summary 5_3_eco_before
 
-# Snapshot of every instance and the nets on its pins
+# Snapshot of every instance, to find what the repair changed
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
 }
 
 # Repair
@@ -44,7 +43,6 @@ if {[llength [$scan_enable_net getITerms]] > 1} {
   insert_buffer -buffer_cell $port_buffer -net [$scan_enable_net getName] \
     -buffer_name input_scan_enable -net_name scan_enable_buffered
 }
-estimate_parasitics -placement
 unset_case_analysis [get_ports scan_enable]
 repair_design
 set_case_analysis 0 [get_ports scan_enable]
@@ -58,9 +56,6 @@ legalize
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }

@@ -16,25 +16,31 @@ foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 pin_access
-# A level may let the router finish with overflow (global_route_options), so
-# that the congestion map and a routed database exist to judge it by.
+# A level may let the router finish with overflow after fewer passes
+# (global_route_options), so that the congestion map and a routed database
+# exist to judge it by.
 if {![info exists global_route_options]} {
-  set global_route_options {}
+  set global_route_options {-congestion_iterations 30}
 }
 global_route -guide_file $::env(BUILD_DIR)/5_1_route.guide \
-  -congestion_iterations 30 -congestion_report_file [report_file 5_1_route congestion] {*}$global_route_options
+  -congestion_report_file [report_file 5_1_route congestion] {*}$global_route_options
 estimate_parasitics -global_routing
 report_timing_summary 5_1_global_route
 
 # Repair on global-route parasitics
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-set_dont_use $hold_buffers
-legalize
-global_route -end_incremental -congestion_report_file [report_file 5_1_route congestion_repair]
-estimate_parasitics -global_routing
-report_timing_summary 5_1_route
+# A level whose global route still overflows skips it (global_route_repair 0):
+# the detours make slew and delay that the repair cannot mend, and it ran for
+# over ten minutes on the first top without an end in sight.
+if {![info exists global_route_repair] || $global_route_repair} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  unset_dont_use $hold_buffers
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  set_dont_use $hold_buffers
+  legalize
+  global_route -end_incremental -congestion_report_file [report_file 5_1_route congestion_repair]
+  estimate_parasitics -global_routing
+  report_timing_summary 5_1_route
+}
 save_stage 5_1_global_route

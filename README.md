@@ -8,57 +8,79 @@ sent. It is built in ASAP7 for 1.125 GHz: four copies of the hardened head
 partition `cde_head` around a tile-state table of eight SRAM banks in the top
 level `cde_top`, with the PLL at the southwest corner.
 
-![placed top, commit 901eacc](runs/images/top-place-901eacc.png)
+![placed top, first full pass](runs/images/top-place-first-pass.png)
 
-The design is **not signed off**. This is the trial netlist: both levels are
-synthesized and placed, and nothing is routed yet. `signoff/pending` lists
-every open item with its reason.
+The design is **not signed off**. The first full pass took both levels to GDS
+and ran `signoff` on each. The head comes close (its misses are tens of
+picoseconds, two routing markers and its IR share); the top does not, because
+its stream band overflows where the heads' stream pins meet it. `signoff/pending`
+lists every open item with its figure and reason, and `runs/` has the records.
+
+**RTL freeze.** The RTL is frozen at its content of commit 1e10ee4, which no
+later commit has changed, and the top outline is fixed with it at
+419.04 x 413.37 um. From here an RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Targets and results
 
-Figures at SS (0.63 V, 100 C) unless noted. Placed timing uses ideal clocks.
-The SRAM views have one typical corner only (timed with a 10% derate), and the
-top is timed against the heads' abstract, so every timing figure here is an
-estimate.
+Figures at SS (0.63 V, 100 C) from `signoff` unless noted. The SRAM views have
+one typical corner only (timed with a 10% derate), so every timing figure that
+touches an SRAM is an estimate.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clock, head | 888.9 ps | placed WNS +6.7 ps, TNS 0 | commit 1e10ee4, `runs/head-placement-1e10ee4.rst` |
-| clock, top | 888.9 ps | placed WNS +9.8 ps, TNS 0 (heads as their abstract) | commit 901eacc, `runs/top-placement.rst` |
-| sustained workload | at least 7,800 pixels per 1,000 cycles | 8,000 | bench `+test=workload`, commit 9339541 |
-| one head alone | 97.5% of its 4,000 | 4,000 | bench `+test=one_head`, commit 9339541 |
-| lookup latency | at most 8 cycles | 7 cycles | `tests/unit/table`, commit a25572a |
-| head size | 24,000 cells planned | 38,208 cells, 5,597.2 um2 after synthesis, 143.856 x 166.6 um | commit 1e10ee4 |
-| top's own logic | 16,000 cells planned | 16,665 cells after synthesis | commit 1e10ee4 |
-| partition utilization | 53% | 52.7% at floorplan, 54.0% placed | commit 1e10ee4 |
-| outline aspect | at most 1.3 | 1.020 (405.216 x 413.370 um) | commit 901eacc |
-| plain channels | at most 12 um | stream band 11.96 um, head to strip 2.84 um | commit 901eacc |
-| SLVT share | at most 32% | head 0.1%, top 0.1% placed | commits 1e10ee4, 901eacc |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (top) | commit 2bc9e9d; passed again in CI at 1e10ee4 |
-| coverage | 90% lines and branches | 99.5% lines, 98.8% branches (top) | commit 9339541 |
-| clock insertion, skew | 595 ps, 100 ps | not measured: no clock tree yet | |
-| IR drop | VDD/VSS 3%, VDDA/VSSA 2% | not measured: not routed | |
+| setup, head | 0 ps at 888.9 ps | -17.4 ps (4 endpoints) | run head-route-b78b114 |
+| hold, head | 0 ps at SS and FF | -6.1 ps func FF, -18.4 ps shift | run head-route-b78b114 |
+| setup and hold, top | 0 ps | see run top-route-first-pass | run top-route-first-pass |
+| sustained workload | at least 7,800 pixels per 1,000 cycles | 8,000 | bench `+test=workload` |
+| one head alone | 97.5% of its 4,000 | 4,000 | bench `+test=one_head` |
+| lookup latency | at most 8 cycles | 7 cycles | `make check-lookup-latency` |
+| head size | 24,000 cells planned | 38,208 after synthesis, 43,415 routed (6,158.9 um2) | run head-route-b78b114 |
+| partition utilization | 53% | 52.5% routed | `make check-layout`, run head-route-b78b114 |
+| head outline | from the netlist | 150.768 x 166.6 um | run head-route-b78b114 |
+| top outline, aspect | at most 1.3 | 419.04 x 413.37 um, 1.014, 173,220 um2 | `make check-layout` |
+| plain channels | at most 12 um | see run top-route-first-pass | `make check-layout` |
+| SLVT share | at most 32% | head 1.7% | `make check-layout` |
+| clock insertion, flat | at most 595 ps | see run top-route-first-pass | `make flat-timing` |
+| clock skew, flat | at most 100 ps | see run top-route-first-pass | `make flat-timing` |
+| IR drop, head | 1% (its share of 3%) | VDD 1.08%, VSS 1.26% | run head-route-b78b114 |
+| IR drop, top | 2% | see run top-route-first-pass | |
+| mutants | 26 of 30, 14 of 20 in control | 47 of 50 (top) | `signoff --only mutants` in CI |
+| coverage | 90% lines and branches | 99.5% lines, 98.8% branches (top) | `signoff --only coverage` in CI |
 
 ## Use
 
 The project needs the installed `signoff` command (its sign-off), Yosys with
-`read_slang`, OpenROAD, OpenSTA, Verilator and KLayout, and the ASAP7 platform
-of OpenROAD-flow-scripts in `$FLOW_HOME`. Only SIGNOFF PASS from `signoff`
-counts as signed off.
+`read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog and KLayout, and the
+ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Only SIGNOFF PASS
+from `signoff` counts as signed off.
 
 The test command, which CI runs through `.ci/run`:
 
     make ci
 
 It runs the RTL lint, `signoff run --only lock,design,bench` on both levels
-with mutants at the top, the head's flow through placement, the floorplan
-check and its deliberate failure on a broken database, the top's synthesis,
-and `signoff run --early` on both levels.
+with mutants and coverage at the top, the head's flow through placement, the
+floorplan check and its deliberate failure on a broken database, the top's
+synthesis, and `signoff run --early` on both levels. It takes about 22 minutes
+on four threads.
 
-Other targets: `make place-head`, `make abstract-head`, `make place-top`,
-`make check-floorplan-top`, `make check-floorplan-top-fault`. `make` builds
-both levels through placement from the committed files into `build/`, and a
-stage is rebuilt when the content of its inputs changes.
+`make` builds both levels to GDS from the committed files into `build/`, and
+a stage is rebuilt when the content of its inputs changes. `make signoff` runs
+`signoff` in full on both levels and then the project's own checks of the
+targets that the command does not measure, each with its deliberate failure:
+
+| target | checks |
+|---|---|
+| `flat-timing` | setup and hold of the whole design with the heads flattened, every corner and mode, with clock insertion, skew and slew at every clock pin |
+| `check-layout` | outline aspect, partition utilization, plain channels, SLVT share, PLL keep-out, VDDA and VSSA drop |
+| `scan-shift-sim` | a shift through every one of the 20 chains, lengths and polarity traced from the netlists |
+| `reset-x-sim` | four-state simulation in Icarus: no control output unknown after reset |
+| `check-lookup-latency` | the table's verdict latency against 8 cycles |
+
+`make handoff` collects the hand-off views: the top GDS with its four heads,
+the head's LEF and Liberty, the PLL views, both netlists, the extracted
+parasitics and the constraints by mode.
 
 ## Layout of the repository
 
@@ -66,7 +88,7 @@ stage is rebuilt when the content of its inputs changes.
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `tb/`, `model/` | top-level testbench and reference model, SRAM and PLL models |
-| `tests/` | unit tests of the tile pipeline, the head and the table, fault inputs |
+| `tests/` | unit tests, the scan and reset simulations, the lookup check, fault inputs |
 | `flow/` | Tcl flow library, synthesis, constraints by mode, per-level scripts, checks |
 | `views/` | PLL LEF and Liberty written from the requirements' figures |
 | `signoff/` | sign-off configurations, locked limits, open items |
