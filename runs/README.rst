@@ -93,10 +93,10 @@ routing markers.
    * - `top-route-first-pass <top-route-first-pass.rst>`_
      - ``cde_top``
      - this record's
-     - detailed route, one pass
-     - -346.7 (global route)
-     - -5,706.6 (global route)
-     - not run
+     - GDS, sign-off, flat timing
+     - -484.7 (flat -490.1)
+     - see record
+     - -132.3
      - 24,214
-     - 339,324 (router)
+     - 230,773 (router)
      - 26,580 cells, 419.04 x 413.37 um

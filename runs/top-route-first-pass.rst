@@ -84,14 +84,90 @@ ten minutes without an end and was switched off for the top.
 Detailed route
 --------------
 
-One detailed pass took 25 minutes and left 339,324 markers::
+The first detailed pass took 25 minutes and left 339,324 markers::
 
     [INFO DRT-0199]   Number of violations = 339324.
 
-The router then began its second pass, which was still running when this
-record was written. Not yet run on the top: the final stage, the GDS, sign-off,
-flat timing, the layout checks, and the scan and reset simulations on the
-final netlists.
+The router counts its passes from zero, so it ran a second one (another 30
+minutes), which left 230,773. The final stage and the GDS followed. The flow's
+own extraction of that layout reads +81 ps of setup at SS, which means little
+with that many shorts and opens in the wires.
+
+Sign-off and flat timing
+------------------------
+
+``signoff run signoff/cde_top.toml`` (6 threads) and ``make flat-timing`` on
+this layout. Lock, design, bench, coverage, placement, size, structure,
+equivalence, the SDC checks and the VDDA and VSSA drops pass. The layout
+misses, by sign-off's items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - setup, func, SS
+     - -484.7 ps, 324 endpoints (``u_stream_east.locked`` to its output gate)
+   * - hold, func, SS / FF
+     - -132.3 ps (``m_axi_rdata`` to ``head_rdata``) / -88.5 ps
+   * - port-register skew, SS
+     - 150 ps against 44.4 ps
+   * - clock-pin slew, TT
+     - 190.7 ps against 60 ps, 44 pins
+   * - slew, SS
+     - 1,616 pins over 320 ps, worst 773 ps
+   * - supply of the table SRAMs
+     - the VDD and VSS pins of all eight strips reach no grid (1,008 pins and
+       shapes cut off), so the static drop of VDD and VSS cannot be computed
+   * - LVS
+     - the head's GDS cell differs from its LEF view, and the connections were
+       not traced
+   * - crossings
+     - 3,467 register-to-core crossings in func and 131 in shift have no
+       ``[[crossing]]`` entry
+
+The project's flat timing, with both levels' sign-off parasitics and the heads
+flattened:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup WNS (ps)
+     - hold worst (ps)
+     - insertion, min to max (ps)
+     - skew (ps)
+     - clock slew over 80 ps
+   * - SS
+     - -490.1
+     - -132.3
+     - 476.6 to 851.1
+     - 374.5
+     - 243 pins, worst 287 ps
+   * - TT
+     - -43.7
+     - -100.4
+     - 392.5 to 679.5
+     - 286.9
+     - 199 pins
+   * - FF
+     - +57.0
+     - -83.5
+     - 348.1 to 587.1
+     - 239.0
+     - 204 pins
+
+The latest sink is ``csr_wdata[1]``, in the register band, and the earliest a
+head's reset flop: the register tree reaches the south band last, through the
+long wires of the congested layout. The scan shift simulation (20 chains) and
+the four-state reset simulation pass on both final netlists. The layout checks
+pass for aspect (1.014), channels (11.992 um at most), SLVT share (3.0% top,
+1.9% whole design), the keep-out's cells, core supplies and analog supplies,
+and the VDDA and VSSA drop (0.43% and 0.41%); they fail the PLL's own nets,
+four of which jog on M3 inside the ring next to their pins.
+
+Stages
+------
 
 .. list-table::
    :header-rows: 1
@@ -113,5 +189,5 @@ final netlists.
      - -5,706.6
      - 26,580
 
-.. image:: images/top-place-first-pass.png
+.. image:: images/top-final-first-pass.png
    :width: 300

@@ -59,18 +59,3 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and clock-gate test enables are in the synthesized netlist, but the chains are stitched after placement"
-
-# The heads count the beats of each burst they issued, so the R channel's last
-# flag carries nothing that they need.
-[[allow]]
-what = "unread_input"
-names = ["m_axi_rlast"]
-reason = "each head knows the length of every burst it issued and counts its beats"
-
-# Reads are 32-byte aligned and a burst is at most four beats, so these
-# address and length bits are tied.
-[[allow]]
-what = "constant_output"
-names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]",
-         "m_axi_arlen[2]", "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
-reason = "reads are 32-byte aligned (ARSIZE is 32 bytes) and a burst is at most four beats, the depth of a head's read FIFO"

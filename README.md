@@ -8,7 +8,7 @@ sent. It is built in ASAP7 for 1.125 GHz: four copies of the hardened head
 partition `cde_head` around a tile-state table of eight SRAM banks in the top
 level `cde_top`, with the PLL at the southwest corner.
 
-![placed top, first full pass](runs/images/top-place-first-pass.png)
+![routed top, first full pass](runs/images/top-final-first-pass.png)
 
 The design is **not signed off**. The first full pass took both levels to GDS
 and ran `signoff` on each. The head comes close (its misses are tens of
@@ -31,7 +31,7 @@ touches an SRAM is an estimate.
 |---|---|---|---|
 | setup, head | 0 ps at 888.9 ps | -17.4 ps (4 endpoints) | run head-route-b78b114 |
 | hold, head | 0 ps at SS and FF | -6.1 ps func FF, -18.4 ps shift | run head-route-b78b114 |
-| setup and hold, top | 0 ps | see run top-route-first-pass | run top-route-first-pass |
+| setup and hold, top | 0 ps | setup -484.7 ps, hold -132.3 ps | run top-route-first-pass |
 | sustained workload | at least 7,800 pixels per 1,000 cycles | 8,000 | bench `+test=workload` |
 | one head alone | 97.5% of its 4,000 | 4,000 | bench `+test=one_head` |
 | lookup latency | at most 8 cycles | 7 cycles | `make check-lookup-latency` |
@@ -39,12 +39,16 @@ touches an SRAM is an estimate.
 | partition utilization | 53% | 52.5% routed | `make check-layout`, run head-route-b78b114 |
 | head outline | from the netlist | 150.768 x 166.6 um | run head-route-b78b114 |
 | top outline, aspect | at most 1.3 | 419.04 x 413.37 um, 1.014, 173,220 um2 | `make check-layout` |
-| plain channels | at most 12 um | see run top-route-first-pass | `make check-layout` |
-| SLVT share | at most 32% | head 1.7% | `make check-layout` |
-| clock insertion, flat | at most 595 ps | see run top-route-first-pass | `make flat-timing` |
-| clock skew, flat | at most 100 ps | see run top-route-first-pass | `make flat-timing` |
+| plain channels | at most 12 um | 11.992 um at most | `make check-layout` |
+| SLVT share | at most 32% | head 1.7%, top 3.0%, whole design 1.9% | `make check-layout` |
+| setup and hold, flat | 0 ps | setup -490.1 ps at SS, hold -132.3 ps | `make flat-timing`, run top-route-first-pass |
+| clock insertion, flat | at most 595 ps | 476.6 to 851.1 ps at SS (348.1 to 587.1 at FF) | `make flat-timing`, run top-route-first-pass |
+| clock skew, flat | at most 100 ps | 374.5 ps at SS | `make flat-timing`, run top-route-first-pass |
+| clock slew | 80 ps in the SDCs | 243 pins over at SS, worst 287 ps | `make flat-timing`, run top-route-first-pass |
 | IR drop, head | 1% (its share of 3%) | VDD 1.08%, VSS 1.26% | run head-route-b78b114 |
-| IR drop, top | 2% | see run top-route-first-pass | |
+| IR drop, top | 2% | VDD and VSS not computed (the table SRAMs reach no grid); VDDA 0.43%, VSSA 0.41% | run top-route-first-pass, `make check-layout` |
+| PLL keep-out | no cells, no other wires | cells and supplies clean; 4 PLL nets jog on M3 in the ring | `make check-layout` |
+| scan shift, reset X | every chain, no unknown control output | 20 chains pass; 17 of 17 items pass | `make scan-shift-sim reset-x-sim` on the final netlists |
 | mutants | 26 of 30, 14 of 20 in control | 47 of 50 (top) | `signoff --only mutants` in CI |
 | coverage | 90% lines and branches | 99.5% lines, 98.8% branches (top) | `signoff --only coverage` in CI |
 
