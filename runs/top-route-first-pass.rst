@@ -97,8 +97,10 @@ Sign-off and flat timing
 ------------------------
 
 ``signoff run signoff/cde_top.toml`` (6 threads) and ``make flat-timing`` on
-this layout. Lock, design, bench, coverage, placement, size, structure,
-equivalence, the SDC checks and the VDDA and VSSA drops pass. The layout
+this layout ended in SIGNOFF FAIL. Lock, design, bench, coverage, mutants,
+gate-level simulation, placement, size, structure, equivalence, the SDC checks
+and the VDDA and VSSA drops pass; the checks that failed outright did so only
+because rows of the old open list covered them. The layout
 misses, by sign-off's items:
 
 .. list-table::
@@ -125,6 +127,9 @@ misses, by sign-off's items:
    * - crossings
      - 3,467 register-to-core crossings in func and 131 in shift have no
        ``[[crossing]]`` entry
+   * - DRC
+     - 2,567 M4 spacing and 957 M4 bend faults, and more, around the band's
+       inner ends
 
 The project's flat timing, with both levels' sign-off parasitics and the heads
 flattened:
