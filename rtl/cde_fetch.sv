@@ -584,34 +584,45 @@ module cde_fetch (
   logic [2:0]  burst_remaining;
   logic        burst_advance;
   logic        burst_continue;
+  logic [34:0] continue_beat;
+  logic [2:0]  continue_length;
+  logic [2:0]  start_total;
+  logic [2:0]  start_length;
+  logic [2:0]  continue_rest;
+  logic [2:0]  start_rest;
   logic [34:0] next_beat;
-  logic [2:0]  next_total;
-  logic [2:0]  next_room;
   logic [2:0]  next_length;
+  logic [2:0]  next_rest;
 
   assign burst_advance = burst_valid & read_arready;
   assign burst_continue = burst_advance & (burst_remaining != 3'd0);
   assign pending_take = pending_valid & (~burst_valid | (burst_advance & ~burst_continue));
 
-  // next burst of the run, or the first burst of the next run
-  always_comb begin
-    if (burst_continue) begin
-      next_beat = burst_beat + {32'd0, burst_length} + 35'd1;
-      next_total = burst_remaining;
+  // beats of a burst from its first beat: the run's remainder, at most 4, and
+  // never across a 4 KB boundary
+  function automatic logic [2:0] burst_beats(input logic [34:0] beat, input logic [2:0] total);
+    logic [2:0] room;
+    if (beat[6:2] == 5'b11111) begin
+      room = 3'd4 - {1'b0, beat[1:0]};
     end else begin
-      next_beat = pending_beat;
-      next_total = pending_beats + 3'd1;
+      room = 3'd4;
     end
+    return (total < room) ? total : room;
+  endfunction
 
-    // beats left before the 4 KB boundary, at most 4
-    if (next_beat[6:2] == 5'b11111) begin
-      next_room = 3'd4 - {1'b0, next_beat[1:0]};
-    end else begin
-      next_room = 3'd4;
-    end
+  // Both candidates for the next burst, the run's next one and the first of
+  // the next run, are worked out from flops alone. read_arready only picks
+  // one at the end, because it arrives late in the cycle.
+  assign continue_beat = burst_beat + {32'd0, burst_length} + 35'd1;
+  assign continue_length = burst_beats(continue_beat, burst_remaining);
+  assign continue_rest = burst_remaining - continue_length;
+  assign start_total = pending_beats + 3'd1;
+  assign start_length = burst_beats(pending_beat, start_total);
+  assign start_rest = start_total - start_length;
 
-    next_length = (next_total < next_room) ? next_total : next_room;
-  end
+  assign next_beat = burst_continue ? continue_beat : pending_beat;
+  assign next_length = burst_continue ? continue_length : start_length;
+  assign next_rest = burst_continue ? continue_rest : start_rest;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -629,7 +640,7 @@ module cde_fetch (
     if (burst_continue || pending_take) begin
       burst_beat <= next_beat;
       burst_length <= 2'(next_length - 3'd1);
-      burst_remaining <= next_total - next_length;
+      burst_remaining <= next_rest;
     end
   end
 

@@ -33,8 +33,13 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # Hold at both corners
 # The platform bars the fractional cells, the hold buffers among them. They
 # are allowed here because each takes the place of two or three full buffers.
+# scan_enable is freed from its case analysis, so that its paths to the scan
+# flops and the scan paths between flops, which shift mode times, get hold
+# buffers too.
 unset_dont_use $hold_buffers
+unset_case_analysis [get_ports scan_enable]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+set_case_analysis 0 [get_ports scan_enable]
 set_dont_use $hold_buffers
 detailed_placement
 check_placement -verbose

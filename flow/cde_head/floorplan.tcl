@@ -61,7 +61,7 @@ set tile_height [expr {[[[lindex $tiles 0] getMaster] getHeight] / double($dbu)}
 set right_x [snap [expr {$core_x1 - $tile_width}] $width_grid]
 set left_x [snap [expr {$right_x - $tile_channel - $tile_width}] $width_grid]
 set bottom_y [snap_up [expr {$core_y0 + $stream_strip}] $macro_grid_y]
-set top_y [expr {$bottom_y + $tile_height}]
+set top_y [expr {$bottom_y + $tile_height + $tile_stack_gap}]
 
 place_macro -macro_name [[lindex $tiles 0] getName] -location [list $left_x $bottom_y] -orientation MY
 place_macro -macro_name [[lindex $tiles 1] getName] -location [list $left_x $top_y] -orientation MY
@@ -86,11 +86,11 @@ foreach inst [concat $tiles [list $descriptor]] {
 }
 
 # Stream output region
-# The stream's output register and skid buffer stay in the strip under the
-# tile block, beside their pins. Left free, the placer pulls them to the north
+# The stream's output register and skid buffer stay in the strip along the
+# stream edge, beside their pins. Left free, the placer pulls them to the north
 # mouth of the channel, about 110 um from the stream edge.
 set region [odb::dbRegion_create $block stream_out]
-odb::dbBox_create $region [expr {round($left_x * $dbu)}] [$core yMin] [$core xMax] [expr {round(($bottom_y - $macro_halo) * $dbu)}]
+odb::dbBox_create $region [$core xMin] [$core yMin] [$core xMax] [expr {round(($bottom_y - $macro_halo) * $dbu)}]
 set group [odb::dbGroup_create $region stream_out]
 foreach inst [$block getInsts] {
   if {[string match $stream_region_cells [$inst getName]]} {
@@ -103,18 +103,66 @@ puts "stream region: [llength [$group getInsts]] cells"
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
 
-# Pins
+# Power grid
+source [file dirname [info script]]/pdn.tcl
+
+# Clock pin
 # The clock enters at the middle of the read edge, where the top's branch
-# arrives. Stream ports take the south edge and every other port the west.
+# arrives.
 set track_pitch 0.048
 set track_offset 0.012
 set clock_y [expr {$track_offset + round(($die_height / 2 - $track_offset) / $track_pitch) * $track_pitch}]
 place_pin -pin_name clk -layer $pin_layer_west -location [list 0 $clock_y] -pin_size {0.048 0.024} -force_to_die_boundary
+
+# Stream pins
+# They are spread evenly over the whole stream edge, on M5 tracks clear of the
+# grid's M5 straps. At the top the lower heads are mirrored copies of the upper
+# ones, so a pin stands at the same x in the heads on both sides of the stream
+# band, and the pairwise merge there is sliced bit by bit between them.
+set strap_spans {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $pin_layer_south} {
+        lappend strap_spans [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set clearance [expr {round($stream_pin_clearance * $dbu)}]
+set free_x {}
+for {set x [expr {$track_offset + ceil(($stream_pin_margin - $track_offset) / $track_pitch) * $track_pitch}]} \
+    {$x <= $die_width - $stream_pin_margin} {set x [expr {$x + $track_pitch}]} {
+  set x_dbu [expr {round($x * $dbu)}]
+  set blocked 0
+  foreach span $strap_spans {
+    if {$x_dbu > [lindex $span 0] - $clearance && $x_dbu < [lindex $span 1] + $clearance} {
+      set blocked 1
+      break
+    }
+  }
+  if {!$blocked} {
+    lappend free_x $x
+  }
+}
+set stream_pins [stream_pin_order]
+set pin_count [llength $stream_pins]
+if {[llength $free_x] < $pin_count} {
+  error "[llength $free_x] free M5 tracks on the stream edge for $pin_count pins"
+}
+set index 0
+foreach name $stream_pins {
+  set x [lindex $free_x [expr {round($index * ([llength $free_x] - 1) / double($pin_count - 1))}]]
+  place_pin -pin_name $name -layer $pin_layer_south -location [list $x 0] -pin_size {0.024 0.084} -force_to_die_boundary
+  incr index
+}
+puts [format "stream pins: %d on %d free tracks, %.3f to %.3f um" $pin_count [llength $free_x] \
+  [lindex $free_x 0] [lindex $free_x end]]
+
+# Other pins
+# Every other port takes the read edge.
 constrain_pins
 place_pins -hor_layers $pin_layer_west -ver_layers $pin_layer_south -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
-
-# Power grid
-source [file dirname [info script]]/pdn.tcl
 
 report_cells 2_floorplan
 save_stage 2_floorplan

@@ -7,10 +7,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid
 # The straps run over the SRAMs too, because the macros block only M1 to M4.
+# The M5 straps stand closer than the M6 ones. At the same 5.4 um pitch the
+# densest rows, with clock leaf buffers at the foot of the tile channel, read
+# 1.08% (VDD) and 1.26% (VSS) of drop against the head's 1%, most of it along
+# the M1 and M2 rails to the nearest strap.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 3.6 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

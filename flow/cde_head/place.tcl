@@ -10,7 +10,11 @@ load_stage [stage_path 2_floorplan] [level_sdc]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Port buffers
+# buffer_ports passes over an input under case analysis, so scan_enable is
+# freed while the buffers go in.
+unset_case_analysis [get_ports scan_enable]
 buffer_ports
+set_case_analysis 0 [get_ports scan_enable]
 
 # Scan chains and pins from a first placement
 global_placement -skip_io -density $place_density

@@ -26,6 +26,10 @@ set width_grid 0.432
 set tile_master fakeram7_64x256
 set tile_channel 30.0
 set stream_strip 14.0
+# The stacked tile SRAMs stand one macro grid step apart. Abutted, the wire
+# from the upper SRAM's lowest data pin ran along the lower one's obstruction
+# and broke the M4 spacing rule.
+set tile_stack_gap 2.16
 set stream_region_cells {u_stream.*}
 set descriptor_master fakeram7_128x64
 set descriptor_margin 8.0
@@ -35,6 +39,8 @@ set macro_halo 2.0
 set pin_layer_west M4
 set pin_layer_south M5
 set stream_ports {stream_*}
+set stream_pin_margin 2.0
+set stream_pin_clearance 0.06
 
 # Rows, taps and routing
 set tap_master TAPCELL_ASAP7_75t_L
@@ -52,21 +58,34 @@ set scan_stripe 8.0
 # A synchronizer's first stage (cde_sync) must never drive scan_out.
 set synchronizer_first_stage {*stage1*}
 
+# Stream pins from left to right: the lower data half, the handshake, last and
+# user bits in the middle, then the upper data half
+proc stream_pin_order {} {
+  set data [lsort -dictionary [lmap port [get_ports stream_tdata*] {get_name $port}]]
+  set half [expr {[llength $data] / 2}]
+  set control {}
+  foreach pattern {stream_tvalid stream_tready stream_tlast stream_tuser*} {
+    lappend control {*}[lsort -dictionary [lmap port [get_ports $pattern] {get_name $port}]]
+  }
+  set order [concat [lrange $data 0 [expr {$half - 1}]] $control [lrange $data $half end]]
+  set all [get_ports $::stream_ports]
+  if {[llength $order] != [llength $all]} {
+    error "stream pin order has [llength $order] of [llength $all] stream ports"
+  }
+  return $order
+}
+
+# The stream pins are placed by hand in the floorplan, and every other port
+# but the clock takes the read edge.
 proc constrain_pins {} {
-  set stream_edge {}
   set read_edge {}
   foreach port [get_ports *] {
     set name [get_name $port]
-    if {$name eq "clk"} {
+    if {$name eq "clk" || [string match $::stream_ports $name]} {
       continue
     }
-    if {[string match $::stream_ports $name]} {
-      lappend stream_edge $name
-    } else {
-      lappend read_edge $name
-    }
+    lappend read_edge $name
   }
-  set_io_pin_constraint -pin_names $stream_edge -region bottom:*
   set_io_pin_constraint -pin_names $read_edge -region left:*
 }
 

@@ -32,11 +32,19 @@ report_timing_summary 5_1_global_route
 # the detours make slew and delay that the repair cannot mend, and it ran for
 # over ten minutes on the first top without an end in sight.
 if {![info exists global_route_repair] || $global_route_repair} {
+  # scan_enable is freed from its case analysis throughout, so that its tree
+  # gets slew repair and its paths hold buffers as in shift mode. The hold
+  # buffers load that tree, so slew is repaired once more after them.
   global_route -start_incremental
+  unset_case_analysis [get_ports scan_enable]
   repair_design
+  set_case_analysis 0 [get_ports scan_enable]
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   unset_dont_use $hold_buffers
+  unset_case_analysis [get_ports scan_enable]
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  repair_design
+  set_case_analysis 0 [get_ports scan_enable]
   set_dont_use $hold_buffers
   legalize
   global_route -end_incremental -congestion_report_file [report_file 5_1_route congestion_repair]
