@@ -211,9 +211,14 @@ Inside the block a north port has 888.9 - 27 - 400 = 462 ps and an east port
      - ``clk_reg``
      - 0, 2500
      - 0, 2500
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in[18:0]``, ``scan_out[18:0]``
      - func
      - ``clk_core``
+     - 0, 89
+     - 0, 89
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - func
+     - ``clk_reg``
      - 0, 89
      - 0, 89
    * - every data and scan port
@@ -224,7 +229,8 @@ Inside the block a north port has 888.9 - 27 - 400 = 462 ps and an east port
 
 No tester uses the scan ports at the core rate. They still get a delay in
 func mode because the scan input pin of an ASAP7 scan flop is timed whatever
-its enable holds. We give them a nominal 10% of the period. In shift mode the
+its enable holds. We give them a nominal 10% of the core period. Chain 19
+holds the register-clock flops, so its ports count from ``clk_reg``. In shift mode the
 tester drives and samples every port, with half the period outside.
 
 Every input is driven by ``BUFx4_ASAP7_75t_R``, clock ports included, and

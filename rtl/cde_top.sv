@@ -51,6 +51,7 @@ module cde_top
 );
 
   localparam int STREAM_BITS = 2 + TUSER_BITS + 1 + DATA_BITS;
+  localparam int PAIR_BITS = STREAM_BITS - 1;
   localparam int LAST_BIT = DATA_BITS;
 
   // clocks
@@ -631,27 +632,34 @@ module cde_top
   assign scan_out[19:16] = 4'd0;
 
   // stream merge: west pair and east pair in the band, then the center, then the east edge
-  logic [HEADS-1:0][STREAM_BITS-1:0] head_stream;
+  logic [HEADS-1:0][PAIR_BITS-1:0]   head_stream;
   logic                              west_valid;
   logic                              west_ready;
-  logic [STREAM_BITS-1:0]            west_data;
+  logic [PAIR_BITS-1:0]              west_data;
   logic                              east_valid;
   logic                              east_ready;
-  logic [STREAM_BITS-1:0]            east_data;
+  logic [PAIR_BITS-1:0]              east_data;
+  logic [STREAM_BITS-1:0]            west_tagged;
+  logic [STREAM_BITS-1:0]            east_tagged;
   logic                              center_valid;
   logic                              center_ready;
   logic [STREAM_BITS-1:0]            center_data;
   logic                              output_valid;
   logic [STREAM_BITS-1:0]            output_data;
 
+  // The low head bit is constant within each pair, so it is added at the center. Carried
+  // through the pairs, it would sit in data registers that synthesis removes.
   always_comb begin
     for (int head = 0; head < HEADS; head++) begin
-      head_stream[head] = {2'(head), stream_tuser[head], stream_tlast[head], stream_tdata[head]};
+      head_stream[head] = {1'(head >> 1), stream_tuser[head], stream_tlast[head], stream_tdata[head]};
     end
   end
 
+  assign west_tagged = {west_data[PAIR_BITS-1], 1'b0, west_data[PAIR_BITS-2:0]};
+  assign east_tagged = {east_data[PAIR_BITS-1], 1'b1, east_data[PAIR_BITS-2:0]};
+
   cde_stream_merge #(
-    .WIDTH    (STREAM_BITS),
+    .WIDTH    (PAIR_BITS),
     .LAST_BIT (LAST_BIT)
   ) u_stream_west (
     .clk          (clk_core),
@@ -669,7 +677,7 @@ module cde_top
   );
 
   cde_stream_merge #(
-    .WIDTH    (STREAM_BITS),
+    .WIDTH    (PAIR_BITS),
     .LAST_BIT (LAST_BIT)
   ) u_stream_east (
     .clk          (clk_core),
@@ -695,10 +703,10 @@ module cde_top
     .scan_enable  (scan_enable),
     .first_valid  (west_valid),
     .first_ready  (west_ready),
-    .first_data   (west_data),
+    .first_data   (west_tagged),
     .second_valid (east_valid),
     .second_ready (east_ready),
-    .second_data  (east_data),
+    .second_data  (east_tagged),
     .out_valid    (center_valid),
     .out_ready    (center_ready),
     .out_data     (center_data)

@@ -1011,6 +1011,11 @@ module cde_tb;
     interleave = 1'b1;
     burst_limit = 24;
     power_up();
+
+    // The merge order comes first. It states the order exactly, so an unfair
+    // merge fails here before the turns below can show it.
+    three_heads_waiting();
+
     configure_mixed();
     set_size(0, 5, 3);
     load_full_screen(0, head_base(0));
@@ -1089,7 +1094,6 @@ module cde_tb;
     for (int tile = 0; tile < 10; tile++) begin
       table_check(2, tile);
     end
-    three_heads_waiting();
   endtask
 
   // Three heads of two tiles each compose both tiles against a stalled

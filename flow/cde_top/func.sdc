@@ -60,13 +60,22 @@ set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg] $core_period
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
-# asynchronous resets and lock
-# rst_core_n, rst_reg_n and the PLL lock are asynchronous and reach only reset synchronizers and the
-# lock synchronizer. One core period keeps every synchronizer of a source within one cycle of the others.
+# asynchronous resets
+# rst_core_n and rst_reg_n are asynchronous and reach only reset synchronizers. One core period keeps
+# every synchronizer of a source within one cycle of the others.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}] $core_period
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
+
+# PLL lock
+set lock_first_stage [get_pins {u_reg_port.u_lock_sync.stage1*/D}]
+# The PLL view gives the asynchronous lock no arc. OpenSTA warns that its pin is no valid start point,
+# but it still starts this bound there as an internal pin. lock reaches the first stage of the lock
+# synchronizer and, through the core reset source, the clear pins of the core reset synchronizers
+# (make check-lock-fanout), and one core period keeps them within one cycle of each other.
 set_max_delay -ignore_clock_latency -from [get_pins u_pll/lock] $core_period
-set_false_path -hold -from [get_pins u_pll/lock]
+# Hold does not apply to lock at the synchronizer's first stage. No early path starts at the lock pin,
+# so the cut is made at that D pin, which nothing but lock drives (make check-lock-fanout).
+set_false_path -hold -to $lock_first_stage
 
 # port environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -102,8 +111,16 @@ set_output_delay {*}$outside -min 0 $register_outputs
 # scan ports
 # No tester drives them at the core rate. The SI pins are timed whatever SE holds, so the ports get
 # a nominal 10% of the core period to keep those paths constrained.
+# Chain 19 holds the register-clock flops, so its two ports count from clk_reg.
+set core_scan_inputs [lsearch -all -inline -not -exact [get_ports {scan_in[*]}] [get_ports {scan_in[19]}]]
+set core_scan_outputs [lsearch -all -inline -not -exact [get_ports {scan_out[*]}] [get_ports {scan_out[19]}]]
 set outside [at_mean_arrival clk_core]
-set_input_delay {*}$outside -max 89 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 89 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 89 $core_scan_inputs
+set_input_delay {*}$outside -min 0 $core_scan_inputs
+set_output_delay {*}$outside -max 89 $core_scan_outputs
+set_output_delay {*}$outside -min 0 $core_scan_outputs
+set outside [at_mean_arrival clk_reg]
+set_input_delay {*}$outside -max 89 [get_ports {scan_in[19]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$outside -max 89 [get_ports {scan_out[19]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[19]}]

@@ -43,14 +43,22 @@ foreach macro {fakeram7_2048x39 fakeram7_128x64 fakeram7_64x256} {
 # free, so shift paths and capture paths are both timed.
 set_case_analysis 1 [get_ports test_mode]
 
-# asynchronous resets and lock
-# rst_core_n, rst_reg_n and the PLL lock are asynchronous and reach only reset synchronizers and the
-# lock synchronizer. We keep the functional bound of one core period.
+# asynchronous resets
+# rst_core_n and rst_reg_n are asynchronous and reach only reset synchronizers. We keep the functional
+# bound of one core period.
 set core_period 888.9
 set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}] $core_period
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
-set_max_delay -ignore_clock_latency -from [get_pins u_pll/lock] $core_period
-set_false_path -hold -from [get_pins u_pll/lock]
+
+# PLL lock
+set lock_first_stage [get_pins {u_reg_port.u_lock_sync.stage1*/D}]
+# The PLL view gives the asynchronous lock no arc. OpenSTA warns that its pin is no valid start point,
+# but it still starts this bound there as an internal pin. test_mode holds the core reset source, so
+# in this mode lock reaches only the first stage of the two-flop lock synchronizer (make check-lock-fanout).
+set_max_delay -ignore_clock_latency -from [get_pins u_pll/lock] -to $lock_first_stage $core_period
+# Hold does not apply to lock at the synchronizer's first stage. No early path starts at the lock pin,
+# so the cut is made at that D pin, which nothing but lock drives (make check-lock-fanout).
+set_false_path -hold -to $lock_first_stage
 
 # port environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
