@@ -1,20 +1,24 @@
 Valbonne-CDE integration notes
 ==============================
 
-Valbonne-CDE is delivered as one hard block, ``cde_top``, with the four head
-instances and the eight table SRAMs inside and the PLL in its southwest corner.
-The planned outline is 360 x 410 um. It connects to the AXI4 interconnect on
-its north edge, to the encoder on its east edge, and to the register master,
-clocks, resets and test pins on its south edge. Ports and registers are defined
-in the interface specification, and the floorplan, clocking and power plan in
-the specification.
+Valbonne-CDE is delivered as one hard block, ``cde_top``, of 419.04 x
+413.37 um. The outline was fixed at RTL freeze. The four head instances and the
+eight table SRAMs are inside, and the PLL sits in the southwest corner. The
+block reads surfaces through an AXI4 read port on its north edge, sends changed
+tiles to the encoder on its east edge, and takes the register port, clocks,
+resets and test pins on its south edge. Ports and registers are defined in the
+interface specification, and the floorplan, clocking and power plan in the
+specification.
+
+The block is not signed off yet. The items that are still open are listed at
+the end of this page with the run that measured them.
 
 Hand-off views
 --------------
 
-``make handoff`` is to collect the views in ``build/handoff/`` from the
-database of a full ``make signoff`` run. Neither has run yet, so each file
-below is planned.
+``make handoff`` collects the views in ``build/handoff/`` of the checkout. It
+copies the extracted parasitics from the sign-off runs in ``build/signoff/``,
+so it follows a full ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -23,98 +27,322 @@ below is planned.
      - file in ``build/handoff/``
      - notes
    * - GDS
-     - ``cde_top.gds``
-     - heads merged in. The kit has no layout for the SRAMs, and the PLL has
-       none yet, so these stay empty cells to be replaced by the real macros
-   * - LEF
-     - ``cde_top.lef``
-     - abstract with pins on the north, east and south edges, M1 to M7
-       obstructed, supply pins on M9
-   * - Liberty
-     - ``cde_top_ss.lib``, ``cde_top_ff.lib``
-     - timing models at SS (0.63 V, 100 C) and FF, the corners at which the
-       block is signed off. They are written from constraints without a driving
-       cell on the clock pins, so the port driver is not counted into each arc
-   * - netlist
+     - ``cde_top.gds``, ``cde_head.gds``
+     - the top with the four heads merged in, and the head alone. The kit has
+       no layout for the SRAMs, and the PLL has none yet, so these stay empty
+       cells to be replaced by the real macros
+   * - head abstract and timing
+     - ``cde_head.lef``, ``cde_head_ss.lib``, ``cde_head_tt.lib``,
+       ``cde_head_ff.lib``
+     - the views with which the top was built and signed off
+   * - PLL views
+     - ``cde_pll.lef``, ``cde_pll_ss.lib``, ``cde_pll_tt.lib``,
+       ``cde_pll_ff.lib``
+     - written from the requirements' figures (see PLL views below)
+   * - netlists
      - ``cde_top.v``, ``cde_head.v``
      - final netlists of both levels
-   * - SPEF
-     - ``cde_top.spef``, ``cde_head.spef``
-     - one RC corner (the kit has one set). The head's file applies to each of
-       the four instances
-   * - SDC
-     - ``cde_top_func.sdc``, ``cde_top_shift.sdc``
-     - constraints of the two modes, with the port budgets below
-   * - timing reports
-     - ``timing/``
-     - flat timing of both levels with extracted parasitics, all modes and
-       corners
+   * - parasitics
+     - ``spef/cde_top_SS.spef``, ``spef/cde_head_SS.spef`` and the same for
+       TT and FF
+     - from sign-off's extraction at each corner. The head's files apply to
+       each of the four instances
+   * - constraints
+     - ``sdc/cde_top_func.sdc``, ``sdc/cde_top_shift.sdc``,
+       ``sdc/cde_head_func.sdc``, ``sdc/cde_head_shift.sdc``
+     - the two modes of each level, with the port budgets below
+
+``make handoff`` writes no abstract (LEF) and no timing model (Liberty) of
+``cde_top`` itself. Until it does, the chip can time the block flat from the
+two netlists, their parasitics and the top's constraints. The flat timing
+reports of both levels are written by ``make flat-timing`` in ``build/flat/``
+(a summary and one log per mode and corner), and ``make handoff`` does not copy
+them.
 
 PLL views
 ~~~~~~~~~
 
-The PLL views are kept in the repository (``views/cde_pll.lef``,
-``views/cde_pll_ss.lib``, ``views/cde_pll_tt.lib``, ``views/cde_pll_ff.lib``
-and the stub ``rtl/cde_pll.sv``). They are written from the figures in the
-requirements and stand in for the views of the PLL's owners, with the PLL as a
-black box. The LEF is a 40 x 40 um block with all signal pins on its east edge,
-M1 to M7 obstructed over the whole macro, and VDDA and VSSA as M8 stripes. The
-Liberty exists at SS, TT and FF. ``ref_clk`` and ``test_clk`` are clock pins,
-and the only timing arc is the combinational bypass path from ``test_clk`` to
+The PLL views are kept in the repository (``views/``, with the stub
+``rtl/cde_pll.sv``). They are written from the figures in the requirements and
+stand in for the views of the PLL's owners, with the PLL as a black box. The
+LEF is a 40 x 40 um block with all signal pins on its east edge, M1 to M7
+obstructed over the whole macro, and VDDA and VSSA as M8 stripes. The Liberty
+exists at SS, TT and FF. ``ref_clk`` and ``test_clk`` are clock pins, and the
+only timing arc is the combinational bypass path from ``test_clk`` to
 ``clk_out``, which carries the scan clock into the core tree. ``lock`` is an
 asynchronous output without an arc, and the divider and bypass inputs are
-static, also without arcs. Power is set to the 4 mA that the requirements give
-(2.52 mW at 0.63 V). When the real views arrive, timing, the keep-out check and
-the VDDA IR drop must be run again.
+static, also without arcs. Power is set to the 4 mA that the requirements give.
+When the real views arrive, timing, the keep-out check and the VDDA IR drop
+must be run again.
 
-Clocks and resets
------------------
+Pins
+----
+
+The pins of each interface sit on the edge that faces its partner. Within its
+span the pin placer sets the order, so the position of a single pin can change
+from one run to the next and is read from the released GDS. The spans below
+are those of the floorplan, with the pins of the first full pass (run
+top-route-first-pass) for comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - span in the floorplan (um)
+     - pins in the first pass (um)
+   * - north
+     - ``m_axi_*``, with ``m_axi_aclk`` and ``m_axi_aresetn``
+     - 317
+     - M5
+     - x = 79.3 to 339.4, over the read ingress band
+     - x = 164.2 to 339.3
+   * - east
+     - ``m_axis_*``, with ``m_axis_aclk`` and ``m_axis_aresetn``
+     - 285
+     - M4
+     - y = 0 to 60, the east end of the south band, four M4 tracks (0.192 um)
+       a pin
+     - y = 1.0 to 55.6
+   * - south
+     - ``reg_*``, ``clk_reg``, ``clk_ref``, ``clk_test``, ``rst_core_n``,
+       ``rst_reg_n``, ``test_mode``, ``scan_enable``, ``scan_in``,
+       ``scan_out``
+     - 126
+     - M5
+     - x = 62 to 154.7, between the PLL ring and the spine
+     - x = 62.1 to 154.6
+
+The west edge has no pins. ``clk_ref`` and ``clk_test`` stood at x = 62.3 and
+62.1 um in the first pass, next to the PLL ring, where the package puts the
+reference-clock bump.
+
+Bumps, supplies and keep-out
+----------------------------
+
+The block takes its supplies from bumps directly above it, and its IR analysis
+places them as in the bump map of the flow (``flow/cde_top/bumps.toml``).
+Coordinates are bump centres in um from the block's lower left corner, and
+every pad is 16 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - bumps
+     - centres
+     - landing
+   * - VDD
+     - 63
+     - x = 25 to 375 and y = 75 to 375, every 50 um, and x = 75 to 375 at
+       y = 25
+     - M9 strap under each bump column
+   * - VSS
+     - 63
+     - x = 50 to 400 and y = 100 to 400, every 50 um, and x = 100 to 400 at
+       y = 50
+     - M9 strap under each bump column
+   * - VDDA
+     - 1
+     - (20, 30), over the PLL
+     - one M9 strap onto the PLL's M8 pins
+   * - VSSA
+     - 1
+     - (40, 30), over the PLL
+     - one M9 strap onto the PLL's M8 pins
+
+Each rail repeats every 50 um, and the two rails are offset by 25 um in x and
+in y. The VDD bump at (25, 25) and the VSS bump at (50, 50) are left out,
+because they would stand over the PLL ring. The IR analysis feeds each bump as
+five points, 3.5 um apart, along the strap under its pad. The package must put
+its bumps at these positions, or feed the M9 mesh at least as densely, for the
+block's IR results to hold.
+
+The core mesh has 1.6 um straps of each rail every 50 um on M8 and M9, over the
+whole die except the PLL ring. VDDA and VSSA are separate nets at core voltage.
+They must not be joined to VDD and VSS anywhere in the block or above it, and
+no core strap crosses the keep-out. The PLL draws 4 mA from them.
+
+The block uses every metal layer of the kit. Its signals run on M1 to M7 (the
+heads on M1 to M6), and its supply mesh takes M8 and M9 across the whole die.
+The chip must therefore route no signal over the block. In the southwest
+corner this is also the PLL keep-out. The PLL macro stands at (10, 10) to
+(50, 50), and its 10 um ring covers (0, 0) to (60, 60). No cell is placed in
+the ring, no signal runs on M1 to M7 over the macro or the ring except the
+PLL's own nets, and M8 and M9 there carry VDDA and VSSA.
+
+Clocks and modes
+----------------
 
 .. list-table::
    :header-rows: 1
 
    * - pin
+     - direction
+     - frequency
      - connect to
      - notes
    * - ``clk_ref``
+     - in
+     - 100 MHz
      - the package's reference-clock bump at the southwest corner
-     - 100 MHz, used only by the PLL
+     - PLL reference only. The PLL makes the 1.125 GHz core clock from it
    * - ``clk_reg``
+     - in
+     - 200 MHz
      - the register master's clock
-     - 200 MHz, asynchronous to the core
+     - asynchronous to the core clock
    * - ``clk_test``
+     - in
+     - 100 MHz in shift mode
      - the tester's shift clock
-     - 100 MHz in shift mode. Held low in functional use
-   * - ``rst_core_n``, ``rst_reg_n``
-     - the chip's reset controller
-     - active low, asserted asynchronously. Minimum lengths are in the
-       interface specification, and the order of release is free
-   * - ``test_mode``, ``scan_enable``
-     - the test controller
-     - both 0 in functional use
-   * - ``m_axi_aclk``, ``m_axi_aresetn``
-     - clock and reset of the interconnect port that serves this master
-     - outputs of the block
-   * - ``m_axis_aclk``, ``m_axis_aresetn``
-     - clock and reset of the encoder's input
-     - outputs of the block
+     - reaches the core tree through the PLL bypass. Held low in functional
+       use
+   * - ``m_axi_aclk``
+     - out
+     - 1.125 GHz
+     - clock of the interconnect port that serves this master
+     - forwarded core clock
+   * - ``m_axis_aclk``
+     - out
+     - 1.125 GHz
+     - clock of the encoder's input
+     - forwarded core clock
 
-The core clock leaves the block only on the two forwarded clock pins. After
-power-up, software should wait for ``PLL_STATUS.core_ready`` before it touches
-a core-side register, because earlier accesses are refused with ``reg_err``.
+.. list-table::
+   :header-rows: 1
 
-Forwarded clocks
-~~~~~~~~~~~~~~~~
+   * - mode
+     - ``test_mode``
+     - ``scan_enable``
+     - ``clk_test``
+     - core clock
+   * - ``func``
+     - 0
+     - 0
+     - low
+     - PLL output
+   * - ``shift``
+     - 1
+     - 1 to shift, 0 to capture
+     - 100 MHz
+     - ``clk_test`` through the PLL bypass, which ``test_mode`` forces. The
+       register-clock tree is switched to the core clock root
+
+In shift mode the lock is no reset source and the PLL's divider inputs are held
+at their reset values, so the scan flops of the PLL control cannot reach the
+PLL. The core clock leaves the block only on the two forwarded clock pins.
+
+Forwarded clocks and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``m_axi_aclk`` and ``m_axis_aclk`` are the core clock, tapped from the block's
 tree at the same arrival as the port flops. The interconnect and the encoder
 must take their clock from these pins and from no other copy of a chip clock,
 because the port budgets are counted from them. Any insertion delay inside the
 receiving logic, from our pin to its flops, is part of its side of the budget.
-``m_axi_aresetn`` and ``m_axis_aresetn`` are low whenever the core domain is in
-reset, including a reset caused by ``rst_reg_n``, a disabled PLL or a loss of
-lock. The interconnect and the encoder must drop any transfer in progress when
-they see it, because the block will not finish it.
+``m_axi_aresetn`` and ``m_axis_aresetn`` are registered copies of the core
+reset. They are low whenever the core domain is in reset, including a reset
+caused by ``rst_reg_n``, a disabled PLL or a loss of lock. The interconnect and
+the encoder must drop any transfer in progress when they see it, because the
+block will not finish it.
+
+Scan
+~~~~
+
+The scan ports are ``scan_in[19:0]`` and ``scan_out[19:0]`` on the south edge
+with ``scan_enable`` and ``test_mode``. The lengths and polarities below were
+traced by ``make scan-shift-sim`` in the final netlists of run
+top-route-first-pass, where all 20 chains shifted correctly. Each chain
+inverts when it has an odd number of flops, because the ASAP7 scan flop has
+only a QN output. No chain has a lockup latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - bits
+     - flops
+     - length
+     - polarity
+   * - 4 in each head ``h``
+     - ``[4h+3:4h]``
+     - all flops of the head
+     - 1,733 each
+     - inverting
+   * - 2 in the top
+     - ``[16]``, ``[17]``
+     - core-clock flops of the top
+     - 1,403 each
+     - inverting
+   * - 1 in the top
+     - ``[18]``
+     - core-clock flops of the top
+     - 1,404
+     - non-inverting
+   * - 1 in the top
+     - ``[19]``
+     - register-clock flops of the top
+     - 181
+     - inverting
+
+A load of the longest chain takes 1,733 cycles, 17.3 us at 100 MHz. The 22
+flops of the reset synchronizers have an asynchronous clear and are on no
+chain. Their clear and preset pins stayed inactive through the whole shift
+simulation. The lengths follow the netlist and are taken again from the
+release run.
+
+Resets
+------
+
+Both reset pins are active low and asserted asynchronously, and each is
+released through a synchronizer in its own domain. The table gives what each
+reset does alone and together, with the minimum lengths of the interface
+specification (section Clocks and resets). The minimum is 4 ``clk_reg``
+cycles, so it assumes that ``clk_reg`` runs during the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - register domain
+     - core domain and ports
+     - minimum length
+   * - ``rst_core_n`` low
+     - keeps running. A core-side access that the core had completed when
+       the reset fell is answered normally by the fourth ``clk_reg`` edge
+       after the fall, and every other one with ``reg_err`` and no effect
+     - reset. ``m_axi_aresetn`` and ``m_axis_aresetn`` low, every valid and
+       ready output low
+     - 20 ns (4 ``clk_reg`` cycles)
+   * - ``rst_reg_n`` low
+     - reset, ``PLL_CTRL`` back to its reset value, ``reg_ack`` low
+     - reset while ``rst_reg_n`` is low and until the PLL reports lock again,
+       ports as for ``rst_core_n``
+     - 20 ns (4 ``clk_reg`` cycles)
+   * - both low
+     - reset
+     - reset, ports as above
+     - 20 ns each, released in either order
+   * - ``PLL_CTRL.enable`` = 0
+     - running
+     - held in reset, ports as above
+     - as long as the bit is 0
+   * - PLL lock low, ``test_mode`` = 0
+     - running
+     - held in reset, ports as above
+     - until lock returns
+
+The core domain leaves reset 8 ``clk_core`` cycles after the last of its reset
+sources is released. At 1.125 GHz the 20 ns minimum is 22 core cycles, which
+covers that pipeline. The table then clears its valid bits for 2,048 cycles
+(1.8 us). Every valid and ready output is low while the logic behind it is in
+reset, also before the first clock edge, and the first transfer may be made in
+the first cycle after a reset ends. After power-up, software should wait for
+``PLL_STATUS.core_ready`` before it touches a core-side register, because
+earlier accesses are refused with ``reg_err``.
 
 Port budgets
 ------------
@@ -148,6 +376,11 @@ delay outside is taken as 0. Inputs are assumed to be driven by a
      - ``clk_reg``
      - 2,500 ps
      - 2,473 ps
+   * - south
+     - ``scan_in``, ``scan_out``, in shift mode
+     - ``clk_test``
+     - 5,000 ps
+     - 4,973 ps
 
 The inside figure is the period less the budget and 27 ps of setup uncertainty.
 All ports are registered inside the block, and no path runs from an input pin
@@ -165,38 +398,268 @@ latency, 64 beats in flight keep the port busy however many heads are reading.
 Power
 -----
 
-The bumps over the block are its power sources, and its IR analysis places them
-as follows.
+The block's power comes from the release run, which runs the sustained
+workload on the final netlists at SS. Where a figure exists already, the table
+names the run that measured it, and no other figure is filled in.
 
 .. list-table::
    :header-rows: 1
 
-   * - nets
-     - bumps
-     - landing
-     - static IR limit in the block
+   * - figure
+     - value
+     - from
+   * - one head, sustained workload, SS
+     - 39.8 mW (estimate)
+     - sign-off, run head-route-b78b114
+   * - top's own logic and table, sustained workload, SS
+     - from the release run
+     -
+   * - whole block, sustained workload, SS
+     - from the release run
+     -
+   * - leakage of the whole block, SS
+     - from the release run
+     -
+   * - PLL, from VDDA
+     - 4 mA (2.52 mW at 0.63 V)
+     - the requirements' figure, carried in the PLL views
+   * - each SRAM at one access per cycle, added in the IR analysis
+     - 2048 x 39 at 4 mW, 64 x 256 at 3 mW, 128 x 64 at 1.5 mW
+     - the requirements' figures
+
+Static IR drop is analysed at SS at that power. The limit on VDD and VSS is
+3 %, shared out as 2 % for the top and 1 % for a head, and VDDA and VSSA have
+2 %.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - level
+     - limit
+     - drop
+     - from
+   * - VDD
+     - head
+     - 1 %
+     - 1.08 % (estimate)
+     - run head-route-b78b114
+   * - VSS
+     - head
+     - 1 %
+     - 1.26 % (estimate)
+     - run head-route-b78b114
    * - VDD, VSS
-     - array over the whole block, 50 um between bumps of one rail, 16 um pads
-     - M9 and M8 mesh, outside the PLL keep-out
-     - 3 % (2 % top, 1 % head)
-   * - VDDA, VSSA
-     - one pair over the PLL
-     - M9 straps inside the keep-out, onto the PLL's M8 pins
+     - top
      - 2 %
+     - from the release run. Not computed in the first pass, because the
+       table SRAMs reached no grid
+     - run top-route-first-pass
+   * - VDDA
+     - top
+     - 2 %
+     - 0.43 %
+     - run top-route-first-pass
+   * - VSSA
+     - top
+     - 2 %
+     - 0.41 %
+     - run top-route-first-pass
 
-The package must put its bumps at these positions, or feed the M9 mesh at least
-as densely, for the block's IR results to hold. VDDA and VSSA are separate nets
-at core voltage and must not be joined to VDD and VSS anywhere in the block or
-above it. The PLL draws 4 mA from them.
+Estimates
+---------
 
-No chip-level signal may be routed over the PLL or its 10 um ring on M1 to M7,
-and M8 and M9 there carry VDDA and VSSA. In practice nothing of the chip
-crosses the block's southwest 60 x 60 um corner.
+The SRAM views of the kit have one typical corner, and the top is built and
+signed off with the head as an abstract (its LEF and its Liberty from the head's
+own run). Every figure that rests on either is an estimate.
 
-Open points
------------
+.. list-table::
+   :header-rows: 1
 
-These must be confirmed with the PLL's owners:
+   * - figure
+     - rests on
+   * - setup and hold of the head at every corner, on any path through an
+       SRAM (timed with a 10 % derate)
+     - typical-only SRAM views
+   * - flat timing, clock insertion and skew of the whole design
+     - typical-only SRAM views
+   * - setup, hold, port-register skew and clock figures of the top from
+       sign-off
+     - the head abstract, and the typical-only table SRAM views
+   * - power of a head and its static IR drop
+     - typical-only SRAM views for the SRAMs' own power
+   * - power of the whole block and the top's VDD and VSS drop
+     - the head abstract, which brings the power of the head's own run to each
+       instance
+   * - VDDA and VSSA drop, PLL timing
+     - the PLL views written from the requirements' figures
+
+Open items
+----------
+
+These are the open items of sign-off, with the figure and cause of each and
+the run that gave it. Items named by level are checks of the ``signoff``
+command, and the others are the project's own checks and open points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure and cause
+     - run
+   * - ``cde_head:routing:rules/*``
+     - 2 M4 spacing markers at the lowest read-data pin of ``u_tile1`` and
+       ``u_tile3``, whose SRAM abuts the one below it, so the wire that
+       leaves the pin runs along the lower macro's obstruction. The fix is a
+       row-height gap between the stacked tile SRAMs, a new floorplan
+     - head-route-b78b114
+   * - ``cde_head:ir:drop/*``
+     - VDD 1.08 % and VSS 1.26 % against the head's 1 % share, worst under
+       the clock leaves of the stream strip at y = 14 um, where M5 and M6
+       straps at 5.4 um pitch feed the densest rows
+     - head-route-b78b114
+   * - ``cde_head:slack:setup/func/SS``
+     - -17.4 ps on ``read_arready`` to ``read_arlen[1]``, 4 endpoints, with
+       17 cells after the 450 ps input budget. The ECO stage that is to
+       repair it does not run through yet
+     - head-route-b78b114
+   * - ``cde_head:slack:hold/*``
+     - func FF -6.1 ps on the ``csr_background`` inputs (19 endpoints), shift
+       -16.5 to -18.4 ps from ``scan_enable`` to the SE pins (17 to 36
+       endpoints), because ``scan_enable`` has no port buffer
+     - head-route-b78b114
+   * - ``cde_head:clocks:port_skew/*``
+     - 56 ps at SS against 44.4 ps (5 % of the period) on 226 of 2,948 port
+       registers, the earliest in the visibility row buffer at 155 ps against
+       a mean of 211 ps
+     - head-route-b78b114
+   * - ``cde_head:electrical:slew/*``
+     - 29 pins over 320 ps at SS, worst ``_62726_/A2`` at 345 ps, because no
+       slew repair runs after global route yet
+     - head-route-b78b114
+   * - ``cde_head:electrical:port_buffers``
+     - ``scan_enable`` has no port buffer, because ``buffer_ports`` passes
+       over an input under case analysis. The ECO stage inserts one but does
+       not run through yet
+     - head-route-b78b114
+   * - ``cde_head:record:run``, ``cde_top:record:run``
+     - ``runs/signoff.csv`` is written by the first run that signs off
+     - none yet
+   * - ``cde_top:routing:*``
+     - the global route overflows 24,214 times where the heads' stream pins
+       meet the stream band beside the spine, and two detailed-route passes
+       leave 230,773 markers, mostly cut shorts on V2 to V6 around the band.
+       The fix is a head floorplan that spreads the stream pins along the
+       whole stream edge
+     - top-route-first-pass
+   * - ``cde_top:slack:*``
+     - setup -484.7 ps at SS (``u_stream_east.locked`` to its output gate,
+       324 endpoints) and -24.7 ps at TT, hold -132.3 ps at SS
+       (``m_axi_rdata`` to ``head_rdata``, 583 endpoints) and -88.5 ps at FF,
+       from the detours of the congested band and the spread of the top's
+       tree
+     - top-route-first-pass
+   * - ``cde_top:clocks:*``
+     - port-register skew 150 ps at SS against 44.4 ps (``read_error``
+       registers at 490 ps, mean 640 ps), clock-pin slew 190.7 ps at TT
+       against 60 ps on 44 pins
+     - top-route-first-pass
+   * - ``cde_top:electrical:*``
+     - 1,616 pins over 320 ps of slew at SS, worst 773 ps, and one pin 0.7 fF
+       over its capacitance limit, on the detours around the band
+     - top-route-first-pass
+   * - ``cde_top:grid:connected/*``, ``cde_top:macros:supply/*``
+     - the VDD and VSS pins of all eight table SRAMs (16 faults) and 1,000
+       more shapes are cut off from the grid, because the bank grid's M5
+       straps do not reach the strips' M4 supply bars
+     - top-route-first-pass
+   * - ``cde_top:ir:drop/*``
+     - VDD and VSS are not in one piece because of the cut-off table SRAMs,
+       so their static drop is not computed. VDDA and VSSA pass
+     - top-route-first-pass
+   * - ``cde_top:lvs:*``
+     - the head's GDS cell differs from the head view that the top was built
+       with, so the connections were not traced
+     - top-route-first-pass
+   * - ``cde_top:crossings:unlisted/*``
+     - 3,467 crossings in func (the register port's held address and data
+       into ``clk_core``, the head-level read address and length) and 131 in
+       shift have no ``[[crossing]]`` entry
+     - top-route-first-pass
+   * - ``cde_top:rtl:registers``
+     - synthesis merged bit 279 of the east and center stream stages' data
+       registers with their neighbours, so 2 registers of the final netlist
+       have no partner in the RTL. The names are to be kept or the registers
+       listed as retimed
+     - top-route-first-pass
+   * - ``cde_top:levels:*``
+     - the head's own sign-off run does not pass yet, and the top's layout
+       was built with the head's views of that run
+     - head-route-b78b114
+   * - ``cde_top:drc:*``
+     - the deck finds the congested band's shorts and spacing faults (2,567
+       M4.S.1, 957 M4.AUX.3 and more around the band's inner ends), and the
+       head's GDS cell differs from its view
+     - top-route-first-pass
+   * - ``insertion_delay``
+     - 476.6 to 851.1 ps at SS flat against 595 ps (348.1 to 587.1 ps at
+       FF), latest at the register band's ``csr_wdata`` flops, which the
+       register tree reaches last through the detours of the congested top
+     - ``make flat-timing``, top-route-first-pass
+   * - ``clock_skew``
+     - 374.5 ps at SS flat against 100 ps, between ``csr_wdata[1]`` and a
+       head reset flop. The head alone has 110 ps (sign-off, run
+       head-route-b78b114)
+     - ``make flat-timing``, top-route-first-pass
+   * - ``clock_slew``
+     - 243 of 38,052 clock-tree pins over the SDCs' 80 ps at SS, worst 287 ps
+       at the input of the root buffer of ``u_core_regs.descriptor_clk``
+     - ``make flat-timing``, top-route-first-pass
+   * - ``flat_timing``
+     - setup -490.1 ps at SS (4,518 endpoints) and -43.7 ps at TT, hold
+       -132.3 ps at SS and -83.5 ps at FF, shift setup -482.4 ps and hold
+       -188.1 ps
+     - ``make flat-timing``, top-route-first-pass
+   * - ``keep_out``
+     - 4 of the PLL's 14 nets jog on M3 inside the ring next to their pins at
+       x = 50.1 um. Cells, other signal wires, core supplies and the analog
+       supplies pass
+     - ``make check-layout``, top-route-first-pass
+   * - ``mutant_survivors``
+     - 3 of 50 mutants survive at the top. Those in ``cde_stream_merge.sv``
+       line 38 and ``cde_slot_queue.sv`` line 39 cannot change behaviour
+       there, and ``cde_head_ctrl.sv`` line 173 shows only above 4 lanes (unit
+       tests and an assertion cover them). 3 of 50 survive at the head. The
+       one in ``cde_desc_store.sv`` line 85 enables the descriptor SRAM in
+       every cycle, which changes only the SRAM's pins and its read register
+       in cycles without a valid word. The one in ``cde_fetch.sv`` line 312
+       lets the walk leave its wait state up to 3 cycles early, but the
+       window table is still written 2 edges before the first run reads it,
+       so no burst or data change, and the specification fixes no cycle for
+       the walk. The one in ``cde_clock_gate.sv`` line 8 inverts the clock of
+       ``u_desc_store.u_rect_gate``, so each live rectangle is shifted in half
+       a cycle early from the same word, and nothing reads those flops before
+       the load ends. All three pass the 12 runs when applied by hand
+     - sign-off's mutants (the top's in CI)
+   * - ``pll_enable_pin``
+     - the requirements' PLL pin list has no enable, so ``PLL_CTRL.enable``
+       is a register state that holds the core in reset. Whether the PLL
+       itself has an enable, and how soon lock falls, are for the PLL's
+       owners to confirm
+     - no run
+   * - ``top_table_region``
+     - the table logic is not fenced into the spine channel, because
+       exclusive regions there left the crossbar no free rows
+     - top-placement
+   * - ``eco_stage``
+     - the ECO stage does not run through. Its first run stopped in
+       legalization (DPL-0017 in the full stream region), and its second, with
+       the neighbours free to move, reported 627,471 markers at 30 % of its
+       first detailed-route pass and was stopped
+     - first run in head-route-b78b114, second without a record
+
+Points for the PLL's owners
+---------------------------
 
 * Enable pin. The requirements' pin list has none. ``PLL_CTRL.enable`` holds
   the core in reset and allows divider changes, but the PLL keeps running. If

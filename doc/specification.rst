@@ -21,27 +21,28 @@ Levels and instances
      - module
      - instances
      - memories
-     - planned cells
+     - cells at synthesis
    * - top
      - ``cde_top``
      - one
      - ``u_bank0`` to ``u_bank7`` (``fakeram7_2048x39``), PLL ``u_pll``
        (``cde_pll``)
-     - 16,000 of its own
+     - 16,664 of its own
    * - head
      - ``cde_head``
      - ``u_head0`` to ``u_head3``
      - ``u_desc`` (``fakeram7_128x64``), ``u_tile0`` to ``u_tile3``
        (``fakeram7_64x256``)
-     - 24,000 each
+     - 38,208 each
 
 The four heads are identical netlists. A head learns its index from the tied
 input ``head_id`` and takes no parameter. The pixel lane count is the package
 constant ``PIXEL_LANES`` in ``cde_pkg``, which may lie between 4 and 8. It is 4.
 At the first synthesis a head had 43,286 cells with 8 lanes and 38,208 with 4
-(see the runs), so 4 lanes is nearest the planned 24,000. A head then composes
-4 pixels per cycle and a tile in 256 cycles, and the read port still carries 8
-pixels per cycle when two or more heads are busy.
+(run head-placement-5a87341), so 4 lanes came nearest the plan's estimate of
+24,000. A head then composes 4 pixels per cycle and a tile in 256 cycles, and
+the read port still carries 8 pixels per cycle when two or more heads are busy.
+The sizes that follow from synthesis are given under Size.
 Memories, clock gates, clock muxes and synchronizers are only used through the
 ``cde_sram_*``, ``cde_clock_gate``, ``cde_clock_mux``, ``cde_sync`` and
 ``cde_reset_sync`` wrappers.
@@ -325,6 +326,256 @@ The shift-mode constraints leave ``scan_enable`` free. Shift paths and capture
 paths (``scan_enable`` low) on ``clk_test`` are then both timed for setup and
 hold, including paths between the register-clock tree and the core tree.
 
+Size
+----
+
+The plan estimated a head at 24,000 cells and the top's own logic at 16,000,
+112,000 cells in all. The synthesized netlists are half as large again, and the
+floorplan below is sized from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - flops
+     - clock gates
+     - cell area (um2)
+   * - head
+     - 38,208
+     - 6,932
+     - 10
+     - 5,597.2
+   * - top, own logic
+     - 16,664
+     - 4,413
+     - 40
+     - 2,743.2
+   * - whole block, four heads
+     - 169,496
+     - 32,141
+     - 80
+     - 25,132.0
+
+These are synthesis figures from the project's Yosys synthesis of each level
+(mapped to LVT cells at SS, with the scan flops in place) on the frozen RTL,
+that of commit 1e10ee4. Macros are not counted, and the top's figures leave out
+the PLL and the four heads (the synthesis summary of the top counts the PLL as
+a cell and prints 16,665). They hold no clock tree, hold buffers or repair. The
+routed head has 43,415 cells and 6,158.9 um2 (run head-route-b78b114), which is
+14% more cells and 10% more area than its netlist.
+
+Cells by unit
+~~~~~~~~~~~~~
+
+To show where the cells go, the same synthesis was run once more with the
+hierarchy kept, so that every unit is mapped on its own. A unit's figures
+include the modules below it, such as the fetch generator's compressors. Logic
+is then not optimized across unit boundaries, so the units of a head add up to
+40,668 cells (6.4% more than the flat netlist) and those of the top to 18,015
+(8.1% more). The shares are a guide, and the sizes remain those of the flat
+synthesis above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - head unit
+     - instance
+     - cells
+     - flops
+     - cell area (um2)
+     - share of cells
+   * - ``cde_desc_store``
+     - ``u_desc_store``
+     - 1,893
+     - 878
+     - 370.7
+     - 4.7 %
+   * - ``cde_visibility``
+     - ``u_pipe.u_visibility``
+     - 7,404
+     - 746
+     - 898.2
+     - 18.2 %
+   * - ``cde_fetch``
+     - ``u_pipe.u_fetch``
+     - 10,919
+     - 2,304
+     - 1,723.2
+     - 26.8 %
+   * - ``cde_read_fifo``
+     - ``u_pipe.u_read_fifo``
+     - 4,403
+     - 1,032
+     - 667.7
+     - 10.8 %
+   * - ``cde_compose``
+     - ``u_pipe.u_compose``
+     - 5,248
+     - 468
+     - 595.8
+     - 12.9 %
+   * - ``cde_tile_pipe``, own logic
+     - ``u_pipe``
+     - 21
+     - 3
+     - 3.1
+     - 0.1 %
+   * - ``cde_crc32``
+     - ``u_crc``
+     - 2,898
+     - 68
+     - 465.3
+     - 7.1 %
+   * - ``cde_tile_buffer``
+     - ``u_tile_buffer``
+     - 1,458
+     - 279
+     - 190.0
+     - 3.6 %
+   * - ``cde_head_ctrl``
+     - ``u_ctrl``
+     - 1,043
+     - 225
+     - 154.1
+     - 2.6 %
+   * - ``cde_lookup``
+     - ``u_lookup``
+     - 190
+     - 48
+     - 29.2
+     - 0.5 %
+   * - ``cde_stream_out``
+     - ``u_stream``
+     - 5,182
+     - 902
+     - 735.1
+     - 12.7 %
+   * - ``cde_head``, own logic
+     -
+     - 9
+     - 2
+     - 1.1
+     - 0.0 %
+   * - units together
+     -
+     - 40,668
+     - 6,955
+     - 5,833.6
+     - 100 %
+
+The tile pipeline (visibility resolver, fetch generator, read FIFO and compose)
+holds 69 % of a head's cells and 4,553 of its flops. The fetch generator is the
+largest unit, because it keeps the base address and stride of all 16 windows
+and a span queue of 24 entries. ASAP7 has no flop with an enable, so a flop
+that holds its value without a clock gate has a multiplexer in front of it.
+That is why the read FIFO, four 256-bit beats with two read ports, takes 4,403
+cells for its 1,032 flops. The CRC-32 unit is almost entirely XOR gates for the
+256-bit data term. The stream output holds three 280-bit entries (data, last,
+user and the end-of-epoch mark) in its output register and a two-entry skid
+buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top unit
+     - instances
+     - cells
+     - flops
+     - cell area (um2)
+     - share of cells
+   * - ``cde_read_merge``
+     - ``u_read_merge``
+     - 1,021
+     - 372
+     - 184.2
+     - 5.7 %
+   * - ``cde_lookup_xbar``
+     - ``u_lookup_xbar``
+     - 585
+     - 188
+     - 94.7
+     - 3.2 %
+   * - ``cde_table_bank``
+     - ``g_bank[0]`` to ``g_bank[7]`` (``u_channel``)
+     - 6,632
+     - 992
+     - 935.7
+     - 36.8 %
+   * - ``cde_epoch_seq``
+     - ``u_epoch_seq``
+     - 275
+     - 60
+     - 40.9
+     - 1.5 %
+   * - ``cde_stream_merge``
+     - ``u_stream_west``, ``u_stream_east``, ``u_stream_center``
+     - 5,997
+     - 1,698
+     - 960.1
+     - 33.3 %
+   * - ``cde_stream_stage``
+     - ``u_stream_output``
+     - 1,416
+     - 564
+     - 268.3
+     - 7.9 %
+   * - ``cde_reg_port``
+     - ``u_reg_port``
+     - 254
+     - 84
+     - 43.9
+     - 1.4 %
+   * - ``cde_reg_cdc``
+     - ``u_reg_cdc``
+     - 280
+     - 125
+     - 55.7
+     - 1.6 %
+   * - ``cde_core_regs``
+     - ``u_core_regs``
+     - 1,381
+     - 301
+     - 218.0
+     - 7.7 %
+   * - ``cde_pll_ctrl``
+     - ``u_pll_ctrl``
+     - 78
+     - 11
+     - 10.5
+     - 0.4 %
+   * - ``cde_reset_ctrl``
+     - ``u_reset_ctrl``
+     - 70
+     - 22
+     - 10.5
+     - 0.4 %
+   * - ``cde_clock_mux``
+     - ``u_reg_clock_mux``
+     - 3
+     - 0
+     - 0.2
+     - 0.0 %
+   * - ``cde_top``, own logic
+     -
+     - 23
+     - 0
+     - 1.1
+     - 0.1 %
+   * - units together
+     -
+     - 18,015
+     - 4,417
+     - 2,824.0
+     - 100 %
+
+In the top, the stream path takes 41 % of the cells. Each of the three merges
+and the output stage is a two-entry buffer of the 281-bit transfer (data, last,
+ID and user), registered both ways, and each merge adds a 2:1 select in front
+of its buffer. The eight bank controllers take 37 %, about 830 cells each. The
+22 flops of ``cde_reset_ctrl`` are the asynchronously cleared reset
+synchronizers, and every other flop of both levels is a scan flop.
+
 Floorplan
 ---------
 
@@ -336,7 +587,7 @@ read edges face the spine and the stream edges face the band.
 
 ::
 
-             north: m_axi pins, AR and R ingress (about 5 um)
+             north: m_axi pins, AR and R ingress (8 um)
     +--------------+--------------------------+--------------+
     | u_head0 (MY) | banks 0-1, 2-3 (MX row)  | u_head1 (R0) |  166.6
     +--------------+------ stream band -------+--------------+   12
@@ -347,7 +598,7 @@ read edges face the spine and the stream edges face the band.
     |     | stream output stage           --> east: m_axis   |
     +-----+--------------------------------------------------+
              south: register port, clk_ref, clk_test, scan
-         120               115                     120    (um)
+        150.8              115                    150.8   (um)
 
 ``u_head1`` (northeast) is in R0 with its read edge west and its stream edge
 south. ``u_head0`` is MY, ``u_head3`` is MX and ``u_head2`` is R180.
@@ -377,17 +628,16 @@ The macros of one head, from the kit's LEF views, are:
      -
      - 6,586
 
-The 24,000 planned cells are taken as 4,000 um2, an average of 0.17 um2 a cell
-with flops, scan and repair buffers. At 53 % utilization the head needs (4,000
-+ 6,586) / 0.53 = 19,970 um2. Its height is fixed at 166.6 um to match a table
-strip (snapped to the 0.27 um rows), so the width is 19,970 / 166.6 = 120 um.
-The width follows the first synthesis as ``W = (g x A_cells + A_taps +
-6,586) / (0.53 x 166.6)``, which adds 11.3 um per 1,000 um2 of cells. The
-factor ``g`` is the growth of the cell area from synthesis to the routed head
-(clock tree, hold buffers and repair), measured at 1.11 in the first full pass,
-so that the routed partition rather than the netlist stands at 53%. The first
-synthesis at 4 lanes gave 5,597.6 um2 of cells (38,208 cells), which makes the
-head 150.768 x 166.6 um (50.2% at floorplan, 52.5% routed, run
+The plan took the 24,000 estimated cells as 4,000 um2 (0.17 um2 a cell), which
+at 53 % utilization made the head (4,000 + 6,586) / 0.53 / 166.6 = 120 um wide.
+The head is now sized from its netlist. Its height is fixed at 166.6 um to match
+a table strip (snapped to the 0.27 um rows), and its width is ``W = (g x
+A_cells + A_taps + 6,586) / (0.53 x 166.6)``, which adds 11.3 um per 1,000 um2
+of cells. The factor ``g`` is the growth of the cell area from synthesis to the
+routed head (clock tree, hold buffers and repair), measured at 1.11 in the
+first full pass, so that the routed partition rather than the netlist stands at
+53%. The synthesized head has 5,597.2 um2 of cells (38,208 cells, 0.146 um2 a
+cell), which makes it 150.768 x 166.6 um (50.2% at floorplan, 52.5% routed, run
 head-route-b78b114). Without the factor it was 143.856 um wide and stood at
 55% after its clock tree.
 
@@ -419,8 +669,9 @@ stream runs down the spine and east along the south band. Its 285 ``m_axis``
 pins take the east end of the south band at about 0.2 um pitch (four M4
 tracks), which uses 55 of its 60 um.
 
-The south band is 60 um high because the PLL and its ring need 60 um. The AR
-and R ingress registers, about 310 flops, fit in the north band that remains.
+The south band is 60 um high because the PLL and its ring need 60 um. The read
+merge with its AR and R ingress registers (372 flops at synthesis) fits in the
+8 um north band that remains.
 
 Outline
 ~~~~~~~
@@ -430,18 +681,20 @@ Outline
 
    * - direction
      - sum
-     - planned
+     - die
    * - width
-     - 120 + 115 + 120 = 355, plus edge margin
-     - 360 um
+     - 150.768 + 115 + 150.768 = 416.536, plus 1.08 um of core margin on
+       each side, rounded up to the 0.432 um grid
+     - 419.04 um
    * - height
-     - 60 + 166.6 + 12 + 166.6 = 405.2, plus the north band
-     - 410 um
+     - 60 + 166.6 + 12 + 166.6 + 8 = 413.2, rounded up to the 0.27 um rows
+     - 413.37 um
 
-The aspect ratio is 410 / 360 = 1.14 against the limit of 1.3. Holding the
-height, the limit allows a head width from 98 to 206 um, that is 2,000 to
-11,600 um2 of head cells, so a head that grows or shrinks after synthesis will
-not break it. The outline is fixed at RTL freeze from the measured head width.
+The aspect ratio is 419.04 / 413.37 = 1.014 against the limit of 1.3, and the
+die is 173,220 um2. The plan's outline of 360 x 410 um assumed 120 um heads.
+The outline was fixed at RTL freeze from the measured head width, so a head can
+no longer grow wider. One more step of its 0.432 um width grid (151.2 um) would
+need a die 419.904 um wide.
 
 PLL corner
 ~~~~~~~~~~
@@ -661,9 +914,14 @@ Measured figures name their run in ``runs/``. Placed timing uses ideal clocks.
      - planned
      - measured
    * - head cells
-     - about 24,000
+     - about 24,000, an estimate
      - 24,000
-     - 38,208 after synthesis (head-placement-5a87341)
+     - 38,208 after synthesis (head-placement-5a87341), 43,415 routed
+       (head-route-b78b114)
+   * - top cells, own logic
+     - about 16,000, an estimate
+     - 16,000
+     - 16,664 after synthesis, 26,580 routed (top-route-first-pass)
    * - head size
      - 53 % utilization
      - 120 x 166.6 um

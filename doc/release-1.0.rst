@@ -1,0 +1,91 @@
+Valbonne-CDE release 1.0 (draft)
+================================
+
+Valbonne-CDE is the display composition and tile-delta engine of a
+multi-monitor zero-client host chip. It composes the desktops of up to four
+monitors into 32 x 32 pixel tiles, signs each tile with a CRC-32 and sends to
+the encoder only the tiles whose signature changed. It is one hard block,
+``cde_top``, in ASAP7 at 1.125 GHz, with four copies of the head partition
+``cde_head``, a tile-state table of eight SRAM banks and a PLL in its southwest
+corner. How it connects to the chip is described in the integration notes.
+
+This page is a draft. The release run is a full ``make signoff`` from a clean
+checkout of the release commit, followed by ``make handoff``. The commit and
+the verdicts below are left blank until that run has been made, and nothing on
+this page reports a result of it.
+
+Release
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - where it comes from
+   * - commit
+     - *blank, from the release run*
+     - the checkout of the release run
+   * - verdict of ``cde_head``
+     - *blank, from the release run*
+     - last line of ``signoff run signoff/cde_head.toml``, report in
+       ``build/signoff/cde_head/``
+   * - verdict of ``cde_top``
+     - *blank, from the release run*
+     - last line of ``signoff run signoff/cde_top.toml``, report in
+       ``build/signoff/cde_top/``
+   * - flat timing
+     - *blank, from the release run*
+     - ``make flat-timing``, summary in ``build/flat/summary.txt``
+   * - layout targets
+     - *blank, from the release run*
+     - ``make check-layout``
+   * - scan shift simulation
+     - *blank, from the release run*
+     - ``make scan-shift-sim``
+   * - four-state reset simulation
+     - *blank, from the release run*
+     - ``make reset-x-sim``
+   * - lookup latency
+     - *blank, from the release run*
+     - ``make check-lookup-latency``
+
+``make signoff`` runs all of these in turn. Only SIGNOFF PASS on both levels,
+with the project's own checks passing, means that the block is signed off. The
+figures of the run that signs off are recorded in ``runs/signoff.csv`` (the
+``--record`` option of ``signoff run``), and the release run gets a record in
+``runs/`` like every other run.
+
+Views
+-----
+
+``make handoff`` puts the views in ``build/handoff/`` of the checkout: the top
+GDS with its four heads, the head's GDS, LEF and Liberty, the PLL views, the
+final netlists of both levels, the parasitics of both levels at SS, TT and FF
+from the sign-off runs (``spef/``), and the constraints of both modes
+(``sdc/``). The integration notes (section Hand-off views) list every file.
+No abstract or timing model of ``cde_top`` itself is among them, and the flat
+timing reports stay in ``build/flat/``.
+
+Open items
+----------
+
+At the time of writing the block is not signed off. Every open item, with its
+figure and the run that gave it, is listed in the integration notes (section
+Open items). The main ones are:
+
+* The top's stream band overflows in global routing where the heads' stream
+  pins meet it beside the spine. The timing, slew and DRC misses of the top
+  follow from its detours.
+* The supply pins of the eight table SRAMs reach no grid, so the top's VDD and
+  VSS drop has not been computed.
+* The top's LVS has not traced its connections, because the head's GDS cell
+  differs from the view that the top was built with.
+* The head misses setup and hold by tens of picoseconds, has two routing
+  markers and exceeds its 1 % share of the IR drop.
+* The flat clock insertion and skew are over their limits.
+* The ECO stage that is to repair the head's misses does not run through.
+
+If items are still open at the release run, the release goes on from the best
+routed database of each level, and the table above records the verdicts as
+they come.
