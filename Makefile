@@ -142,16 +142,29 @@ $(HEAD)/6_final.odb: $(HEAD)/$(HEAD_FINAL_SOURCE).odb $(STAMPS)/head_final.sha25
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 STD_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# Via cells
+# KLayout names a via cell after the DEF's via, and the router names its vias
+# by cut pattern alone, so the head and the top each had a VIA45_1_2_58_58 with
+# its own M4 enclosure. The merge into the top's stream joins cells of one
+# name, and every head then drew the top's larger enclosure. Each level's via
+# cells therefore carry the design name as a prefix.
+GDS_PREFIX_VIAS = python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	vias = [cell for cell in layout.each_cell() if cell.name.startswith("VIA_")]; \
+	[setattr(cell, "name", sys.argv[2] + "_" + cell.name) for cell in vias]; layout.write(sys.argv[3])'
+
+$(eval $(call content_stamp,gds_stream,$(FLOW_HOME)/util/def2stream.py $(KLAYOUT_TECH),via cells prefixed with the design name))
+
 # $(call stream_gds,level dir,design,lefs,gds files)
 define stream_gds
 	$(call run,$(1)/logs/6_gds.log,python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
 		--output $(1)/klayout.lyt --lef-files $(3) --reference-dir $(1) && \
 		GDS_ALLOW_EMPTY='fakeram.*|cde_pll' $(KLAYOUT) -rd design_name=$(2) -rd in_def=$(1)/6_final.def -rd in_files="$(4)" \
-		-rd seal_file="" -rd out_file=$(1)/6_final.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
-		-r $(FLOW_HOME)/util/def2stream.py)
+		-rd seal_file="" -rd out_file=$(1)/6_final_merged.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py && \
+		$(GDS_PREFIX_VIAS) $(1)/6_final_merged.gds $(2) $(1)/6_final.gds && rm $(1)/6_final_merged.gds)
 endef
 
-$(HEAD)/6_final.gds: $(HEAD)/6_final.odb
+$(HEAD)/6_final.gds: $(HEAD)/6_final.odb $(STAMPS)/gds_stream.sha256
 	$(call stream_gds,$(HEAD),cde_head,$(STD_LEFS) $(foreach m,$(HEAD_MACROS),$(LEF_DIR)/$(m).lef),$(STD_GDS))
 
 $(HEAD)/reports/6_final.png: $(HEAD)/6_final.odb $(STAMPS)/layout_image.sha256
@@ -273,7 +286,7 @@ $(TOP)/6_final.odb: $(TOP)/$(TOP_FINAL_SOURCE).odb $(STAMPS)/top_final.sha256
 
 TOP_LEFS := $(STD_LEFS) $(foreach m,$(TOP_MACROS),$(LEF_DIR)/$(m).lef) $(HEAD)/cde_head.lef $(CURDIR)/views/cde_pll.lef
 
-$(TOP)/6_final.gds: $(TOP)/6_final.odb $(HEAD)/6_final.gds
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(HEAD)/6_final.gds $(STAMPS)/gds_stream.sha256
 	$(call stream_gds,$(TOP),cde_top,$(TOP_LEFS),$(STD_GDS) $(HEAD)/6_final.gds)
 
 $(TOP)/reports/6_final.png: $(TOP)/6_final.odb $(STAMPS)/layout_image.sha256
@@ -333,24 +346,36 @@ signoff: final-head abstract-head final-top
 	exit $$status
 
 # Hand-off views
-# The top GDS with its four heads, the head's abstract and timing views, the
-# PLL views, both final netlists, the extracted parasitics of sign-off's runs
-# and the constraints by mode.
+# The views are taken from the databases as they stand, and nothing is rebuilt
+# here. The target fails when a file is missing, or when make would rebuild a
+# database or view for the checkout, so every view is of the checkout's commit.
+# The manifest also holds each copied view to the file that a sign-off run read.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_SIGNOFF := $(or $(SIGNOFF_OUT),$(BUILD)/signoff)
+HANDOFF_BUILT := $(HEAD)/6_final.odb $(HEAD)/6_final.gds $(HEAD_VIEWS) $(TOP)/6_final.odb $(TOP)/6_final.gds
 
-handoff: final-head abstract-head final-top
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/spef $(HANDOFF)/sdc
-	cp $(TOP)/6_final.gds $(HANDOFF)/cde_top.gds
-	cp $(HEAD)/6_final.gds $(HANDOFF)/cde_head.gds
-	cp $(HEAD)/cde_head.lef $(HEAD)/cde_head_ss.lib $(HEAD)/cde_head_tt.lib $(HEAD)/cde_head_ff.lib $(HANDOFF)/
-	cp views/cde_pll.lef views/cde_pll_ss.lib views/cde_pll_tt.lib views/cde_pll_ff.lib $(HANDOFF)/
-	cp $(TOP)/6_final.v $(HANDOFF)/cde_top.v
-	cp $(HEAD)/6_final.v $(HANDOFF)/cde_head.v
-	for level in cde_head cde_top; do for corner in SS TT FF; do \
-		cp $(BUILD)/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/spef/$${level}_$$corner.spef || exit 1; done; done
-	for level in cde_head cde_top; do for mode in func shift; do \
-		cp flow/$$level/$$mode.sdc $(HANDOFF)/sdc/$${level}_$$mode.sdc; done; done
-	@ls $(HANDOFF)
+# Copied views, as name=target=source
+HANDOFF_COPIES := cde_top.gds=final-top=$(TOP)/6_final.gds cde_top.v=final-top=$(TOP)/6_final.v \
+	cde_head.gds=final-head=$(HEAD)/6_final.gds cde_head.v=final-head=$(HEAD)/6_final.v \
+	cde_head.lef=abstract-head=$(HEAD)/cde_head.lef \
+	$(foreach corner,ss tt ff,cde_head_$(corner).lib=abstract-head=$(HEAD)/cde_head_$(corner).lib) \
+	$(foreach level,cde_head cde_top,$(foreach corner,SS TT FF,\
+		spef/$(level)_$(corner).spef=signoff=$(HANDOFF_SIGNOFF)/$(level)/parasitics/$(corner).spef)) \
+	$(foreach level,cde_head cde_top,$(foreach mode,func shift,sdc/$(level)_$(mode).sdc=committed=flow/$(level)/$(mode).sdc)) \
+	cde_pll.lef=committed=views/cde_pll.lef $(foreach corner,ss tt ff,cde_pll_$(corner).lib=committed=views/cde_pll_$(corner).lib)
+HANDOFF_RUNS := $(foreach level,cde_head cde_top,$(level)=$(HANDOFF_SIGNOFF)/$(level)/report.json=$(BUILD)/$(level)/6_final.odb)
+
+handoff: $(wildcard $(STAMPS)/*.sha256)
+	@missing=""; for file in $(HANDOFF_BUILT) $(foreach view,$(HANDOFF_COPIES),$(lastword $(subst =, ,$(view)))) \
+		$(foreach run,$(HANDOFF_RUNS),$(word 2,$(subst =, ,$(run)))); do [ -s $$file ] || missing="$$missing $$file"; done; \
+	if [ -n "$$missing" ]; then echo "handoff rebuilds nothing, and these files are missing:$$missing"; exit 1; fi
+	@$(MAKE) --no-print-directory -q -o FORCE $(HANDOFF_BUILT) || \
+		{ echo "handoff rebuilds nothing, and the databases or views are out of date with the checkout: run make signoff first"; exit 1; }
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF)/logs
+	@for view in $(HANDOFF_COPIES); do cp $${view##*=} $(HANDOFF)/$${view%%=*} || exit 1; done
+	$(call run,$(HANDOFF)/logs/abstract_top.log,BUILD_DIR=$(TOP) LEF_FILE=$(HANDOFF)/cde_top.lef $(OPENROAD) flow/cde_top/abstract.tcl)
+	@python3 flow/handoff_manifest.py --folder $(HANDOFF) $(foreach run,$(HANDOFF_RUNS),--run $(run)) \
+		$(HANDOFF_COPIES) cde_top.lef=handoff
 
 # CI places the head only. The top is judged on its synthesized netlist, with
 # the head's views from its placed database.

@@ -5,6 +5,7 @@
 FLAT_CORNERS := SS TT FF
 FLAT_MODES := func shift
 FLAT_SDC_DIR ?= flow/cde_top
+FLAT_HEAD_SDC ?= flow/cde_head/func.sdc
 FLAT_INSERTION_LIMIT_PS := 595
 FLAT_SKEW_LIMIT_PS := 100
 STA := sta -no_init -no_splash -threads $(NUM_THREADS) -exit
@@ -50,23 +51,26 @@ $(FLAT)/netlists/cde_top.v: FORCE
 	$(call run,$(FLAT)/netlists/cde_top.log,echo '$(call FLAT_WRITE_NETLIST,$(FLAT_TOP_ODB),$@)' | $(OPENROAD))
 
 # $(call flat_session,mode,corner,sdc,folder[,other settings])
-flat_session = CORNER=$(2) MODE=$(1) SDC_FILE=$(3) REPORT_DIR=$(4) CLOCKS=$(FLAT_CLOCKS) \
+flat_session = CORNER=$(2) MODE=$(1) SDC_FILE=$(3) HEAD_SDC=$(FLAT_HEAD_SDC) REPORT_DIR=$(4) CLOCKS=$(FLAT_CLOCKS) \
 	HEAD_NETLIST=$(FLAT_HEAD_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) HEAD_SPEF=$(FLAT_HEAD_SPEF) TOP_SPEF=$(FLAT_TOP_SPEF) \
 	INSERTION_LIMIT_PS=$(FLAT_INSERTION_LIMIT_PS) SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) $(5) \
 	$(STA) flow/checks/flat_timing.tcl > $(4)/flat_timing.log 2>&1
 
 # Every session runs, one at a time, and a session that leaves out an item fails it.
+# The functional sessions also give the head budget table of their corner.
 flat-timing: $(FLAT_NETLISTS)
-	@mkdir -p $(FLAT)
+	@mkdir -p $(FLAT) && rm -f $(FLAT)/head_budgets.txt
 	@{ echo "# netlists $(FLAT_TOP_NETLIST) $(FLAT_HEAD_NETLIST)"; \
 		echo "# parasitics $(or $(strip $(FLAT_TOP_SPEF) $(FLAT_HEAD_SPEF)),none)"; echo "# clocks $(FLAT_CLOCKS)"; } > $(FLAT)/summary.txt
 	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-		folder=$(FLAT)/$${mode}_$$corner; mkdir -p $$folder; echo "flat timing $$mode $$corner"; \
+		folder=$(FLAT)/$${mode}_$$corner; mkdir -p $$folder; rm -f $$folder/head_budgets.rpt; echo "flat timing $$mode $$corner"; \
 		$(call flat_session,$$mode,$$corner,$(FLAT_SDC_DIR)/$$mode.sdc,$$folder) || status=1; \
 		grep -E '^(PASS|FAIL) ' $$folder/flat_timing.log >> $(FLAT)/summary.txt; \
 		items="netlist parasitics setup hold slew"; [ $$mode = func ] && items="$$items insertion skew"; \
 		for item in $$items; do grep -qE "^(PASS|FAIL) $$item/$$mode/$$corner " $$folder/flat_timing.log || \
 			{ echo "FAIL $$item/$$mode/$$corner missing, see $$folder/flat_timing.log" >> $(FLAT)/summary.txt; status=1; }; done; \
+		if [ $$mode = func ] && [ -s $$folder/head_budgets.rpt ]; then cat $$folder/head_budgets.rpt >> $(FLAT)/head_budgets.txt; \
+		elif [ $$mode = func ]; then echo "FAIL budgets/$$mode/$$corner missing, see $$folder/flat_timing.log" >> $(FLAT)/summary.txt; status=1; fi; \
 	done; done; \
 	cat $(FLAT)/summary.txt; \
 	grep -q '^FAIL' $(FLAT)/summary.txt && status=1; \

@@ -421,6 +421,12 @@ if {[catch {
         "worst [ps $slew] ps at $pin, $over of $limited limited pins over the limit ([join $limits {, }] ps)"
     }
   }
+
+  # Head port budgets
+  if {$mode eq "func"} {
+    source [file dirname [info script]]/head_budgets.tcl
+    write_head_budget_table $report_dir/head_budgets.rpt [input_file [setting HEAD_SDC] "head SDC"] $head_instances clk_core
+  }
 } message]} {
   puts "FAIL session/$mode/$corner [lindex [split $message \n] 0]"
   exit 1
