@@ -29,7 +29,7 @@ MACRO cde_pll
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 39.760 13.536 40.000 13.560 ;
+        RECT 39.760 13.584 40.000 13.608 ;
     END
   END fb_div[2]
   PIN fb_div[3]
@@ -37,7 +37,7 @@ MACRO cde_pll
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 39.760 14.304 40.000 14.328 ;
+        RECT 39.760 14.400 40.000 14.424 ;
     END
   END fb_div[3]
   PIN fb_div[4]
@@ -45,7 +45,7 @@ MACRO cde_pll
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 39.760 15.072 40.000 15.096 ;
+        RECT 39.760 15.024 40.000 15.048 ;
     END
   END fb_div[4]
   PIN fb_div[5]
@@ -77,7 +77,7 @@ MACRO cde_pll
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 39.760 18.144 40.000 18.168 ;
+        RECT 39.760 18.192 40.000 18.216 ;
     END
   END post_div[1]
   PIN bypass
@@ -85,7 +85,7 @@ MACRO cde_pll
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 39.760 18.912 40.000 18.936 ;
+        RECT 39.760 19.008 40.000 19.032 ;
     END
   END bypass
   PIN lock
@@ -93,7 +93,7 @@ MACRO cde_pll
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 39.760 19.680 40.000 19.704 ;
+        RECT 39.760 19.584 40.000 19.608 ;
     END
   END lock
   PIN clk_out

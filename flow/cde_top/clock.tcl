@@ -31,11 +31,27 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pll_clock [[$block findInst $pll_instance] findITerm clk_out]
 lassign [box_center [$pll_clock getBBox]] pll_x pll_y
-lassign [region_box stream_center] center_x0 center_y0 center_x1 center_y1
 set start_x [expr {$pll_x / double($dbu) + $pll_ring + 2.0}]
 set start_y [expr {$pll_y / double($dbu)}]
-set center_x [expr {($center_x0 + $center_x1) / 2}]
-set center_y [expr {($center_y0 + $center_y1) / 2}]
+
+# The center of the cross lies in the stream band, between the two rows of
+# strips, halfway across the spine.
+set spine_x0 [$block getDieArea]
+set spine_x0 [$spine_x0 xMax]
+set spine_x1 0
+set row_bottoms {}
+set row_tops {}
+foreach bank [instances_of $bank_master] {
+  set box [$bank getBBox]
+  set spine_x0 [expr {min($spine_x0, [$box xMin])}]
+  set spine_x1 [expr {max($spine_x1, [$box xMax])}]
+  lappend row_bottoms [$box yMin]
+  lappend row_tops [$box yMax]
+}
+set band_y0 [tcl::mathfunc::min {*}$row_tops]
+set band_y1 [tcl::mathfunc::max {*}$row_bottoms]
+set center_x [expr {($spine_x0 + $spine_x1) / 2.0 / $dbu}]
+set center_y [expr {($band_y0 + $band_y1) / 2.0 / $dbu}]
 
 set edges {}
 foreach bank [instances_of $bank_master] {
@@ -232,7 +248,9 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # The platform bars the fractional cells, the hold buffers among them. They
 # are allowed here because each takes the place of two or three full buffers.
 unset_dont_use $hold_buffers
+unset_case_analysis [get_ports scan_enable]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+set_case_analysis 0 [get_ports scan_enable]
 set_dont_use $hold_buffers
 legalize
 check_placement -verbose

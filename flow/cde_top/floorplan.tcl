@@ -199,8 +199,20 @@ proc microns_to_dbu {value} {
 # The PLL's pins leave through an M4 corridor on the ring's east side, as wide
 # as the pin column and half a micron more at each end. Every other layer up
 # to M7 is blocked over the whole ring.
+# Each pin's track keeps clear of the rails, whose via stacks under the M7
+# straps put M4 pads on them east of the ring. Track assignment moves a net
+# whose track meets such a pad to another track over its whole guide, and the
+# detailed router then joins that track to the pin with an M3 jog in the ring.
+set tech [[ord::get_db] getTech]
+set corridor [$tech findLayer $pll_corridor_layer]
+set rail_clearance [$corridor getWidth]
+foreach rule [$corridor getTechLayerSpacingEolRules] {
+  set rail_clearance [expr {max($rail_clearance, [$corridor getWidth] + [$rule getEolWithin])}]
+}
+set rail_clearance [expr {$rail_clearance / double($dbu)}]
 set corridor_y0 $pll_y1
 set corridor_y1 $pll_y0
+set crowded {}
 foreach iterm [$pll getITerms] {
   if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
     continue
@@ -208,8 +220,15 @@ foreach iterm [$pll getITerms] {
   set box [$iterm getBBox]
   set corridor_y0 [expr {min($corridor_y0, [$box yMin] / double($dbu) - 0.5)}]
   set corridor_y1 [expr {max($corridor_y1, [$box yMax] / double($dbu) + 0.5)}]
+  set track [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set offset [expr {fmod($track - $core_y0, $row_height)}]
+  if {min($offset, $row_height - $offset) < $rail_clearance - 1e-6} {
+    lappend crowded [format "%s (y %.3f um)" [[$iterm getMTerm] getName] $track]
+  }
 }
-set tech [[ord::get_db] getTech]
+if {[llength $crowded] > 0} {
+  error [format "PLL pins closer than %.3f um to a rail: %s" $rail_clearance [join $crowded ", "]]
+}
 for {set level 1} {$level <= [[$tech findLayer $top_routing_layer] getRoutingLevel]} {incr level} {
   set layer [$tech findRoutingLayer $level]
   if {[$layer getName] eq $pll_corridor_layer} {
@@ -251,18 +270,19 @@ foreach row [$block getRows] {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
 
 # Placement regions
-# The read ingress takes the north band over the spine and the inner halves
-# of the upper heads, and the stream merges the stream band, pairwise over the
-# heads and at the center over the spine. The south band holds the registers between the ring and the spine, and
-# the output stage at its east end.
+# The read ingress takes the north band over the spine and the inner halves of
+# the upper heads. Each pairwise stream merge takes the band between its two
+# heads, where bit k of both heads' stream ports stands at the same x. The
+# south band holds the registers between the ring and the spine, the final
+# merge east of the spine, and the output stage at its east end.
 set band_y0 $lower_top
 set band_y1 $upper_bottom
 set region_boxes [dict create]
 dict set region_boxes read_ingress [list [list [expr {$spine_x0 - $head_width / 2}] $upper_top \
   [expr {$spine_x1 + $head_width / 2}] $core_y1]]
 dict set region_boxes stream_west [list [list $core_x0 $band_y0 [expr {$spine_x0 - $head_gap}] $band_y1]]
-dict set region_boxes stream_center [list [list [expr {$spine_x0 - $head_gap}] $band_y0 [expr {$spine_x1 + $head_gap}] $band_y1]]
 dict set region_boxes stream_east [list [list [expr {$spine_x1 + $head_gap}] $band_y0 $core_x1 $band_y1]]
+dict set region_boxes stream_center [list [list $spine_x0 $core_y0 [expr {$core_x1 - $output_stage_width}] $south_band]]
 dict set region_boxes stream_output [list [list [expr {$core_x1 - $output_stage_width}] $core_y0 $core_x1 $south_band]]
 dict set region_boxes registers [list [list $ring_x1 $core_y0 $spine_x0 $south_band]]
 

@@ -57,12 +57,12 @@ define_pdn_grid -name head -voltage_domains CORE -macro -cells $head_master -hal
 add_pdn_connect -grid head -layers {M6 M7} -cut_pitch 0.078
 
 # Table strips
-# The SRAMs carry their supply on M4 bars. M5 straps over each strip take them
-# up to the M7 straps.
+# The SRAMs carry their supply on horizontal M4 bars, 0.768 um apart for each
+# rail. The M7 straps of the core grid cross every bar over a strip, and a via
+# stack at each crossing takes the bar up. Straps on M5 would run parallel to
+# the M7 ones and never meet them.
 define_pdn_grid -name bank -voltage_domains CORE -macro -cells $bank_master -halo {0 0 0 0}
-add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0 -nets {VDD VSS}
-add_pdn_connect -grid bank -layers {M4 M5}
-add_pdn_connect -grid bank -layers {M5 M7} -cut_pitch 0.078
+add_pdn_connect -grid bank -layers {M4 M7} -cut_pitch 0.078
 
 # PLL supplies
 # VDDA and VSSA each get one M9 strap under their bump, across the macro's M8

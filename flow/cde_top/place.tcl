@@ -11,7 +11,11 @@ load_stage [stage_path 2_floorplan] [level_sdc]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Port buffers
+# buffer_ports passes over an input under case analysis, so scan_enable is
+# freed while the buffers go in.
+unset_case_analysis [get_ports scan_enable]
 buffer_ports
+set_case_analysis 0 [get_ports scan_enable]
 
 # Scan chains and pins from a first placement
 # The register-clock flops get a chain of their own, because in shift mode

@@ -78,12 +78,18 @@ set pll_corridor_layer M4
 # logic reaches its channels through the SRAM pins. The reset flops of each head
 # and port stay out of the register band, so that each can stand beside the
 # pin that it drives.
+# The pairwise merges and their output registers (named after the nets they
+# drive, u_stream_center.first_* and east_*) take the band between their two
+# heads. The final merge takes the south band east of the spine, where the two
+# pair streams arrive over the lower heads on M7, and the output stage its east
+# end beside the m_axis pins. The read_error flops capture m_axi_rresp, so they
+# stay with the read ingress at the north edge.
 set output_stage_width 40.0
 set region_cells {
-  read_ingress {u_read_merge.* head_rdata* head_rlast* head_arready* m_axi_*}
-  stream_west {u_stream_west.*}
-  stream_east {u_stream_east.*}
-  stream_center {u_stream_center.* east_data* center_data* center_valid*}
+  read_ingress {u_read_merge.* head_rdata* head_rlast* head_arready* read_error* m_axi_*}
+  stream_west {u_stream_west.* u_stream_center.first_*}
+  stream_east {u_stream_east.* east_*}
+  stream_center {u_stream_center.u_stage.* u_stream_center.locked* u_stream_center.owner* center_*}
   stream_output {u_stream_output.* m_axis_* output_valid*}
   registers {u_reg_port.* u_reg_cdc.* u_pll_ctrl.* u_core_regs.* u_epoch_seq.* u_reset_ctrl.u_reg_reset.* u_reset_ctrl.u_core_* u_reset_ctrl.core_* reg_* pll_* access_* core_*}
 }
@@ -177,16 +183,13 @@ set hold_margin 8
 set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Global route
-# Wires cross the spine over the SRAMs on M5 to M7, so the upper layers keep
-# all of their tracks. The heads' stream pins meet the band beside the spine,
-# where the first pass overflowed (24,251 after 10 passes, and 30 passes had
-# not ended after 45 minutes): the router is allowed to finish there after 10,
-# no repair runs on its detours, and the detailed router makes one pass (a
-# pass took about 30 minutes there, with some 100,000 markers).
+# Wires cross the spine over the SRAMs on M5 to M7, and the pair streams cross
+# the lower heads on M7, so the upper layers keep all of their tracks. The
+# router may finish with overflow, so that a congested run still leaves its
+# map and database to be judged by. Detailed routing follows only a run without
+# overflow.
 set route_adjustments {M2 0.2 M3 0.1 M4-M7 0.0}
-set global_route_options {-congestion_iterations 10 -allow_congestion -verbose}
-set global_route_repair 0
-set detail_route_iterations 1
+set global_route_options {-congestion_iterations 30 -allow_congestion -verbose}
 
 # Fill, with decaps first where they fit
 # Each Vt flavor has its own implant, so every flavor needs its own fill.
