@@ -54,6 +54,7 @@ proc port_net {name} {
 }
 
 set lockup_master DLLx1_ASAP7_75t_L
+set scan_out_buffer BUFx4_ASAP7_75t_L
 
 # Root of a flop's clock: the first net up its clock pin that no clock gate or
 # buffer drives
@@ -157,13 +158,22 @@ proc stitch_scan_chains {chain_count stripe_height {ports {}} {flops {}}} {
       set previous_flop $flop
       set previous_root $root
     }
+    # The port gets a buffer of its own, because the chain's last flop also
+    # drives logic.
     set scan_out [$block findBTerm "scan_out\[$port\]"]
     set old_net [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $previous
     if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
       remove_tie_net $old_net
     }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_buffer] "scan_out_buffer_$port"]
+    set port_net [odb::dbNet_create $block "scan_out_port_$port"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
+    lassign [[lindex $order end] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     puts [format "scan chain %d: %d flops in %d stripes, %d lockup latches, %s to %s" $port [llength $order] $stripes \
       $latches [[lindex $order 0] getName] [[lindex $order end] getName]]
   }

@@ -35,15 +35,18 @@ if {![info exists global_route_repair] || $global_route_repair} {
   # scan_enable is freed from its case analysis throughout, so that its tree
   # gets slew repair and its paths hold buffers as in shift mode. The hold
   # buffers load that tree, so slew is repaired once more after them.
+  # Slew and capacitance keep a margin of 20%, because the extracted wires of
+  # the routed head drove one 153-load net to 370 ps against 320 where the
+  # global-route estimate had passed it (run head-route-7bc2945).
   global_route -start_incremental
   unset_case_analysis [get_ports scan_enable]
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 [get_ports scan_enable]
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   unset_dont_use $hold_buffers
   unset_case_analysis [get_ports scan_enable]
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 [get_ports scan_enable]
   set_dont_use $hold_buffers
   legalize
