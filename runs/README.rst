@@ -90,6 +90,26 @@ routing markers.
      - 0 (global route)
      - 2
      - 43,415 cells (6,158.9 um2), 150.768 x 166.6 um, 52.5%
+   * - `head-route-7bc2945 <head-route-7bc2945.rst>`_
+     - ``cde_head``
+     - 7bc2945
+     - GDS, sign-off
+     - +3.5
+     - 0
+     - +3.6 (func FF)
+     - 0 (global route)
+     - 0
+     - 6,106.9 um2 of cells, 150.768 x 166.6 um, 52.3%
+   * - `head-route-58af885 <head-route-58af885.rst>`_
+     - ``cde_head``
+     - 58af885
+     - GDS, sign-off
+     - -12.1
+     - -85.9
+     - +0.7
+     - 0 (global route)
+     - 0
+     - 6,140.6 um2 of cells, 150.768 x 166.6 um
    * - `top-route-first-pass <top-route-first-pass.rst>`_
      - ``cde_top``
      - this record's
