@@ -120,3 +120,13 @@ routing markers.
      - 24,214
      - 230,773 (router)
      - 26,580 cells, 419.04 x 413.37 um
+   * - `top-route-cf6f4bf <top-route-cf6f4bf.rst>`_
+     - ``cde_top``
+     - cf6f4bf
+     - detailed route (78 markers after 12 iterations)
+     - -218.7 (global route, flow's estimate)
+     - -576.3 (global route)
+     - not measured
+     - 0
+     - 78 router markers
+     - 419.04 x 413.37 um

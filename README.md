@@ -8,18 +8,27 @@ sent. It is built in ASAP7 for 1.125 GHz: four copies of the hardened head
 partition `cde_head` around a tile-state table of eight SRAM banks in the top
 level `cde_top`, with the PLL at the southwest corner.
 
-![routed top, first full pass](runs/images/top-final-first-pass.png)
+![placed top, run top-route-cf6f4bf](runs/images/top-place-cf6f4bf.png)
 
-The design is **not signed off**. The first full pass took both levels to GDS
-and ran `signoff` on each. The head comes close (its misses are tens of
-picoseconds, two routing markers and its IR share); the top does not, because
-its stream band overflows where the heads' stream pins meet it. `signoff/pending`
-lists every open item with its figure and reason, and `runs/` has the records.
+The design is **not signed off**. The second pass redesigned the stream path
+from the heads to the encoder port: each head now spreads its stream pins over
+its whole stream edge, the pairwise merges sit bit by bit between the pins of
+their two heads, and the final merge sits in the south band. The top's global
+route went from 24,214 overflowing edges to none (run top-route-cf6f4bf). The
+head passes every sign-off check in one run or the other of this pass but not
+yet in the same run: run head-route-7bc2945 misses slew on one net and a port
+buffer, both fixed in run head-route-58af885, which misses setup by 12.1 ps and
+the port-register skew (54.0 ps against 44.4). The top's own register clock
+tree sets its insertion delay, and a few long top-level paths miss setup.
+`signoff/pending` lists every open item with its figure and reason, and
+`runs/` has the records.
 
-**RTL freeze.** The RTL is frozen at its content of commit 1e10ee4, which no
-later commit has changed, and the top outline is fixed with it at
-419.04 x 413.37 um. From here an RTL change needs a reason from a report, a
-review or a failing test.
+**RTL freeze.** The RTL was frozen at its content of commit 1e10ee4, with the
+top outline fixed at 419.04 x 413.37 um (now a locked limit). Two changes were
+made since, each for a sign-off report: the fetch generator works out its next
+burst ahead of `read_arready` (a 17.4 ps setup miss), and the pairwise stream
+merges carry 280 bits, the low head bit being added at the center (registers
+that synthesis removed).
 
 ## Targets and results
 
@@ -29,28 +38,32 @@ touches an SRAM is an estimate.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup, head | 0 ps at 888.9 ps | -17.4 ps (4 endpoints) | run head-route-b78b114 |
-| hold, head | 0 ps at SS and FF | -6.1 ps func FF, -18.4 ps shift | run head-route-b78b114 |
-| setup and hold, top | 0 ps | setup -484.7 ps, hold -132.3 ps | run top-route-first-pass |
+| setup, head | 0 ps at 888.9 ps | +3.5 ps; -12.1 ps (11 endpoints) | runs head-route-7bc2945; head-route-58af885 |
+| hold, head | 0 ps at SS and FF, both modes | +3.6 ps; +0.7 ps | runs head-route-7bc2945; head-route-58af885 |
+| port-register skew, head | 44.4 ps | 26.8 ps; 54.0 ps | runs head-route-7bc2945; head-route-58af885 |
+| slew, head | 320 ps | 71 pins over (one net), worst 370 ps; none over | runs head-route-7bc2945; head-route-58af885 |
+| IR drop, head | 1% (its share of 3%) | VDD 0.48%, VSS 0.57% | run head-route-58af885 |
+| routing, head | no markers | 0 | runs head-route-7bc2945, head-route-58af885 |
+| global route, top | no overflow | 0 overflowing edges (24,214 in the first pass) | run top-route-cf6f4bf |
+| setup, top (global route) | 0 ps | -218.7 ps (`m_axi_rready`), flow's estimate | run top-route-cf6f4bf |
+| setup and hold, top, signed off | 0 ps | setup -484.7 ps, hold -132.3 ps (first pass; not yet signed off on the new layout) | run top-route-first-pass |
 | sustained workload | at least 7,800 pixels per 1,000 cycles | 8,000 | bench `+test=workload` |
 | one head alone | 97.5% of its 4,000 | 4,000 | bench `+test=one_head` |
 | lookup latency | at most 8 cycles | 7 cycles | `make check-lookup-latency` |
-| head size | 24,000 cells planned | 38,208 after synthesis, 43,415 routed (6,158.9 um2) | run head-route-b78b114 |
-| partition utilization | 53% | 52.5% routed | `make check-layout`, run head-route-b78b114 |
-| head outline | from the netlist | 150.768 x 166.6 um | run head-route-b78b114 |
-| top outline, aspect | at most 1.3 | 419.04 x 413.37 um, 1.014, 173,220 um2 | `make check-layout` |
-| plain channels | at most 12 um | 11.992 um at most | `make check-layout` |
-| SLVT share | at most 32% | head 1.7%, top 3.0%, whole design 1.9% | `make check-layout` |
-| setup and hold, flat | 0 ps | setup -490.1 ps at SS, hold -132.3 ps | `make flat-timing`, run top-route-first-pass |
-| clock insertion, flat | at most 595 ps | 476.6 to 851.1 ps at SS (348.1 to 587.1 at FF) | `make flat-timing`, run top-route-first-pass |
-| clock skew, flat | at most 100 ps | 374.5 ps at SS | `make flat-timing`, run top-route-first-pass |
-| clock slew | 80 ps in the SDCs | 243 pins over at SS, worst 287 ps | `make flat-timing`, run top-route-first-pass |
-| IR drop, head | 1% (its share of 3%) | VDD 1.08%, VSS 1.26% | run head-route-b78b114 |
-| IR drop, top | 2% | VDD and VSS not computed (the table SRAMs reach no grid); VDDA 0.43%, VSSA 0.41% | run top-route-first-pass, `make check-layout` |
-| PLL keep-out | no cells, no other wires | cells and supplies clean; 4 PLL nets jog on M3 in the ring | `make check-layout` |
-| scan shift, reset X | every chain, no unknown control output | 20 chains pass; 17 of 17 items pass | `make scan-shift-sim reset-x-sim` on the final netlists |
-| mutants | 26 of 30, 14 of 20 in control | 47 of 50 (top) | `signoff --only mutants` in CI |
-| coverage | 90% lines and branches | 99.5% lines, 98.8% branches (top) | `signoff --only coverage` in CI |
+| head size | 24,000 cells planned | 38,216 after synthesis, 6,140.6 um2 of cells routed | run head-route-58af885 |
+| partition utilization | 53% | 52.3% routed | run head-route-7bc2945 |
+| head outline | from the netlist | 150.768 x 166.6 um | runs head-route-7bc2945, head-route-58af885 |
+| top outline, aspect | at most 1.3, die area at most 173,219 um2 | 419.04 x 413.37 um, 1.014 | `make check-layout`, `signoff lock` |
+| plain channels | at most 12 um | 11.992 um at most | `make check-layout`, run top-route-first-pass |
+| SLVT share | at most 32% | head 1.4%, top 2.0%, both after the clock tree (the tree buffers are SLVT) | runs head-route-7bc2945, top-route-cf6f4bf |
+| clock insertion, flat | at most 595 ps | 476.6 to 851.1 ps at SS (first pass); 589.7 ps mean at the top's flops and 723.8 ps at its latest, placement estimate | `make flat-timing`, runs top-route-first-pass, top-route-cf6f4bf |
+| clock skew, flat | at most 100 ps | 374.5 ps at SS (first pass) | `make flat-timing`, run top-route-first-pass |
+| clock slew | 80 ps in the SDCs | 243 pins over at SS, worst 287 ps (first pass) | `make flat-timing`, run top-route-first-pass |
+| IR drop, top | 2% | not yet computed on the new grid; VDDA 0.43%, VSSA 0.41% (first pass) | run top-route-first-pass |
+| PLL keep-out | no cells, no other wires | first pass: 4 PLL nets jog on M3 in the ring; a routing experiment of the moved pins shows none | `make check-layout`, run top-route-cf6f4bf |
+| scan shift, reset X | every chain, no unknown control output | 20 chains pass; 17 of 17 items pass (first pass) | `make scan-shift-sim reset-x-sim` |
+| mutants | 26 of 30, 14 of 20 in control | head 28 of 30, 19 of 20; top 29 of 30, 18 of 20 | `signoff --only mutants` |
+| coverage | 90% lines and branches | 99.2% lines, 98.9% branches (head) | `signoff --only coverage` |
 
 ## Use
 
@@ -82,9 +95,12 @@ targets that the command does not measure, each with its deliberate failure:
 | `reset-x-sim` | four-state simulation in Icarus: no control output unknown after reset |
 | `check-lookup-latency` | the table's verdict latency against 8 cycles |
 
-`make handoff` collects the hand-off views: the top GDS with its four heads,
-the head's LEF and Liberty, the PLL views, both netlists, the extracted
-parasitics and the constraints by mode.
+`make handoff` collects the hand-off views from the built databases without
+rebuilding them: the top GDS with its four heads, a top LEF abstract, the
+head's GDS, LEF, Liberty and netlist, the PLL views, both netlists, the
+extracted parasitics of the sign-off runs and the constraints by mode, with a
+manifest of each view's target, commit and checksum. It fails when a database
+is missing or out of date with the checkout.
 
 ## Layout of the repository
 
