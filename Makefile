@@ -122,9 +122,9 @@ $(HEAD)/5_route.odb: $(HEAD)/5_1_global_route.odb $(STAMPS)/head_route.sha256
 	@cat $(HEAD)/reports/5_route_cells.rpt
 
 # ECO
-# A scripted timing repair on the routed database. The final stage takes the
-# routed database until HEAD_FINAL_SOURCE is set to 5_3_eco.
-HEAD_FINAL_SOURCE ?= 5_route
+# A scripted timing and electrical repair on the routed database, which the
+# head's final stage takes. HEAD_FINAL_SOURCE=5_route leaves it out.
+HEAD_FINAL_SOURCE ?= 5_3_eco
 eco-head: $(HEAD)/5_3_eco.odb
 
 $(eval $(call content_stamp,head_eco,$(HEAD_SDC) $(HEAD_FLOW) flow/lib/placement.tcl flow/lib/eco.tcl,$(HEAD_SDC) $(OPENROAD_VERSION)))
@@ -269,8 +269,9 @@ $(TOP)/5_route.odb: $(TOP)/5_1_global_route.odb $(STAMPS)/top_route.sha256
 	@cat $(TOP)/reports/5_route_cells.rpt
 
 # ECO
-# A scripted timing repair on the routed database. The final stage takes the
-# routed database until TOP_FINAL_SOURCE is set to 5_3_eco.
+# The same repair on the top's routed database. It stops in legalization on
+# the first-pass top, so the final stage takes the routed database until
+# TOP_FINAL_SOURCE is set to 5_3_eco.
 TOP_FINAL_SOURCE ?= 5_route
 eco-top: $(TOP)/5_3_eco.odb
 

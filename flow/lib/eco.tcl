@@ -1,19 +1,13 @@
-# Timing ECO on the routed database of a level
-#
-# The routed database is extracted (the kit has one set of RC rules for every
-# corner) and repaired: setup at SS, then hold at SS and FF.
-# Timing rests on the extracted wires, and the resizer estimates only the nets
-# that it changes. New and resized cells are legalized, which may move some
-# neighbours (locked neighbours left a resized flop of the full stream region
-# without a site), and every net on a new, resized or moved cell loses its
-# wires and is routed again.
+# Timing and electrical ECO on the routed database of a level
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/reports.tcl
 source [file dirname [info script]]/database.tcl
 source [file dirname [info script]]/placement.tcl
 source [file dirname [info script]]/../$::env(LEVEL)/setup.tcl
 
-read_level_kit {SS FF}
+set start_time [clock seconds]
+set corners {SS FF}
+read_level_kit $corners
 load_stage [stage_path 5_route] [level_sdc]
 set ::clock_tree_built 1
 read_sdc [level_sdc]
@@ -21,63 +15,239 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # Parasitics of the routed wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_timing_summary 5_3_eco_before
-
-# Snapshot of every instance, to find what the repair changed
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# extract_parasitics rewrites every wire of the block that it reads and drops
+# the router's patches, after which the router finds the whole layout dirty
+# (over 600,000 markers in a third of its first pass). Each extraction therefore
+# runs on a saved database in a session of its own. It annotates nothing for
+# timing by itself, so its SPEF is read back at each corner.
+set spef_file $::env(BUILD_DIR)/5_3_eco.spef
+proc read_routed_parasitics {database} {
+  set commands [list \
+    [list read_db $database] \
+    [list extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules] \
+    [list write_spef $::spef_file] \
+    exit]
+  exec openroad -no_init -threads $::env(NUM_THREADS) << [join $commands \n] >@ stdout 2>@ stderr
+  foreach corner $::corners {
+    read_spef -corner [string tolower $corner] $::spef_file
+  }
 }
 
-# Repair
-# The port buffer of scan_enable is put in here by hand, because buffer_ports
-# passes over an input under case analysis. Slew is repaired with the case
-# analysis lifted, so that the enable's tree is buffered too, which also adds
-# the delay that shift mode's hold at the SE pins asks for.
+# Hold is given with the func SDC's case analysis and with scan_enable free,
+# which is how shift mode times the scan paths.
+proc report_figures {stage markers} {
+  report_timing_summary $stage
+  set figures [list \
+    "setup worst slack (ps)" [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] \
+    "setup TNS (ps)" [format %.1f [expr {1e12 * [sta::total_negative_slack_cmd max]}]] \
+    "setup failing endpoints" [sta::endpoint_violation_count max] \
+    "hold worst slack (ps)" [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]] \
+    "hold TNS (ps)" [format %.1f [expr {1e12 * [sta::total_negative_slack_cmd min]}]] \
+    "hold failing endpoints" [sta::endpoint_violation_count min]]
+  unset_case_analysis [get_ports scan_enable]
+  lappend figures \
+    "hold worst slack, enable free (ps)" [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]] \
+    "hold failing, enable free" [sta::endpoint_violation_count min] \
+    "slew violations" [sta::max_slew_violation_count] \
+    "capacitance violations" [sta::max_capacitance_violation_count]
+  set_case_analysis 0 [get_ports scan_enable]
+  lappend figures "router markers" $markers
+  set out [open [report_file $stage figures] w]
+  foreach {name value} $figures {
+    puts $out [format "%-34s %12s" $name $value]
+  }
+  close $out
+  puts [exec cat [report_file $stage figures]]
+}
+
+proc count_markers {report} {
+  if {![file exists $report]} {
+    return "not counted"
+  }
+  return [regexp -all -line {^violation type} [exec cat $report]]
+}
+
+read_routed_parasitics [stage_path 5_route]
+report_figures 5_3_eco_before [count_markers [report_file 5_2_route drc]]
+
+# Snapshot
+# Each instance's master, origin and orientation, and each net's pins, to
+# find what the repair and legalization change.
+proc instance_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  set pins [lmap term [$net getBTerms] {$term getName}]
+  foreach term [$net getITerms] {
+    lappend pins [[$term getInst] getName]/[[$term getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+set instances_before [dict create]
+foreach inst [$block getInsts] {
+  dict set instances_before [$inst getName] [instance_state $inst]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+# Fillers out, incremental global route
 remove_fillers
 global_route -start_incremental
-set port_buffer BUFx4_ASAP7_75t_L
+
+# Repair parasitics
+# The resizer estimates the nets that it changes from their placement, and
+# every other net keeps its extracted parasitics. Buffers are never removed,
+# because the incremental global router cannot merge a new net into an old
+# one (GRT-0013).
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner [string tolower $corner] $spef_file
+}
+
+# Port buffer of scan_enable
+# buffer_ports passes over an input under case analysis, so the buffer is put
+# in by hand.
 set scan_enable_net [[$block findBTerm scan_enable] getNet]
 if {[llength [$scan_enable_net getITerms]] > 1} {
-  insert_buffer -buffer_cell $port_buffer -net [$scan_enable_net getName] \
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$scan_enable_net getName] \
     -buffer_name input_scan_enable -net_name scan_enable_buffered
 }
+
+# Electrical repair
+# Slew and capacitance are repaired with the case analysis lifted, so that
+# the enable's tree is repaired too.
 unset_case_analysis [get_ports scan_enable]
 repair_design
 set_case_analysis 0 [get_ports scan_enable]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-set_dont_use $hold_buffers
-legalize
 
-# Nets to reroute: those on a new, resized or moved instance
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+# Setup
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+
+# Useful skew
+# A flop that repair leaves under the setup margin, but no more than
+# skew_limit below zero, gets a buffer ahead of its clock pin, which delays its
+# capture edge by about 30 ps at SS. The paths behind the read port's input
+# budget need this, because their cells are already at their fastest. Flops on
+# one clock net share the buffer, and hold repair below covers their inputs.
+set skew_buffer BUFx2_ASAP7_75t_R
+set skew_limit 25.0
+set late_clock_pins [dict create]
+foreach data_pin [all_registers -edge_triggered -data_pins] {
+  set slack [get_property $data_pin slack_max]
+  set flop [get_cells -of_objects $data_pin]
+  if {$slack >= $setup_margin || $slack < -$skew_limit || [[[sta::sta_to_db_inst $flop] getMaster] isBlock]} {
     continue
   }
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+  foreach clock_pin [get_pins -of_objects $flop -filter "is_register_clock"] {
+    dict lappend late_clock_pins [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin]
+  }
+}
+dict for {clock_net pins} $late_clock_pins {
+  puts "eco: clock of [lsort -unique $pins] delayed"
+  insert_buffer -buffer_cell $skew_buffer -net $clock_net -load_pins [lsort -unique $pins] \
+    -buffer_name skew_$clock_net -net_name ${clock_net}_skew
+}
+
+# Hold at both corners, with scan_enable free so that shift mode's paths to
+# the SE pins get their buffers too
+unset_dont_use $hold_buffers
+unset_case_analysis [get_ports scan_enable]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+set_case_analysis 0 [get_ports scan_enable]
+set_dont_use $hold_buffers
+
+# Legalization of new and resized cells
+# Every other cell is locked, so the routed placement stays as it is. Where a
+# cell finds no site, the cells within 3 um of it are freed for a second try.
+set locked {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $instances_before $name] || [dict get $instances_before $name] ne [instance_state $inst]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $changed] new or resized cells"
+join_regions
+utl::teeStringBegin
+set failed [catch {detailed_placement}]
+set legalization_log [utl::teeStringEnd]
+if {$failed} {
+  set window [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
+  set freed 0
+  set names {}
+  foreach {line name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)$} $legalization_log] {
+    lappend names $name
+  }
+  foreach {line name} [regexp -all -inline -line {DPL-0017\] cannot place instance (\S+)\.$} $legalization_log] {
+    lappend names $name
+  }
+  foreach name [lsort -unique $names] {
+    set box [[$block findInst $name] getBBox]
+    foreach inst $locked {
+      set neighbour [$inst getBBox]
+      if {[$neighbour xMax] > [$box xMin] - $window && [$neighbour xMin] < [$box xMax] + $window &&
+          [$neighbour yMax] > [$box yMin] - $window && [$neighbour yMin] < [$box yMax] + $window} {
+        $inst setPlacementStatus PLACED
+        incr freed
+      }
     }
   }
+  puts "eco: $freed neighbours freed for a second legalization"
+  detailed_placement
 }
-foreach net [dict values $touched] {
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets to reroute
+# A net loses its wires when its pins changed or one of its cells was resized
+# or moved.
+set rerouted 0
+foreach net [$block getNets] {
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+  foreach term [$net getITerms] {
+    if {$touched} {
+      break
+    }
+    set inst [$term getInst]
+    set touched [expr {[dict get $instances_before [$inst getName]] ne [instance_state $inst]}]
+  }
+  if {$touched} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-puts "eco: [dict size $touched] nets to reroute"
+puts "eco: $rerouted nets to reroute"
 global_route -end_incremental
+
+# Detailed route, fill and supplies
+if {![info exists detail_route_iterations]} {
+  set detail_route_iterations 64
+}
+detailed_route -output_drc [report_file 5_3_eco drc] -droute_end_iter $detail_route_iterations -verbose 1
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-detailed_route -output_drc [report_file 5_3_eco drc] -droute_end_iter 64 -verbose 1
 
 report_cells 5_3_eco
 save_stage 5_3_eco
+
+read_routed_parasitics [stage_path 5_3_eco]
+report_figures 5_3_eco [count_markers [report_file 5_3_eco drc]]
+puts "eco: run time [expr {([clock seconds] - $start_time) / 60}] min"
