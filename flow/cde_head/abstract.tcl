@@ -24,9 +24,14 @@ load_stage [stage_path $stage] [level_sdc]
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
-# A routed stage is extracted, a placed one estimated.
+# A routed stage is extracted, a placed one estimated. extract_parasitics
+# annotates no timing by itself (every net read 0 fF of wire), so its SPEF is
+# written and read back.
 if {[string match {[56]_*} $stage]} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef_file $::env(BUILD_DIR)/abstract_[string tolower $corner].spef
+  write_spef $spef_file
+  read_spef $spef_file
 } else {
   estimate_parasitics -placement
 }

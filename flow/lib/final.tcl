@@ -16,6 +16,9 @@ write_def $::env(BUILD_DIR)/6_final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(BUILD_DIR)/6_final.v
 
 # Timing on extracted parasitics, as a first look before sign-off
+# extract_parasitics annotates no timing by itself, so its SPEF is read back.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/6_final.spef
+read_spef $::env(BUILD_DIR)/6_final.spef
 report_cells 6_final
 report_timing_summary 6_final
