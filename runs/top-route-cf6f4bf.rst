@@ -101,3 +101,15 @@ Detailed route
 Detailed routing went 19,694, 5,917, 1,550, 781, 407, 379, 209, 135, 92 and 78
 violations in its first ten iterations (the first pass: 339,324 and 230,773 in
 two). Its later iterations each spend minutes on a few windows.
+
+Head views
+----------
+
+Later in the same session we found that ``extract_parasitics`` annotates no
+timing by itself: on the routed head of run head-route-7bc2945 a 153-load net
+read 0 fF of wire after it, and 26.6 fF once its SPEF was read back. The head's
+Liberty views that this top was built and repaired with were written that way,
+so they leave out the wires inside the head, and the top's figures above are
+optimistic wherever a path crosses a head's pin (``read_rready`` among them).
+The views are now written from the read-back SPEF (commit 21b513f), and the
+next top must be built on them.
