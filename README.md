@@ -83,7 +83,11 @@ synthesis, and `signoff run --early` on both levels. It takes about 22 minutes
 on four threads.
 
 `make` builds both levels to GDS from the committed files into `build/`, and
-a stage is rebuilt when the content of its inputs changes. `make signoff` runs
+a stage is rebuilt when the content of its inputs changes. The head's routed
+database goes through a scripted ECO stage (`flow/lib/eco.tcl`: repair on the
+extracted wires, legalization of the changed cells only, reroute of the
+touched nets) before its final stage; the top's does not yet, because the
+stage stopped in legalization on the first-pass top. `make signoff` runs
 `signoff` in full on both levels and then the project's own checks of the
 targets that the command does not measure, each with its deliberate failure:
 
