@@ -123,7 +123,7 @@ routing markers.
    * - `top-route-cf6f4bf <top-route-cf6f4bf.rst>`_
      - ``cde_top``
      - cf6f4bf
-     - detailed route (78 markers after 12 iterations)
+     - detailed route, stopped at 78 markers in its 13th iteration
      - -218.7 (global route, flow's estimate)
      - -576.3 (global route)
      - not measured

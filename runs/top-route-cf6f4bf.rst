@@ -99,8 +99,13 @@ Detailed route
 --------------
 
 Detailed routing went 19,694, 5,917, 1,550, 781, 407, 379, 209, 135, 92 and 78
-violations in its first ten iterations (the first pass: 339,324 and 230,773 in
-two). Its later iterations each spend minutes on a few windows.
+violations in its first iterations (the first pass: 339,324 and 230,773 in
+two). From there each iteration spent its time in one window: the 13th sat at
+30% with 78 violations for over 25 minutes on one thread while the router's
+memory grew from 20 to 38 GB, and the run was stopped there, without a routed
+database. The router writes its marker report only at the end, so where the
+78 lie is not known. The next top run routes on the new head views and ends
+the router at a fixed iteration count that the ECO stage can follow.
 
 Head views
 ----------
