@@ -191,6 +191,12 @@ set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB
 set route_adjustments {M2 0.2 M3 0.1 M4-M7 0.0}
 set global_route_options {-congestion_iterations 30 -allow_congestion -verbose}
 
+# Detailed route
+# The router had 78 markers after 12 iterations of run top-route-cf6f4bf and
+# then spent over 25 minutes in one window of its 13th, so it stops after 20
+# and leaves the last markers on record instead of running for hours.
+set detail_route_iterations 20
+
 # Fill, with decaps first where they fit
 # Each Vt flavor has its own implant, so every flavor needs its own fill.
 set fill_cells {}
