@@ -130,3 +130,13 @@ routing markers.
      - 0
      - 78 router markers
      - 419.04 x 413.37 um
+   * - `top-clock-trial <top-clock-trial.rst>`_
+     - ``cde_top``
+     - working tree of this record's commit
+     - clock tree
+     - -365.4 (placement parasitics)
+     - -2,745.0
+     - not judged
+     - not run
+     - not run
+     - latest top flop 694.9 ps, mean about 557 ps

@@ -78,12 +78,14 @@ if {$channel_x eq ""} {
 
 set corners [list $start_x $start_y $channel_x $start_y $channel_x $center_y $center_x $center_y]
 set trunk_points [list [list $start_x $start_y]]
+set leg_ends {}
 foreach {x0 y0} [lrange $corners 0 end-2] {x1 y1} [lrange $corners 2 end] {
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set steps [expr {max(1, int(ceil($length / $trunk_step)))}]
   for {set step 1} {$step <= $steps} {incr step} {
     lappend trunk_points [list [expr {$x0 + ($x1 - $x0) * $step / $steps}] [expr {$y0 + ($y1 - $y0) * $step / $steps}]]
   }
+  lappend leg_ends [expr {[llength $trunk_points] - 1}]
 }
 
 # The resizer finds no driver on a macro pin, so the trunk is built in the
@@ -145,6 +147,30 @@ foreach head $heads {
   $pin connect [[$branch findITerm Y] getNet]
 }
 
+# South root
+# The flops and clock gates of the south band (the register band, the final
+# merge, the output stage and the heads' register-side flops) lie beside the
+# trunk's first leg, about 350 um from the center of the cross, where the
+# register tree reached them last. They get a root of their own, fed where the
+# trunk turns north, and it is balanced below like the center's.
+set corner_index [lindex $leg_ends 0]
+lassign [lindex $trunk_points $corner_index] south_x south_y
+set corner_net [$block findNet clknet_trunk_$corner_index]
+set south_root [clock_buffer clkbuf_south $trunk_buffer $corner_net $south_x $south_y]
+set south_net [[$south_root findITerm Y] getNet]
+set moved 0
+foreach load [$register_net getITerms] {
+  if {![$load isInputSignal] || [$load getInst] eq $register_root} {
+    continue
+  }
+  if {[lindex [[$load getInst] getLocation] 1] < $south_band * $dbu} {
+    $load disconnect
+    $load connect $south_net
+    incr moved
+  }
+}
+puts "south root: $moved clock pins from the center root"
+
 # Register tree
 # The tree builder takes no macro pin as a root and would balance the heads
 # against the flops by their Liberty insertion delays, which put 420 ps of
@@ -152,7 +178,7 @@ foreach head $heads {
 # register root while the tree is built, and the forwarded clocks, which stop
 # the builder (CTS-0114), are taken out until the SDC is read again below.
 delete_generated_clock [get_clocks $forwarded_clocks]
-create_clock -name clk_core -period [get_property [get_clocks clk_core] period] [get_pins clkbuf_registers/Y]
+create_clock -name clk_core -period [get_property [get_clocks clk_core] period] [get_pins {clkbuf_registers/Y clkbuf_south/Y}]
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable {*}$clock_options
 attach_sram_clocks $detached
@@ -200,22 +226,24 @@ proc mean_arrival {pins} {
 }
 
 set insertion [head_insertion]
-set flop_clocks {}
+set root_clocks [dict create clkbuf_registers {} clkbuf_south {}]
 foreach pin [all_registers -clock clk_core -clock_pins] {
-  if {[get_property $pin lib_pin_name] eq "CLK"} {
-    lappend flop_clocks $pin
+  if {[get_property $pin lib_pin_name] ne "CLK"} {
+    continue
   }
+  set y [lindex [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] 1]
+  set root [expr {$y < $south_band * $dbu ? "clkbuf_south" : "clkbuf_registers"}]
+  dict lappend root_clocks $root $pin
 }
 set head_clocks [get_pins [lmap head $heads {string cat [$head getName] /clk}]]
 set branches [lmap head $heads {$block findInst clkbuf_[$head getName]}]
 
-# Delay buffers go ahead of the register root or of all four head branches,
-# whichever side is early. The heads' delay drives four long branches, so it
-# is a trunk buffer.
-proc delay_ahead {name master inputs} {
-  global center_x center_y
+# Delay buffers go ahead of a root that is early, or of all four head
+# branches when the heads are early. The heads' delay drives four long
+# branches, so it is a trunk buffer.
+proc delay_ahead {name master inputs x y} {
   set input [[[lindex $inputs 0] findITerm A] getNet]
-  set buffer [clock_buffer $name $master $input $center_x $center_y]
+  set buffer [clock_buffer $name $master $input $x $y]
   foreach inst $inputs {
     [$inst findITerm A] disconnect
     [$inst findITerm A] connect [[$buffer findITerm Y] getNet]
@@ -224,14 +252,25 @@ proc delay_ahead {name master inputs} {
 }
 
 for {set delay 0} {$delay < $max_clock_delays} {incr delay} {
-  set target [expr {[mean_arrival $head_clocks] + $insertion}]
-  set flops [mean_arrival $flop_clocks]
-  puts [format "balance: heads' flops at %.1f ps, top flops at %.1f ps" $target $flops]
-  if {$flops < $target - $balance_tolerance} {
-    delay_ahead clkbuf_delay_registers_$delay $delay_buffer [list $register_root]
-  } elseif {$flops > $target + $balance_tolerance} {
-    delay_ahead clkbuf_delay_heads_$delay $trunk_buffer $branches
-  } else {
+  set heads_mean [expr {[mean_arrival $head_clocks] + $insertion}]
+  set means [dict map {root pins} $root_clocks {mean_arrival $pins}]
+  set latest [tcl::mathfunc::max $heads_mean {*}[dict values $means]]
+  puts [format "balance: heads' flops at %.1f ps, center root's at %.1f ps, south root's at %.1f ps" \
+    $heads_mean [dict get $means clkbuf_registers] [dict get $means clkbuf_south]]
+  set changed 0
+  dict for {root mean} $means {
+    if {$mean < $latest - $balance_tolerance} {
+      set root_inst [$block findInst $root]
+      lassign [$root_inst getLocation] x y
+      delay_ahead clkbuf_delay_${root}_$delay $delay_buffer [list $root_inst] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+      set changed 1
+    }
+  }
+  if {$heads_mean < $latest - $balance_tolerance} {
+    delay_ahead clkbuf_delay_heads_$delay $trunk_buffer $branches $center_x $center_y
+    set changed 1
+  }
+  if {!$changed} {
     break
   }
 }
