@@ -110,7 +110,7 @@ the router at a fixed iteration count that the ECO stage can follow.
 Head views
 ----------
 
-Later in the same session we found that ``extract_parasitics`` annotates no
+After this run we found that ``extract_parasitics`` annotates no
 timing by itself: on the routed head of run head-route-7bc2945 a 153-load net
 read 0 fF of wire after it, and 26.6 fF once its SPEF was read back. The head's
 Liberty views that this top was built and repaired with were written that way,
