@@ -332,15 +332,24 @@ signoff-design:
 # Full sign-off
 # Both levels to GDS, the command on each, then the project's own checks of the
 # targets that the command does not measure, all on the final layouts. Every
-# step runs, so one report shows every miss.
+# step runs, so one report shows every miss. The head's sign-off runs while the
+# top is built from the head's views, and its output is shown when it ends.
 OWN_CHECKS := flat-timing check-layout scan-shift-sim reset-x-sim check-lookup-latency
 OWN_CHECK_FAULTS := $(addsuffix -fault,$(OWN_CHECKS))
 FINAL_NETLISTS := HEAD_NETLIST=$(HEAD)/6_final.v TOP_NETLIST=$(TOP)/6_final.v
+HEAD_SIGNOFF_LOG := $(BUILD)/logs/signoff_cde_head.log
 
-signoff: final-head abstract-head final-top
-	@status=0; \
-	signoff run signoff/cde_head.toml -j $(NUM_THREADS) $(call signoff_out,cde_head) || status=1; \
-	signoff run signoff/cde_top.toml -j $(NUM_THREADS) $(call signoff_out,cde_top) || status=1; \
+signoff: final-head abstract-head
+	@status=0; mkdir -p $(dir $(HEAD_SIGNOFF_LOG)); \
+	signoff run signoff/cde_head.toml -j $(NUM_THREADS) $(call signoff_out,cde_head) > $(HEAD_SIGNOFF_LOG) 2>&1 & \
+	head_run=$$!; \
+	if $(MAKE) --no-print-directory final-top; then \
+		signoff run signoff/cde_top.toml -j $(NUM_THREADS) $(call signoff_out,cde_top) || status=1; \
+	else \
+		echo "final-top failed, so the top's sign-off did not run"; status=1; \
+	fi; \
+	wait $$head_run || status=1; \
+	cat $(HEAD_SIGNOFF_LOG); \
 	for check in $(OWN_CHECKS) $(OWN_CHECK_FAULTS); do \
 		$(MAKE) --no-print-directory $(FINAL_NETLISTS) $$check || { echo "$$check failed"; status=1; }; \
 	done; \
