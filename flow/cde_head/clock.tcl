@@ -16,7 +16,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # instead of the platform's average clock resistance.
 set detached [detach_sram_clocks $macros]
 set_wire_rc -clock -layer M5
+set placed_before [instance_names]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable {*}$clock_options
+recenter_clock_buffers $clock_buffer_reach $placed_before
 attach_sram_clocks $detached
 detailed_placement
 set_propagated_clock [all_clocks]

@@ -95,6 +95,7 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 # Long wires of the tree are buffered as it is built. Without that, a fenced
 # group of leaves at the stream edge hung 140 ps of wire behind its parent.
 set clock_options {-sink_clustering_size 20 -sink_clustering_max_diameter 40 -repair_clock_nets}
+set clock_buffer_reach 20.0
 
 # Repair
 set setup_margin 10

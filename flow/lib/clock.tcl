@@ -154,3 +154,72 @@ proc attach_forwarded_clocks {detached} {
     $port connect $net
   }
 }
+
+# Clock buffers beside their loads
+# The tree builder legalizes a buffer whose ideal place falls on an SRAM to the
+# nearest free site, which can be the SRAM's far side. In the head, four
+# level-4 buffers stood west of the tile SRAMs with all their leaves in the
+# channel east of them, 60 to 100 um away, and those leaves were clocked 50 ps
+# after the mean. Each buffer of the builder's, that is one not named in
+# placed_before, more than limit um from the centroid of its loads is moved
+# there, from the leaves up, and legalized afterwards. Repeaters, with one
+# load, stay where the builder put them.
+proc instance_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+proc recenter_clock_buffers {limit placed_before} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  for {set round 0} {$round < 8} {incr round} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]] || [dict exists $placed_before [$inst getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+        continue
+      }
+      set count 0
+      set sum_x 0
+      set sum_y 0
+      foreach load [[$output getNet] getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        if {[[[$load getInst] getMaster] isBlock]} {
+          set count 0
+          break
+        }
+        lassign [[$load getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+      if {$count < 2} {
+        continue
+      }
+      set center_x [expr {round(double($sum_x) / $count)}]
+      set center_y [expr {round(double($sum_y) / $count)}]
+      lassign [$inst getLocation] x y
+      set distance [expr {(abs($center_x - $x) + abs($center_y - $y)) / double($dbu)}]
+      if {$distance > $limit} {
+        puts [format "clock buffer %s moved %.1f um to its %d loads" [$inst getName] $distance $count]
+        $inst setLocation $center_x $center_y
+        incr changed
+      }
+    }
+    incr moved $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $moved
+}
+
