@@ -234,7 +234,12 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $rerouted nets to reroute"
-global_route -end_incremental
+
+# The incremental global route reads the detailed route's use of the tracks,
+# which fills some edges beyond the global router's capacity. On a head whose
+# route had 0 markers it stopped on that (GRT-0116) with 10 hold buffers to
+# place, so the detailed router is left to resolve what remains.
+global_route -end_incremental -allow_congestion
 
 # Detailed route, fill and supplies
 if {![info exists detail_route_iterations]} {
