@@ -21,6 +21,9 @@ foreach head $heads {
   [$head findITerm clk] disconnect
 }
 
+recenter_clock_gates $clock_buffer_reach
+legalize
+
 # Trunk
 # The tree builder takes no macro pin as a root, so the PLL output first gets
 # a buffered trunk of our own. It leaves the ring east in the south band, turns
@@ -140,10 +143,17 @@ foreach load $register_loads {
     $load connect $register_net
   }
 }
+# Each head's branch has a driver of its own at the center. With one driver
+# for all four, the branch net held 600 um of wire, and the slew at the heads'
+# buffers was 208 ps at global route.
+set branch_drivers {}
 foreach head $heads {
   set pin [$head findITerm clk]
   lassign [box_center [$pin getBBox]] x y
-  set branch [clock_buffer clkbuf_[$head getName] $head_buffer $trunk_net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set driver [clock_buffer clkbuf_branch_[$head getName] $head_buffer $trunk_net $center_x $center_y]
+  lappend branch_drivers $driver
+  set branch [clock_buffer clkbuf_[$head getName] $head_buffer [[$driver findITerm Y] getNet] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   $pin connect [[$branch findITerm Y] getNet]
 }
 
@@ -180,7 +190,9 @@ puts "south root: $moved clock pins from the center root"
 delete_generated_clock [get_clocks $forwarded_clocks]
 create_clock -name clk_core -period [get_property [get_clocks clk_core] period] [get_pins {clkbuf_registers/Y clkbuf_south/Y}]
 set_wire_rc -clock -layer M5
+set placed_before [instance_names]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable {*}$clock_options
+recenter_clock_buffers $clock_buffer_reach $placed_before
 attach_sram_clocks $detached
 attach_forwarded_clocks $forwarded
 legalize
@@ -236,11 +248,10 @@ foreach pin [all_registers -clock clk_core -clock_pins] {
   dict lappend root_clocks $root $pin
 }
 set head_clocks [get_pins [lmap head $heads {string cat [$head getName] /clk}]]
-set branches [lmap head $heads {$block findInst clkbuf_[$head getName]}]
+set branches $branch_drivers
 
-# Delay buffers go ahead of a root that is early, or of all four head
-# branches when the heads are early. The heads' delay drives four long
-# branches, so it is a trunk buffer.
+# Delay buffers go ahead of a root that is early, or of the four head
+# branch drivers at the center when the heads are early.
 proc delay_ahead {name master inputs x y} {
   set input [[[lindex $inputs 0] findITerm A] getNet]
   set buffer [clock_buffer $name $master $input $x $y]
@@ -251,23 +262,29 @@ proc delay_ahead {name master inputs x y} {
   estimate_parasitics -placement
 }
 
+# The target is the latest group before any delay. A delay step (about 20 ps)
+# is longer than twice the tolerance, so a target that followed the latest
+# group climbed one step after the other, to 582 ps in a trial.
+set target ""
 for {set delay 0} {$delay < $max_clock_delays} {incr delay} {
   set heads_mean [expr {[mean_arrival $head_clocks] + $insertion}]
   set means [dict map {root pins} $root_clocks {mean_arrival $pins}]
-  set latest [tcl::mathfunc::max $heads_mean {*}[dict values $means]]
+  if {$target eq ""} {
+    set target [tcl::mathfunc::max $heads_mean {*}[dict values $means]]
+  }
   puts [format "balance: heads' flops at %.1f ps, center root's at %.1f ps, south root's at %.1f ps" \
     $heads_mean [dict get $means clkbuf_registers] [dict get $means clkbuf_south]]
   set changed 0
   dict for {root mean} $means {
-    if {$mean < $latest - $balance_tolerance} {
+    if {$mean < $target - $balance_tolerance} {
       set root_inst [$block findInst $root]
       lassign [$root_inst getLocation] x y
       delay_ahead clkbuf_delay_${root}_$delay $delay_buffer [list $root_inst] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
       set changed 1
     }
   }
-  if {$heads_mean < $latest - $balance_tolerance} {
-    delay_ahead clkbuf_delay_heads_$delay $trunk_buffer $branches $center_x $center_y
+  if {$heads_mean < $target - $balance_tolerance} {
+    delay_ahead clkbuf_delay_heads_$delay $delay_buffer $branches $center_x $center_y
     set changed 1
   }
   if {!$changed} {

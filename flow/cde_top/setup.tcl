@@ -164,11 +164,15 @@ proc place_top_pins {} {
 # Clock tree
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-# Long wires of the tree are buffered as it is built. The builder's own
-# balancing of gated against free branches put 180 ps of delay buffers ahead
-# of the whole register tree in a trial, so it is left out, and the register
-# tree is balanced against the heads by the clock script instead.
-set clock_options {-sink_clustering_size 20 -sink_clustering_max_diameter 40 -repair_clock_nets -no_insertion_delay}
+# Long wires of the tree are buffered as it is built. The builder balances
+# the gated branches against the free ones. With the clock gates still beside
+# their enable logic, up to 93 um from their flops, that balancing put 180 ps
+# of delay buffers ahead of the whole register tree. With the gates moved to
+# their flops, it brought the gated flops of the center root level with the
+# free ones (before, 115 ps later), and the spread over all the top's flops
+# fell from 291 to 187 ps at SS with placement parasitics.
+set clock_options {-sink_clustering_size 20 -sink_clustering_max_diameter 40 -repair_clock_nets}
+set clock_buffer_reach 20.0
 set forwarded_clocks {m_axi_aclk m_axis_aclk}
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_step 100.0

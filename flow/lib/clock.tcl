@@ -223,3 +223,50 @@ proc recenter_clock_buffers {limit placed_before} {
   return $moved
 }
 
+# Clock gates beside their flops
+# The placer keeps a clock gate beside the logic of its enable, and at the top
+# some gates stood 50 to 93 um from the centroid of the flops that they clock,
+# so that their gated trees started that far away. Each gate more than limit um
+# from that centroid is moved there before the tree is built. It leaves its
+# fence, and legalization puts it into the fence that it then stands in, if any.
+proc recenter_clock_gates {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set count 0
+    set sum_x 0
+    set sum_y 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lassign [[$load getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    if {$count == 0} {
+      continue
+    }
+    set center_x [expr {round(double($sum_x) / $count)}]
+    set center_y [expr {round(double($sum_y) / $count)}]
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($center_x - $x) + abs($center_y - $y)) / double($dbu)}]
+    if {$distance > $limit} {
+      puts [format "clock gate %s moved %.1f um to its %d flops" [$inst getName] $distance $count]
+      if {[$inst getGroup] ne "NULL"} {
+        [$inst getGroup] removeInst $inst
+      }
+      $inst setLocation $center_x $center_y
+      incr moved
+    }
+  }
+  return $moved
+}
