@@ -245,7 +245,35 @@ global_route -end_incremental -allow_congestion
 if {![info exists detail_route_iterations]} {
   set detail_route_iterations 64
 }
-detailed_route -output_drc [report_file 5_3_eco drc] -droute_end_iter $detail_route_iterations -verbose 1
+
+# The router can stop as it starts on a pin that it finds no access to
+# (DRT-1231), on a net that the ECO did not touch but whose routed pin a new
+# neighbour crowds. The head of commit cd8ddc7 stopped so on a scan flop's SE
+# pin. Such a net loses its wires and is routed again with the others.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc [report_file 5_3_eco drc] \
+    -droute_end_iter $detail_route_iterations -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if {$attempt >= 3 || [llength $pins] == 0} {
+    error $message
+  }
+  global_route -start_incremental
+  foreach {line pin} $pins {
+    set separator [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: [$net getName] unrouted for the access to $pin"
+  }
+  global_route -end_incremental -allow_congestion
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
