@@ -719,17 +719,31 @@ The trunk is our own. It starts with a buffer just outside the PLL ring on the
 east side, runs east along the south band to the bank channel nearest the
 spine's center, north up that channel, and west along the stream band to the
 center of the cross, with a ``BUFx16f`` at each corner and at least every
-100 um. From the trunk's end, one buffer per head stands at the head's clock
-pin, in the middle of its read edge, and one buffer is the root of the top's
-register tree. The register tree is built by the tree builder with the core
-clock defined at that root, long wires buffered as it goes, and gated branches
-balanced against free ones.
+100 um. At the trunk's end each head has a branch driver of its own, which
+feeds a buffer at the head's clock pin in the middle of its read edge. One
+driver for all four put 600 um of wire on one net, with 208 ps of slew at the
+heads' buffers.
+
+The top's own flops and clock gates hang on roots fed from the trunk. The
+center root stands at the trunk's end. The clock pins in the south band get a
+south root, fed where the trunk turns north, since the register tree reached
+them last from the center. Before the tree is built, each clock gate that
+stands more than 20 um from the centroid of its flops moves there. The placer
+keeps a gate beside its enable logic, up to 93 um from its flops, and the
+gated tree then starts that far away. The tree builder then builds each root's
+tree with the core clock defined at the roots, buffers long wires as it goes,
+and balances gated branches against free ones. Afterwards each of its buffers
+that stands more than 20 um from the centroid of its loads moves there and is
+legalized, because the builder legalizes a buffer that falls on an SRAM to the
+nearest free site, which can be on the SRAM's far side. The head's tree is
+built the same way, without the trunk.
 
 A head's flops are clocked at its pin's arrival plus its own insertion delay,
 which the clock script takes as the middle of the range that the head's Liberty
-view gives (``min_clock_tree_path`` and ``max_clock_tree_path``). Delay buffers
-then go ahead of the register root, or ahead of the four head branches, until
-the mean arrival at the top's flops is within 10 ps of that figure.
+view gives (``min_clock_tree_path`` and ``max_clock_tree_path``). The mean
+arrival at each root's flops and at the heads' flops is then brought within
+10 ps of the latest of them, as they stood before any delay, by delay buffers
+ahead of the early roots or of the four head branch drivers.
 
 SRAM clock pins of both levels are taken off the clock before the tree is
 built. Each then gets a copy of the nearest ungated leaf buffer of its root,
