@@ -140,3 +140,33 @@ routing markers.
      - not run
      - not run
      - latest top flop 694.9 ps, mean about 557 ps
+   * - `release-attempt-c9a6853 <release-attempt-c9a6853.rst>`_
+     - ``cde_head``
+     - c9a6853
+     - routed head, stopped in the ECO stage (GRT-0116)
+     - +13.4 (extracted, before the ECO)
+     - 0
+     - -5.8 (4 endpoints)
+     - 0 (global route)
+     - 0 router markers
+     - 6,110.7 um2 of cells, 52.3%
+   * - `head-clock-recenter <head-clock-recenter.rst>`_
+     - ``cde_head``
+     - f723a6a
+     - clock tree and global route, on the placement of run head-route-58af885
+     - +4.5 (global route, flow's estimate)
+     - 0
+     - not judged
+     - not measured
+     - not run
+     - worst port register 15.6 ps from the mean (40.2 before), placement parasitics
+   * - `top-clock-gates <top-clock-gates.rst>`_
+     - ``cde_top``
+     - cd8ddc7, and the east root and fence rule of the working tree after it
+     - clock tree, six trials
+     - not measured
+     - not measured
+     - not judged
+     - not run
+     - not run
+     - spread of the top's flops 290.8 -> 113.8 ps, placement parasitics
