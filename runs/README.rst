@@ -170,3 +170,13 @@ routing markers.
      - not run
      - not run
      - spread of the top's flops 290.8 -> 113.8 ps, placement parasitics
+   * - `head-route-415003c <head-route-415003c.rst>`_
+     - ``cde_head``
+     - cd8ddc7, ECO from 415003c
+     - GDS, SIGNOFF PASS
+     - +3.1
+     - 0
+     - +7.3
+     - 0 (global route)
+     - 0
+     - 6,113.0 um2 of cells, 150.768 x 166.6 um, 52.3%
