@@ -133,13 +133,23 @@ fence only when it lies wholly inside), and was legalized to the first free
 site outside the band, 138 um west at (240.4, 60.2). With a cell joining the
 fence that holds its center, the spread falls to 113.8 ps and the latest flop
 to 590.5 ps (``epoch_start[3]``, a free flop of the center root beside the
-lower heads), and the earliest are the ``head_rdata`` flops at 476.7 ps. The
-east root and the fence rule are not in the flow yet.
+lower heads), and the earliest are the ``head_rdata`` flops at 476.7 ps.
 
 Against the limits, 113.8 ps is still over the 100 ps of skew, over the top's
 flops alone and at placement parasitics, and the heads' flops come on top. The
 forwarded clocks leave at about 467 ps (``m_axi_aclk``) and 483 ps
 (``m_axis_aclk``), earlier than the port registers beside them.
+
+The east root and the fence rule were then tried on a whole top to global
+route, placed afresh with the heads of run head-route-415003c and with one more
+change: a buffer at each head output whose net reaches more than 30 um (305
+buffers), for ``m_axi_rready`` (below). On that placement the center root
+started 94 ps later than in the second full run (648.4 against 554.4 ps before
+any delay), so the balance loop brought every group to about 650 ps, and setup
+at global route was worse (-551.1 ps on the center merge's ``center_data``,
+-274.0 ps on ``m_axi_rready``, against -312.3 ps in the full run). None of the
+three changes went into the flow, and the cause of the late center root was not
+traced.
 
 One scratch stage failed while a flow file was being edited in the checkout
 that it ran from: OpenROAD reads its script while it runs it, and the stage

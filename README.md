@@ -10,16 +10,16 @@ level `cde_top`, with the PLL at the southwest corner.
 
 ![placed top, run top-route-cf6f4bf](runs/images/top-place-cf6f4bf.png)
 
-The design is **not signed off**. The second pass redesigned the stream path
-from the heads to the encoder port: each head now spreads its stream pins over
-its whole stream edge, the pairwise merges sit bit by bit between the pins of
-their two heads, and the final merge sits in the south band. The top's global
-route went from 24,214 overflowing edges to none (run top-route-cf6f4bf). The
-head passes every sign-off check in one run or the other of this pass but not
-yet in the same run: run head-route-7bc2945 misses slew on one net and a port
-buffer, both fixed in run head-route-58af885, which misses setup by 12.1 ps and
-the port-register skew (54.0 ps against 44.4). The top's own register clock
-tree sets its insertion delay, and a few long top-level paths miss setup.
+The design is **not signed off**: the head partition is, and the top level is
+not. The head of the second full `make signoff` run (commit cd8ddc7, ECO stage
+of 415003c) gives SIGNOFF PASS, with setup +3.1 ps, hold +7.3 ps and a
+port-register skew of 22.9 ps (run head-route-415003c). The top's global route
+has no overflow, but at global route it still misses setup by up to 312 ps on
+`m_axi_rready`, and its register clock tree spreads the top's flops over about
+160 ps against the 100 ps skew limit and reaches them later than the 595 ps
+insertion limit. Release 1.0 has not been made: its first attempt stopped in
+the head's ECO stage (record release-attempt-c9a6853), and the second full run
+was resumed after a fix, so it is no clean run from an empty `build/`.
 `signoff/pending` lists every open item with its figure and reason, and
 `runs/` has the records.
 
@@ -38,26 +38,26 @@ touches an SRAM is an estimate.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup, head | 0 ps at 888.9 ps | +3.5 ps; -12.1 ps (11 endpoints) | runs head-route-7bc2945; head-route-58af885 |
-| hold, head | 0 ps at SS and FF, both modes | +3.6 ps; +0.7 ps | runs head-route-7bc2945; head-route-58af885 |
-| port-register skew, head | 44.4 ps | 26.8 ps; 54.0 ps | runs head-route-7bc2945; head-route-58af885 |
-| slew, head | 320 ps | 71 pins over (one net), worst 370 ps; none over | runs head-route-7bc2945; head-route-58af885 |
-| IR drop, head | 1% (its share of 3%) | VDD 0.48%, VSS 0.57% | run head-route-58af885 |
-| routing, head | no markers | 0 | runs head-route-7bc2945, head-route-58af885 |
-| global route, top | no overflow | 0 overflowing edges (24,214 in the first pass) | run top-route-cf6f4bf |
-| setup, top (global route) | 0 ps | -218.7 ps (`m_axi_rready`), flow's estimate | run top-route-cf6f4bf |
+| setup, head | 0 ps at 888.9 ps | +3.1 ps | run head-route-415003c |
+| hold, head | 0 ps at SS and FF, both modes | +7.3 ps | run head-route-415003c |
+| port-register skew, head | 44.4 ps | 22.9 ps | run head-route-415003c |
+| slew, head | 320 ps | none over | run head-route-415003c |
+| IR drop, head | 1% (its share of 3%) | 0.55% | run head-route-415003c |
+| routing and DRC, head | no markers, no DRC class beyond a stock block's | 0 router markers, DRC passes | run head-route-415003c |
+| global route, top | no overflow | 0 overflowing edges (24,214 in the first pass) | runs top-route-cf6f4bf, top-route-415003c |
+| setup, top (global route) | 0 ps | -312.3 ps (`m_axi_rready`), flow's estimate | run top-route-415003c |
 | setup and hold, top, signed off | 0 ps | setup -484.7 ps, hold -132.3 ps (first pass; not yet signed off on the new layout) | run top-route-first-pass |
 | sustained workload | at least 7,800 pixels per 1,000 cycles | 8,000 | bench `+test=workload` |
 | one head alone | 97.5% of its 4,000 | 4,000 | bench `+test=one_head` |
 | lookup latency | at most 8 cycles | 7 cycles | `make check-lookup-latency` |
-| head size | 24,000 cells planned | 38,216 after synthesis, 6,140.6 um2 of cells routed | run head-route-58af885 |
-| partition utilization | 53% | 52.3% routed | run head-route-7bc2945 |
+| head size | 24,000 cells planned | 38,216 after synthesis, 6,113.0 um2 of cells routed | run head-route-415003c |
+| partition utilization | 53% | 52.3% routed | run head-route-415003c |
 | head outline | from the netlist | 150.768 x 166.6 um | runs head-route-7bc2945, head-route-58af885 |
 | top outline, aspect | at most 1.3, die area at most 173,219 um2 | 419.04 x 413.37 um, 1.014 | `make check-layout`, `signoff lock` |
 | plain channels | at most 12 um | 11.992 um at most | `make check-layout`, run top-route-first-pass |
 | SLVT share | at most 32% | head 1.4%, top 2.0%, both after the clock tree (the tree buffers are SLVT) | runs head-route-7bc2945, top-route-cf6f4bf |
-| clock insertion, flat | at most 595 ps | 476.6 to 851.1 ps at SS (first pass); 589.7 ps mean at the top's flops and 723.8 ps at its latest, placement estimate | `make flat-timing`, runs top-route-first-pass, top-route-cf6f4bf |
-| clock skew, flat | at most 100 ps | 374.5 ps at SS (first pass) | `make flat-timing`, run top-route-first-pass |
+| clock insertion, flat | at most 595 ps | 476.6 to 851.1 ps at SS (first pass); top's flops 565.7 to 727.8 ps, mean 610.6 ps, after the clock-tree stage (placement estimate); head alone 192.0 ps | `make flat-timing`, runs top-route-first-pass, top-route-415003c, head-route-415003c |
+| clock skew, flat | at most 100 ps | 374.5 ps at SS (first pass); spread of the top's flops 162.1 ps after the clock-tree stage (placement estimate); head alone 36.0 ps | `make flat-timing`, runs top-route-first-pass, top-route-415003c, head-route-415003c |
 | clock slew | 80 ps in the SDCs | 243 pins over at SS, worst 287 ps (first pass) | `make flat-timing`, run top-route-first-pass |
 | IR drop, top | 2% | not yet computed on the new grid; VDDA 0.43%, VSSA 0.41% (first pass) | run top-route-first-pass |
 | PLL keep-out | no cells, no other wires | first pass: 4 PLL nets jog on M3 in the ring; a routing experiment of the moved pins shows none | `make check-layout`, run top-route-cf6f4bf |
