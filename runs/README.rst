@@ -180,3 +180,13 @@ routing markers.
      - 0 (global route)
      - 0
      - 6,113.0 um2 of cells, 150.768 x 166.6 um, 52.3%
+   * - `top-route-415003c <top-route-415003c.rst>`_
+     - ``cde_top``
+     - cd8ddc7, ECO of the head from 415003c
+     - global route (detailed route running at the time of this row)
+     - -312.3 (global route, flow's estimate)
+     - -2,260.2 (global route)
+     - not judged
+     - 0
+     - not counted yet
+     - 27,977 cells (3,955.4 um2), 419.04 x 413.37 um
