@@ -497,166 +497,146 @@ own run). Every figure that rests on either is an estimate.
 Open items
 ----------
 
-These are the open items of sign-off, with the figure and cause of each and
-the run that gave it. Items named by level are checks of the ``signoff``
-command, and the others are the project's own checks and open points.
+These are the open items of sign-off as ``signoff/pending`` lists them, each
+with its figure, its cause and the run that gave it. Items named by level are
+checks of the ``signoff`` command, and the others are the project's own checks
+and open points. The head signs off (run head-route-415003c), so no item of
+the head remains.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure and cause
-     - run
-   * - ``cde_head:routing:rules/*``
-     - 2 M4 spacing markers at the lowest read-data pin of ``u_tile1`` and
-       ``u_tile3``, whose SRAM abuts the one below it, so the wire that
-       leaves the pin runs along the lower macro's obstruction. The fix is a
-       row-height gap between the stacked tile SRAMs, a new floorplan
-     - head-route-b78b114
-   * - ``cde_head:ir:drop/*``
-     - VDD 1.08 % and VSS 1.26 % against the head's 1 % share, worst under
-       the clock leaves of the stream strip at y = 14 um, where M5 and M6
-       straps at 5.4 um pitch feed the densest rows
-     - head-route-b78b114
-   * - ``cde_head:slack:setup/func/SS``
-     - -17.4 ps on ``read_arready`` to ``read_arlen[1]``, 4 endpoints, with
-       17 cells after the 450 ps input budget. The ECO stage that is to
-       repair it does not run through yet
-     - head-route-b78b114
-   * - ``cde_head:slack:hold/*``
-     - func FF -6.1 ps on the ``csr_background`` inputs (19 endpoints), shift
-       -16.5 to -18.4 ps from ``scan_enable`` to the SE pins (17 to 36
-       endpoints), because ``scan_enable`` has no port buffer
-     - head-route-b78b114
-   * - ``cde_head:clocks:port_skew/*``
-     - 56 ps at SS against 44.4 ps (5 % of the period) on 226 of 2,948 port
-       registers, the earliest in the visibility row buffer at 155 ps against
-       a mean of 211 ps
-     - head-route-b78b114
-   * - ``cde_head:electrical:slew/*``
-     - 29 pins over 320 ps at SS, worst ``_62726_/A2`` at 345 ps, because no
-       slew repair runs after global route yet
-     - head-route-b78b114
-   * - ``cde_head:electrical:port_buffers``
-     - ``scan_enable`` has no port buffer, because ``buffer_ports`` passes
-       over an input under case analysis. The ECO stage inserts one but does
-       not run through yet
-     - head-route-b78b114
-   * - ``cde_head:record:run``, ``cde_top:record:run``
-     - ``runs/signoff.csv`` is written by the first run that signs off
-     - none yet
+     - figure, cause and run
    * - ``cde_top:routing:*``
-     - the global route overflows 24,214 times where the heads' stream pins
-       meet the stream band beside the spine, and two detailed-route passes
-       leave 230,773 markers, mostly cut shorts on V2 to V6 around the band.
-       The fix is a head floorplan that spreads the stream pins along the
-       whole stream edge
-     - top-route-first-pass
+     - The global route has no overflow since the stream merges follow the
+       data flow (run top-route-cf6f4bf; 24,214 in run top-route-first-pass);
+       its detailed route reached 78 markers and was stopped in its 13th
+       iteration, which sat in one window for over 25 minutes, so there is no
+       routed database of the new top yet
    * - ``cde_top:slack:*``
-     - setup -484.7 ps at SS (``u_stream_east.locked`` to its output gate,
-       324 endpoints) and -24.7 ps at TT, hold -132.3 ps at SS
-       (``m_axi_rdata`` to ``head_rdata``, 583 endpoints) and -88.5 ps at FF,
-       from the detours of the congested band and the spread of the top's
-       tree
-     - top-route-first-pass
+     - On global-route parasitics setup is -312.3 ps on m_axi_rready (a
+       head's read_rready loaded with 31.7 fF against its 10 fF budget, the
+       wire to the north port and the ready merge, against an m_axi_aclk that
+       leaves the tree before the heads' flops), -118.5 ps on m_axi_araddr[3]
+       and -112.1 ps on m_axis_tdata[125] (run top-route-415003c); signed off
+       only on the first-pass layout, setup -484.7 ps and hold -132.3 ps (run
+       top-route-first-pass)
    * - ``cde_top:clocks:*``
-     - port-register skew 150 ps at SS against 44.4 ps (``read_error``
-       registers at 490 ps, mean 640 ps), clock-pin slew 190.7 ps at TT
-       against 60 ps on 44 pins
-     - top-route-first-pass
+     - After the clock-tree stage the top's flops spread from 565.7 to 727.8
+       ps, mean 610.6 ps (SS, placement parasitics, run top-route-415003c):
+       gated and free flops are level on each root now, and the latest are
+       the output stage's free flops at the east end of the south band, on a
+       builder's buffer far from them; first-pass sign-off: port-register
+       skew 150 ps against 44.4 ps, clock-pin slew 190.7 ps at TT on 44 pins
+       (run top-route-first-pass)
    * - ``cde_top:electrical:*``
-     - 1,616 pins over 320 ps of slew at SS, worst 773 ps, and one pin 0.7 fF
-       over its capacitance limit, on the detours around the band
-     - top-route-first-pass
-   * - ``cde_top:grid:connected/*``, ``cde_top:macros:supply/*``
-     - the VDD and VSS pins of all eight table SRAMs (16 faults) and 1,000
-       more shapes are cut off from the grid, because the bank grid's M5
-       straps do not reach the strips' M4 supply bars
-     - top-route-first-pass
+     - 296 pins over 320 ps of slew on global-route parasitics after repair,
+       worst 873.7 ps at _18184_/B (run top-route-415003c); 1,616 pins on the
+       first-pass layout (run top-route-first-pass)
+   * - ``cde_top:grid:connected/*``
+     - The table SRAMs' M4 supply bars are now stacked up to the M7 straps
+       that cross them (commit cf6f4bf); sign-off has not read a layout with
+       that grid yet, and on the first-pass layout all eight SRAMs' VDD and
+       VSS pins were cut off (run top-route-first-pass)
+   * - ``cde_top:macros:supply/*``
+     - As under grid: joined by the new bank grid, not yet read by sign-off
+       (run top-route-cf6f4bf; 16 faults in run top-route-first-pass)
    * - ``cde_top:ir:drop/*``
-     - VDD and VSS are not in one piece because of the cut-off table SRAMs,
-       so their static drop is not computed. VDDA and VSSA pass
-     - top-route-first-pass
+     - VDD and VSS were not in one piece on the first-pass layout, so their
+       drop was not computed (run top-route-first-pass); VDDA and VSSA pass;
+       the new bank grid has not been analysed yet
    * - ``cde_top:lvs:*``
-     - the head's GDS cell differs from the head view that the top was built
-       with, so the connections were not traced
-     - top-route-first-pass
+     - The head's GDS cell differed from its view because the head and the
+       top each had a via cell VIA45_1_2_58_58 and the merge joined them;
+       with the via cells prefixed by level, the first-pass GDS passes
+       gds/cells and the trace finds 253 shorts and 2 opens (the table SRAM
+       supplies) in the congested first-pass layout; the new layout has not
+       been traced yet
    * - ``cde_top:crossings:unlisted/*``
-     - 3,467 crossings in func (the register port's held address and data
-       into ``clk_core``, the head-level read address and length) and 131 in
-       shift have no ``[[crossing]]`` entry
-     - top-route-first-pass
+     - Every crossing has a [[crossing]] entry but scan_out[19], which the
+       func SDC now times against clk_reg (commit 3dcffb7); run with --only
+       crossings on the first-pass layout: 1 crossing left, not yet re-run
    * - ``cde_top:rtl:registers``
-     - synthesis merged bit 279 of the east and center stream stages' data
-       registers with their neighbours, so 2 registers of the final netlist
-       have no partner in the RTL. The names are to be kept or the registers
-       listed as retimed
-     - top-route-first-pass
+     - The pairwise merges now carry 280 bits and the low head bit is added
+       at the center (commit 3dcffb7), so no stage register holds a constant;
+       not yet compared on a layout built from that RTL
    * - ``cde_top:levels:*``
-     - the head's own sign-off run does not pass yet, and the top's layout
-       was built with the head's views of that run
-     - head-route-b78b114
+     - The head now signs off (run head-route-415003c) and the top of run
+       top-route-415003c is built from its views; the top's own sign-off has
+       not read that top yet
+   * - ``cde_top:record:run``
+     - Runs/signoff.csv is written by the first run that signs off
    * - ``cde_top:drc:*``
-     - the deck finds the congested band's shorts and spacing faults (2,567
-       M4.S.1, 957 M4.AUX.3 and more around the band's inner ends), and the
-       head's GDS cell differs from its view
-     - top-route-first-pass
+     - With the via cells prefixed by level, the first-pass GDS has 4,922
+       markers of classes a stock block has none of (188 M4.S.1, 194 M4.AUX.3
+       and more around the congested band); the new layout has not been
+       checked yet
    * - ``insertion_delay``
-     - 476.6 to 851.1 ps at SS flat against 595 ps (348.1 to 587.1 ps at
-       FF), latest at the register band's ``csr_wdata`` flops, which the
-       register tree reaches last through the detours of the congested top
-     - ``make flat-timing``, top-route-first-pass
+     - 476.6 to 851.1 ps at SS flat on the first-pass layout (run top-route-
+       first-pass); on the top of run top-route-415003c the top's flops reach
+       727.8 ps and average 610.6 ps after the clock-tree stage (placement
+       parasitics), over the 595 ps limit before the heads' flops are
+       counted; the head alone has 192.0 ps (run head-route-415003c)
    * - ``clock_skew``
-     - 374.5 ps at SS flat against 100 ps, between ``csr_wdata[1]`` and a
-       head reset flop. The head alone has 110 ps (sign-off, run
-       head-route-b78b114)
-     - ``make flat-timing``, top-route-first-pass
+     - 374.5 ps at SS flat against 100 ps, between csr_wdata[1] and a head
+       reset flop (make flat-timing, run top-route-first-pass); on the top of
+       run top-route-415003c the top's flops alone spread over 162.1 ps after
+       the clock-tree stage (placement parasitics); the head alone has 36.0
+       ps (sign-off, run head-route-415003c)
    * - ``clock_slew``
      - 243 of 38,052 clock-tree pins over the SDCs' 80 ps at SS, worst 287 ps
-       at the input of the root buffer of ``u_core_regs.descriptor_clk``
-     - ``make flat-timing``, top-route-first-pass
+       at the input of u_core_regs.descriptor_clk's root buffer (make flat-
+       timing, run top-route-first-pass)
    * - ``flat_timing``
-     - setup -490.1 ps at SS (4,518 endpoints) and -43.7 ps at TT, hold
-       -132.3 ps at SS and -83.5 ps at FF, shift setup -482.4 ps and hold
-       -188.1 ps
-     - ``make flat-timing``, top-route-first-pass
+     - Setup -490.1 ps at SS (4,518 endpoints), -43.7 ps at TT, hold -132.3
+       ps at SS and -83.5 ps at FF, shift setup -482.4 ps and hold -188.1 ps
+       (make flat-timing, run top-route-first-pass)
    * - ``keep_out``
-     - 4 of the PLL's 14 nets jog on M3 inside the ring next to their pins at
-       x = 50.1 um. Cells, other signal wires, core supplies and the analog
-       supplies pass
-     - ``make check-layout``, top-route-first-pass
+     - On the first-pass layout 4 of the PLL's 14 nets jog on M3 inside the
+       ring (run top-route-first-pass); the six PLL pins whose tracks met
+       rail via pads east of the ring moved (commit cf6f4bf), and a routing
+       experiment of the PLL nets shows no jog, but make check-layout has not
+       run on a new layout yet
    * - ``mutant_survivors``
-     - 3 of 50 mutants survive at the top. Those in ``cde_stream_merge.sv``
-       line 38 and ``cde_slot_queue.sv`` line 39 cannot change behaviour
-       there, and ``cde_head_ctrl.sv`` line 173 shows only above 4 lanes (unit
-       tests and an assertion cover them). 3 of 50 survive at the head. The
-       one in ``cde_desc_store.sv`` line 85 enables the descriptor SRAM in
-       every cycle, which changes only the SRAM's pins and its read register
-       in cycles without a valid word. The one in ``cde_fetch.sv`` line 312
-       lets the walk leave its wait state up to 3 cycles early, but the
-       window table is still written 2 edges before the first run reads it,
-       so no burst or data change, and the specification fixes no cycle for
-       the walk. The one in ``cde_clock_gate.sv`` line 8 inverts the clock of
-       ``u_desc_store.u_rect_gate``, so each live rectangle is shifted in half
-       a cycle early from the same word, and nothing reads those flops before
-       the load ends. All three pass the 12 runs when applied by hand
-     - sign-off's mutants (the top's in CI)
+     - 3 of 50 survive at the top: cde_stream_merge.sv:38 and
+       cde_slot_queue.sv:39 cannot change behaviour there (a unit test kills
+       the first, an assertion covers the second), cde_head_ctrl.sv:173 shows
+       only above 4 lanes (the head unit test kills it). 3 of 50 survive at
+       the head. cde_desc_store.sv:85 (the descriptor SRAM enabled in every
+       cycle) changes only the SRAM's own pins and the read register in
+       cycles in which it holds no valid word, and every user takes that
+       register only with its valid. cde_fetch.sv:312 (windows_done ignoring
+       product_valid) lets the walk leave its wait state up to 3 cycles
+       early, but the window table is still written 2 edges before the first
+       run can read it (3 edges from product_valid to the write, at least 5
+       from windows_done to the read), so no burst and no data change; the
+       specification fixes no cycle for the walk. Applied by hand, each
+       passes all 12 runs, and with cde_fetch.sv:312 no AR handshake or
+       stream transfer moves by a cycle in workload, one_head, formats and
+       static, while a walk that leaves before the last descriptor word
+       returns fails +test=formats. cde_clock_gate.sv:8 (the clock of
+       u_desc_store.u_rect_gate inverted) shifts each live rectangle in half
+       a cycle early from the same read word, and nothing reads those flops
+       before the load ends; applied by hand it passes all 12 runs with no AR
+       handshake or stream transfer moved
    * - ``pll_enable_pin``
-     - the requirements' PLL pin list has no enable, so ``PLL_CTRL.enable``
-       is a register state that holds the core in reset. Whether the PLL
-       itself has an enable, and how soon lock falls, are for the PLL's
-       owners to confirm
-     - no run
+     - The requirements' PLL pin list has no enable, so PLL_CTRL.enable is a
+       register state that holds the core in reset; whether the PLL itself
+       has an enable and how soon lock falls are for the PLL's owners to
+       confirm
    * - ``top_table_region``
-     - the table logic is not fenced into the spine channel, because
+     - The table logic is not fenced into the spine channel, because
        exclusive regions there left the crossbar no free rows
-     - top-placement
    * - ``eco_stage``
-     - the ECO stage does not run through. Its first run stopped in
-       legalization (DPL-0017 in the full stream region), and its second, with
-       the neighbours free to move, reported 627,471 markers at 30 % of its
-       first detailed-route pass and was stopped
-     - first run in head-route-b78b114, second without a record
+     - Flow/lib/eco.tcl runs through on the routed head with two fixes from
+       the runs of this pass, an incremental global route that may end
+       congested (GRT-0116) and a reroute of a net whose pin the router finds
+       no access to (DRT-1231); on the head of run head-route-415003c it took
+       setup from +0.2 to +10.1 ps and hold from +1.0 to +6.4 ps in 31
+       minutes, and that head signs off; on the first-pass top it stops in
+       legalization (DPL-0017 in the final merge's fence), so the top's final
+       stage still takes its routed database
 
 Points for the PLL's owners
 ---------------------------

@@ -70,22 +70,15 @@ timing reports stay in ``build/flat/``.
 Open items
 ----------
 
-At the time of writing the block is not signed off. Every open item, with its
-figure and the run that gave it, is listed in the integration notes (section
-Open items). The main ones are:
+At the time of writing the block is not signed off. The head partition is: the
+head of the second full run gives SIGNOFF PASS (run head-route-415003c). The
+top level is not, and its open items, with the figure and the run that gave
+each, are listed in the integration notes (section Open items), copied from
+``signoff/pending``. The main ones are the top's register clock tree, whose
+flops spread over about 160 ps and reach past the 595 ps insertion limit, and
+setup on the read port's ``m_axi_rready`` (-312.3 ps at global route).
 
-* The top's stream band overflows in global routing where the heads' stream
-  pins meet it beside the spine. The timing, slew and DRC misses of the top
-  follow from its detours.
-* The supply pins of the eight table SRAMs reach no grid, so the top's VDD and
-  VSS drop has not been computed.
-* The top's LVS has not traced its connections, because the head's GDS cell
-  differs from the view that the top was built with.
-* The head misses setup and hold by tens of picoseconds, has two routing
-  markers and exceeds its 1 % share of the IR drop.
-* The flat clock insertion and skew are over their limits.
-* The ECO stage that is to repair the head's misses does not run through.
-
-If items are still open at the release run, the release goes on from the best
-routed database of each level, and the table above records the verdicts as
-they come.
+Two attempts at the release run have been made. The first (commit c9a6853)
+stopped in the head's ECO stage on GRT-0116, and the second (commit cd8ddc7)
+on DRT-1231, also in the head's ECO stage. Both stops are fixed, and the second
+run was resumed from the ECO stage, so neither counts as the release run.
