@@ -523,13 +523,14 @@ the head remains.
        only on the first-pass layout, setup -484.7 ps and hold -132.3 ps (run
        top-route-first-pass)
    * - ``cde_top:clocks:*``
-     - After the clock-tree stage the top's flops spread from 565.7 to 727.8
-       ps, mean 610.6 ps (SS, placement parasitics, run top-route-415003c):
-       gated and free flops are level on each root now, and the latest are
-       the output stage's free flops at the east end of the south band, on a
-       builder's buffer far from them; first-pass sign-off: port-register
-       skew 150 ps against 44.4 ps, clock-pin slew 190.7 ps at TT on 44 pins
-       (run top-route-first-pass)
+     - At global route the top's flops spread from 482.2 to 677.7 ps, mean
+       551.2 ps (SS, the router's parasitics, run top-route-415003c): gated
+       and free flops are level on each root now, the south root ends 67 ps
+       after the center root, and the latest are the output stage's free
+       flops at the east end of the south band and the center merge's
+       center_data; first-pass sign-off: port-register skew 150 ps against
+       44.4 ps, clock-pin slew 190.7 ps at TT on 44 pins (run top-route-
+       first-pass)
    * - ``cde_top:electrical:*``
      - 296 pins over 320 ps of slew on global-route parasitics after repair,
        worst 873.7 ps at _18184_/B (run top-route-415003c); 1,616 pins on the
@@ -575,15 +576,15 @@ the head remains.
    * - ``insertion_delay``
      - 476.6 to 851.1 ps at SS flat on the first-pass layout (run top-route-
        first-pass); on the top of run top-route-415003c the top's flops reach
-       727.8 ps and average 610.6 ps after the clock-tree stage (placement
+       677.7 ps and average 551.2 ps at global route (the router's
        parasitics), over the 595 ps limit before the heads' flops are
        counted; the head alone has 192.0 ps (run head-route-415003c)
    * - ``clock_skew``
      - 374.5 ps at SS flat against 100 ps, between csr_wdata[1] and a head
        reset flop (make flat-timing, run top-route-first-pass); on the top of
-       run top-route-415003c the top's flops alone spread over 162.1 ps after
-       the clock-tree stage (placement parasitics); the head alone has 36.0
-       ps (sign-off, run head-route-415003c)
+       run top-route-415003c the top's flops alone spread over 195.5 ps at
+       global route (the router's parasitics); the head alone has 36.0 ps
+       (sign-off, run head-route-415003c)
    * - ``clock_slew``
      - 243 of 38,052 clock-tree pins over the SDCs' 80 ps at SS, worst 287 ps
        at the input of u_core_regs.descriptor_clk's root buffer (make flat-

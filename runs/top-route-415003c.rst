@@ -36,9 +36,11 @@ Clock tree
 
 The balance loop, with the target held at the latest group before any delay,
 stopped with the heads' flops at 547.2 ps, the center root's at 548.1 ps and
-the south root's at 556.0 ps (means, placement parasitics). Over all the top's
-flops, sign-off's midway arrivals on the stage's database (SS, placement
-parasitics) spread from 565.7 to 727.8 ps, mean 610.6 ps:
+the south root's at 556.0 ps (means, placement parasitics with the clock wires
+on M5). On the global-route database, with the global router's parasitics,
+sign-off's midway arrivals at SS spread over all the top's flops from 482.2 to
+677.7 ps, mean 551.2 ps, and the heads' clock pins lie at 380.1 to 383.4 ps,
+so the heads' flops at about 574 ps with the head's own 192.0 ps:
 
 .. list-table::
    :header-rows: 1
@@ -49,27 +51,30 @@ parasitics) spread from 565.7 to 727.8 ps, mean 610.6 ps:
      - range (ps)
    * - center root, free
      - 492
-     - 601.8
-     - 565.7 to 683.3
+     - 535.6
+     - 508.7 to 579.2
    * - center root, gated
      - 2,503
-     - 603.1
-     - 566.1 to 643.8
+     - 531.0
+     - 482.2 to 565.1
    * - south root, free
      - 39
-     - 634.5
-     - 620.3 to 727.8
+     - 598.8
+     - 584.7 to 677.7
    * - south root, gated
      - 1,196
-     - 629.2
-     - 588.2 to 663.2
+     - 598.3
+     - 557.8 to 646.1
 
 Gated and free flops are now level on each root (115 ps apart on the center
-root before). The spread of 162 ps and the latest flops, the output stage's
-free flops at the east end of the south band (``m_axis_aresetn`` 727.8 ps,
-``output_valid`` 701.5 ps), are the causes that record top-clock-gates found.
-The mean is already over the 595 ps insertion limit, before the heads' flops
-are counted with it.
+root in the trials before). The south root ends 67 ps later than the center
+root, because the loop's placement parasitics undervalue its long wires, and
+the latest flops are again the output stage's free flops at the east end of
+the south band (``m_axis_aresetn``) and the center merge's ``center_data``.
+The earliest are the ``csr_wdata`` flops beside the lower heads. The spread of
+195.5 ps is twice the 100 ps limit, and the latest flop is 83 ps over the
+595 ps insertion limit, before the heads' flops are counted with them.
+``m_axi_aclk`` and ``m_axis_aclk`` leave the tree at 487.6 and 494.0 ps.
 
 Setup at global route
 ---------------------

@@ -16,8 +16,8 @@ of 415003c) gives SIGNOFF PASS, with setup +3.1 ps, hold +7.3 ps and a
 port-register skew of 22.9 ps (run head-route-415003c). The top's global route
 has no overflow, but at global route it still misses setup by up to 312 ps on
 `m_axi_rready`, and its register clock tree spreads the top's flops over about
-160 ps against the 100 ps skew limit and reaches them later than the 595 ps
-insertion limit. Release 1.0 has not been made: its first attempt stopped in
+195 ps against the 100 ps skew limit and reaches the latest of them 83 ps after
+the 595 ps insertion limit. Release 1.0 has not been made: its first attempt stopped in
 the head's ECO stage (record release-attempt-c9a6853), and the second full run
 was resumed after a fix, so it is no clean run from an empty `build/`.
 `signoff/pending` lists every open item with its figure and reason, and
@@ -56,8 +56,8 @@ touches an SRAM is an estimate.
 | top outline, aspect | at most 1.3, die area at most 173,219 um2 | 419.04 x 413.37 um, 1.014 | `make check-layout`, `signoff lock` |
 | plain channels | at most 12 um | 11.992 um at most | `make check-layout`, run top-route-first-pass |
 | SLVT share | at most 32% | head 1.4%, top 2.0%, both after the clock tree (the tree buffers are SLVT) | runs head-route-7bc2945, top-route-cf6f4bf |
-| clock insertion, flat | at most 595 ps | 476.6 to 851.1 ps at SS (first pass); top's flops 565.7 to 727.8 ps, mean 610.6 ps, after the clock-tree stage (placement estimate); head alone 192.0 ps | `make flat-timing`, runs top-route-first-pass, top-route-415003c, head-route-415003c |
-| clock skew, flat | at most 100 ps | 374.5 ps at SS (first pass); spread of the top's flops 162.1 ps after the clock-tree stage (placement estimate); head alone 36.0 ps | `make flat-timing`, runs top-route-first-pass, top-route-415003c, head-route-415003c |
+| clock insertion, flat | at most 595 ps | 476.6 to 851.1 ps at SS (first pass); top's flops 482.2 to 677.7 ps, mean 551.2 ps, heads' clock pins 380 to 383 ps, at global route (router's estimate); head alone 192.0 ps | `make flat-timing`, runs top-route-first-pass, top-route-415003c, head-route-415003c |
+| clock skew, flat | at most 100 ps | 374.5 ps at SS (first pass); spread of the top's flops 195.5 ps at global route (router's estimate); head alone 36.0 ps | `make flat-timing`, runs top-route-first-pass, top-route-415003c, head-route-415003c |
 | clock slew | 80 ps in the SDCs | 243 pins over at SS, worst 287 ps (first pass) | `make flat-timing`, run top-route-first-pass |
 | IR drop, top | 2% | not yet computed on the new grid; VDDA 0.43%, VSSA 0.41% (first pass) | run top-route-first-pass |
 | PLL keep-out | no cells, no other wires | first pass: 4 PLL nets jog on M3 in the ring; a routing experiment of the moved pins shows none | `make check-layout`, run top-route-cf6f4bf |
