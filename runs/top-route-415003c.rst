@@ -76,6 +76,18 @@ The earliest are the ``csr_wdata`` flops beside the lower heads. The spread of
 595 ps insertion limit, before the heads' flops are counted with them.
 ``m_axi_aclk`` and ``m_axis_aclk`` leave the tree at 487.6 and 494.0 ps.
 
+A scratch session on a copy of the global-route database took the south
+root's delay buffers out one at a time and read the arrivals again with the
+router's parasitics (late arrivals, with the 5% derate)::
+
+    before: clkbuf_registers 568.6 clkbuf_south 638.3 heads' pins 382.1 all min 515.5 max 719.5 spread 203.9
+    south delays left 11: clkbuf_registers 568.6 clkbuf_south 615.7 ... spread 181.3
+    south delays left 9: clkbuf_registers 568.6 clkbuf_south 570.8 ... spread 136.5
+    south delays left 8: clkbuf_registers 568.6 clkbuf_south 548.6 ... spread 124.5
+
+Balancing the roots again on the global router's parasitics, before the repair
+of that stage, would take about 70 ps off the spread. It is not in the flow yet.
+
 Setup at global route
 ---------------------
 
