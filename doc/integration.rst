@@ -515,13 +515,14 @@ the head remains.
        iteration, which sat in one window for over 25 minutes, so there is no
        routed database of the new top yet
    * - ``cde_top:slack:*``
-     - On global-route parasitics setup is -312.3 ps on m_axi_rready (a
-       head's read_rready loaded with 31.7 fF against its 10 fF budget, the
+     - After repair at global route setup is -311.0 ps on m_axi_rready (a
+       head's read_rready loaded with 28 fF against its 10 fF budget, the
        wire to the north port and the ready merge, against an m_axi_aclk that
-       leaves the tree before the heads' flops), -118.5 ps on m_axi_araddr[3]
-       and -112.1 ps on m_axis_tdata[125] (run top-route-415003c); signed off
-       only on the first-pass layout, setup -484.7 ps and hold -132.3 ps (run
-       top-route-first-pass)
+       leaves the tree about 140 ps before the heads' flops), -56.4 ps on
+       m_axi_araddr[3], -50.1 ps at the descriptor gate's enable and -21.2 ps
+       on m_axis_tdata[125], TNS -461.1 ps (run top-route-415003c); signed
+       off only on the first-pass layout, setup -484.7 ps and hold -132.3 ps
+       (run top-route-first-pass)
    * - ``cde_top:clocks:*``
      - At global route the top's flops spread from 482.2 to 677.7 ps, mean
        551.2 ps (SS, the router's parasitics, run top-route-415003c): gated
@@ -532,9 +533,9 @@ the head remains.
        44.4 ps, clock-pin slew 190.7 ps at TT on 44 pins (run top-route-
        first-pass)
    * - ``cde_top:electrical:*``
-     - 296 pins over 320 ps of slew on global-route parasitics after repair,
-       worst 873.7 ps at _18184_/B (run top-route-415003c); 1,616 pins on the
-       first-pass layout (run top-route-first-pass)
+     - 3 pins over 320 ps of slew on global-route parasitics after repair,
+       worst 479.2 ps at wire21981/A (run top-route-415003c); 1,616 pins on
+       the first-pass layout (run top-route-first-pass)
    * - ``cde_top:grid:connected/*``
      - The table SRAMs' M4 supply bars are now stacked up to the M7 straps
        that cross them (commit cf6f4bf); sign-off has not read a layout with

@@ -76,7 +76,7 @@ top level is not, and its open items, with the figure and the run that gave
 each, are listed in the integration notes (section Open items), copied from
 ``signoff/pending``. The main ones are the top's register clock tree, whose
 flops spread over about 195 ps and reach past the 595 ps insertion limit, and
-setup on the read port's ``m_axi_rready`` (-312.3 ps at global route).
+setup on the read port's ``m_axi_rready`` (-311.0 ps at global route).
 
 Two attempts at the release run have been made. The first (commit c9a6853)
 stopped in the head's ECO stage on GRT-0116, and the second (commit cd8ddc7)

@@ -184,8 +184,8 @@ routing markers.
      - ``cde_top``
      - cd8ddc7, ECO of the head from 415003c
      - global route (detailed route running at the time of this row)
-     - -312.3 (global route, flow's estimate)
-     - -2,260.2 (global route)
+     - -311.0 (global route after repair, flow's estimate)
+     - -461.1 (global route)
      - not judged
      - 0
      - not counted yet

@@ -28,8 +28,8 @@ Stages
      - 27,977 cells, 3,955.4 um2 (11,138 buffers, hold buffers among them)
    * - global route and repair
      - 19 min
-     - no overflow (14.7% of the tracks used), setup -312.3 ps, TNS -2,260.2 ps
-       (flow's estimate)
+     - no overflow (14.7% of the tracks used), setup -311.0 ps, TNS -461.1 ps
+       after repair (flow's estimate)
 
 Clock tree
 ----------
@@ -91,6 +91,9 @@ of that stage, would take about 70 ps off the spread. It is not in the flow yet.
 Setup at global route
 ---------------------
 
+After the repair of that stage (``reports/5_1_route_timing.rpt``; the stage's
+first report, before repair, read -312.3 ps and a TNS of -2,260.2 ps):
+
 .. list-table::
    :header-rows: 1
 
@@ -99,21 +102,27 @@ Setup at global route
      - slack (ps)
    * - ``m_axi_aclk``
      - ``m_axi_rready``
-     - -312.3
+     - -311.0
    * - ``m_axi_aclk``
      - ``m_axi_araddr[3]``
-     - -118.5
+     - -56.4
+   * - ``clk_core``
+     - ``u_core_regs.u_descriptor_gate.u_icg/ENA``
+     - -50.1
    * - ``m_axis_aclk``
      - ``m_axis_tdata[125]``
-     - -112.1
-   * - ``clk_core``
-     - ``u_stream_center.first_data[187]``
-     - -97.0
+     - -21.2
+
+The TNS is -461.1 ps, and three pins remain over the 320 ps slew limit, the
+worst 479.2 ps at ``wire21981/A``.
 
 ``m_axi_rready`` is a head's FIFO flop through its ``read_rready`` pin, the
 wire to the north edge and the ready merge. In the top of a scratch run at
 global route (views of run head-route-58af885) ``u_head3/read_rready`` took
 399.9 ps from the head's clock pin, because the net loaded the head's output
 with 31.7 fF where its budget assumes 10 fF, and ``m_axi_aclk`` left the tree
-earlier than the heads' flops. After repair the stage's report still lists
-296 pins over the 320 ps slew limit, up to 873.7 ps at ``_18184_/B``.
+earlier than the heads' flops. On the full run's global-route database the
+same path reads -160.8 ps with the router's parasitics in a session of its own:
+``u_head3/read_rready`` takes 394.3 ps from the head's clock pin at 28.1 fF, and
+``m_axi_aclk`` reaches its port at 431.3 ps against the heads' clock pins at
+about 383 ps and their flops at about 574 ps.

@@ -14,7 +14,7 @@ The design is **not signed off**: the head partition is, and the top level is
 not. The head of the second full `make signoff` run (commit cd8ddc7, ECO stage
 of 415003c) gives SIGNOFF PASS, with setup +3.1 ps, hold +7.3 ps and a
 port-register skew of 22.9 ps (run head-route-415003c). The top's global route
-has no overflow, but at global route it still misses setup by up to 312 ps on
+has no overflow, but at global route it still misses setup by up to 311 ps on
 `m_axi_rready`, and its register clock tree spreads the top's flops over about
 195 ps against the 100 ps skew limit and reaches the latest of them 83 ps after
 the 595 ps insertion limit. Release 1.0 has not been made: its first attempt stopped in
@@ -45,7 +45,7 @@ touches an SRAM is an estimate.
 | IR drop, head | 1% (its share of 3%) | 0.55% | run head-route-415003c |
 | routing and DRC, head | no markers, no DRC class beyond a stock block's | 0 router markers, DRC passes | run head-route-415003c |
 | global route, top | no overflow | 0 overflowing edges (24,214 in the first pass) | runs top-route-cf6f4bf, top-route-415003c |
-| setup, top (global route) | 0 ps | -312.3 ps (`m_axi_rready`), flow's estimate | run top-route-415003c |
+| setup, top (global route) | 0 ps | -311.0 ps (`m_axi_rready`), TNS -461.1 ps, flow's estimate after repair | run top-route-415003c |
 | setup and hold, top, signed off | 0 ps | setup -484.7 ps, hold -132.3 ps (first pass; not yet signed off on the new layout) | run top-route-first-pass |
 | sustained workload | at least 7,800 pixels per 1,000 cycles | 8,000 | bench `+test=workload` |
 | one head alone | 97.5% of its 4,000 | 4,000 | bench `+test=one_head` |
