@@ -85,8 +85,21 @@ router's parasitics (late arrivals, with the 5% derate)::
     south delays left 9: clkbuf_registers 568.6 clkbuf_south 570.8 ... spread 136.5
     south delays left 8: clkbuf_registers 568.6 clkbuf_south 548.6 ... spread 124.5
 
-Balancing the roots again on the global router's parasitics, before the repair
-of that stage, would take about 70 ps off the spread. It is not in the flow yet.
+The same balance was then tried as a step of the global-route stage, before
+its repair, on a copy of this run's clock-tree database (scratch, 4 threads).
+It took four of the south root's twelve delay buffers out and brought the
+south root from 638.3 to 557.8 ps against the center root's 568.5 ps (late
+arrivals). On the stage's result, with the router's parasitics and sign-off's
+midway arrivals, the top's flops spread over 119.8 ps (481.7 to 601.6 ps,
+mean 529.0 ps), against 195.5 ps (482.2 to 677.7 ps) without it. Setup after
+repair got worse, TNS -735.6 against -461.1 ps: ``m_axis_aclk``, which hangs on
+a leaf copy of the south root beside its port, now leaves the tree at 413.6 ps
+while the output stage's flops are clocked at about 549 ps, and
+``m_axis_tdata[120]`` misses by 295.7 ps through three hold buffers, one of
+them displaced by the legalizer's second, 200 um pass (28 fF, 163 ps). The
+step stays out of the flow until the forwarded clocks leave the tree at their
+port registers' mean arrival, as the plan asks, rather than at the nearest
+leaf's.
 
 Setup at global route
 ---------------------
