@@ -510,10 +510,11 @@ the head remains.
      - figure, cause and run
    * - ``cde_top:routing:*``
      - The global route has no overflow since the stream merges follow the
-       data flow (run top-route-cf6f4bf; 24,214 in run top-route-first-pass);
-       its detailed route reached 78 markers and was stopped in its 13th
-       iteration, which sat in one window for over 25 minutes, so there is no
-       routed database of the new top yet
+       data flow (runs top-route-cf6f4bf and top-route-415003c; 24,214 in run
+       top-route-first-pass); the detailed route of run top-route-415003c
+       ended at its limit of 20 iterations with 63 markers, 42 of them shorts
+       and spacings against VDD or VSS on M2 and M3, in the register band,
+       the stream band beside the spine and the read ingress
    * - ``cde_top:slack:*``
      - After repair at global route setup is -311.0 ps on m_axi_rready (a
        head's read_rready loaded with 28 fF against its 10 fF budget, the

@@ -30,6 +30,25 @@ Stages
      - 19 min
      - no overflow (14.7% of the tracks used), setup -311.0 ps, TNS -461.1 ps
        after repair (flow's estimate)
+   * - detailed route, 20 iterations
+     - 140 min
+     - 63 markers, peak 27.1 GB
+
+Detailed route
+--------------
+
+The router's markers fell over its 20 iterations as follows, with a rise in
+the 18th::
+
+    18009 5789 6103 1746 862 650 544 460 319 299 200 162 140 129 114 112 101 261 93 65
+
+It stopped at its limit with 63 markers (``reports/5_2_route_drc.rpt``): 42
+shorts, 15 end-of-line keep-outs, 5 end-of-line spacings and one metal spacing,
+42 of them against a VDD or VSS shape, all on M2 and M3. They sit in three
+places: 26 in the register band at x = 140 to 160 um, y = 40 to 60 um, 18 in
+the stream band beside the spine (y = 220 to 240 um), and 10 in the read
+ingress at the north edge. The run of the previous pass (run top-route-cf6f4bf)
+was stopped at 78 markers in its 13th iteration.
 
 Clock tree
 ----------
