@@ -8,6 +8,9 @@ clock gates moved to their flops, the builder's own balancing of gated against
 free branches, the builder's buffers moved to their loads and one branch driver
 per head.
 
+.. image:: images/top-final-415003c.png
+   :width: 300
+
 Stages
 ------
 

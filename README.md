@@ -8,7 +8,7 @@ sent. It is built in ASAP7 for 1.125 GHz: four copies of the hardened head
 partition `cde_head` around a tile-state table of eight SRAM banks in the top
 level `cde_top`, with the PLL at the southwest corner.
 
-![placed top, run top-route-cf6f4bf](runs/images/top-place-cf6f4bf.png)
+![routed top, run top-route-415003c](runs/images/top-final-415003c.png)
 
 The design is **not signed off**: the head partition is, and the top level is
 not. The head of the second full `make signoff` run (commit cd8ddc7, ECO stage
