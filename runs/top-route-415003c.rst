@@ -161,3 +161,58 @@ same path reads -160.8 ps with the router's parasitics in a session of its own:
 ``u_head3/read_rready`` takes 394.3 ps from the head's clock pin at 28.1 fF, and
 ``m_axi_aclk`` reaches its port at 431.3 ps against the heads' clock pins at
 about 383 ps and their flops at about 574 ps.
+
+Sign-off
+--------
+
+``signoff run signoff/cde_top.toml`` on this top, inside ``make signoff``
+(12 threads). It read the open items as they stood, so four checks fail only on
+rows whose checks now pass: the crossings (every crossing listed), the bank
+grid (the table SRAMs' supplies reach the grid), the stage registers and the
+SRAMs' supply pins. Those rows were removed afterwards. The misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - first pass
+   * - setup, func SS
+     - -49.8 ps, 101 endpoints (``u_head1/epoch_busy`` to the descriptor
+       gate's enable)
+     - -484.7 ps
+   * - output setup, func SS / TT
+     - -175.4 / -31.7 ps, ``u_head3/read_rready`` to ``m_axi_rready``
+     -
+   * - hold, func FF
+     - -23.5 ps, 22 endpoints
+     - -132.3 ps
+   * - hold, shift SS
+     - -293.1 ps, 264 endpoints (``scan_enable`` to SE pins,
+       ``u_reg_cdc.core_rdata`` to ``core_response_rdata``)
+     -
+   * - slew
+     - 137 pins over 320 ps at SS, worst 421.3 ps
+     - 1,616 pins
+   * - port-register skew, SS
+     - 94.9 ps against 44.4, 16 of 612 registers, the latest
+       ``u_stream_output.skid_valid``
+     - 150 ps
+   * - clock-pin slew, TT
+     - 183 ps against 60, 29 pins, at the output stage
+     - 190.7 ps on 44 pins
+   * - routing
+     - 63 markers (42 shorts, 20 end-of-line rules, 1 spacing)
+     - 230,773 router markers
+   * - LVS
+     - 3 shorts, at the routing markers against the supply straps
+     - 253 shorts, 2 opens
+   * - static IR drop, VDD / VSS
+     - 13.99% / 15.04% against 2%, worst in ``u_head1`` and ``u_head2``
+     - not computed (grid cut off)
+
+Every other check that had run at the time of this record passed, the
+gate-level simulation, equivalence, the bench and coverage among them. The
+IR drop is the new finding: with the grid now in one piece, the drop to the
+heads' supply pins is seven times the top's share, and the cause (the M7 drop
+onto the heads' M6 pins, or the bump feed) has not been analysed yet.
