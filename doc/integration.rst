@@ -516,54 +516,35 @@ the head remains.
        and spacings against VDD or VSS on M2 and M3, in the register band,
        the stream band beside the spine and the read ingress
    * - ``cde_top:slack:*``
-     - After repair at global route setup is -311.0 ps on m_axi_rready (a
-       head's read_rready loaded with 28 fF against its 10 fF budget, the
-       wire to the north port and the ready merge, against an m_axi_aclk that
-       leaves the tree about 140 ps before the heads' flops), -56.4 ps on
-       m_axi_araddr[3], -50.1 ps at the descriptor gate's enable and -21.2 ps
-       on m_axis_tdata[125], TNS -461.1 ps (run top-route-415003c); signed
-       off only on the first-pass layout, setup -484.7 ps and hold -132.3 ps
-       (run top-route-first-pass)
+     - Sign-off of run top-route-415003c: setup -49.8 ps at SS (101 of 10,826
+       endpoints, u_head1/epoch_busy to the descriptor gate's enable), -175.4
+       ps at SS and -31.7 ps at TT on m_axi_rready (a head's read_rready
+       loaded with about 28 fF against its 10 fF budget, the wire to the
+       north port and the ready merge, against an m_axi_aclk that leaves the
+       tree before the heads' flops); hold -23.5 ps at FF (22 endpoints) in
+       func, and -293.1 ps at SS in shift (264 endpoints, scan_enable to the
+       SE pins and u_reg_cdc.core_rdata to core_response_rdata)
    * - ``cde_top:clocks:*``
-     - At global route the top's flops spread from 482.2 to 677.7 ps, mean
-       551.2 ps (SS, the router's parasitics, run top-route-415003c): gated
-       and free flops are level on each root now, the south root ends 67 ps
-       after the center root, and the latest are the output stage's free
-       flops at the east end of the south band and the center merge's
-       center_data; first-pass sign-off: port-register skew 150 ps against
-       44.4 ps, clock-pin slew 190.7 ps at TT on 44 pins (run top-route-
-       first-pass)
+     - Sign-off of run top-route-415003c: port-register skew 94.9 ps at SS
+       against 44.4 ps (16 of 612 port registers, the latest
+       u_stream_output.skid_valid at 628.3 ps against a mean of 533.5 ps),
+       clock-pin slew 183 ps at TT against 60 ps on 29 pins, all at the
+       output stage's free flops, which the builder hung on a wire far from
+       them; at global route the top's flops spread from 482.2 to 677.7 ps
+       (router's parasitics)
    * - ``cde_top:electrical:*``
-     - 3 pins over 320 ps of slew on global-route parasitics after repair,
-       worst 479.2 ps at wire21981/A (run top-route-415003c); 1,616 pins on
-       the first-pass layout (run top-route-first-pass)
-   * - ``cde_top:grid:connected/*``
-     - The table SRAMs' M4 supply bars are now stacked up to the M7 straps
-       that cross them (commit cf6f4bf); sign-off has not read a layout with
-       that grid yet, and on the first-pass layout all eight SRAMs' VDD and
-       VSS pins were cut off (run top-route-first-pass)
-   * - ``cde_top:macros:supply/*``
-     - As under grid: joined by the new bank grid, not yet read by sign-off
-       (run top-route-cf6f4bf; 16 faults in run top-route-first-pass)
+     - Sign-off of run top-route-415003c: 137 pins over 320 ps of slew at SS,
+       worst 421.3 ps at place12758/A, and 48 at TT and FF
    * - ``cde_top:ir:drop/*``
-     - VDD and VSS were not in one piece on the first-pass layout, so their
-       drop was not computed (run top-route-first-pass); VDDA and VSSA pass;
-       the new bank grid has not been analysed yet
+     - Sign-off of run top-route-415003c: VDD 13.99% (88.1 mV at u_head1) and
+       VSS 15.04% (94.7 mV at u_head2) against the top's 2%, with the table
+       SRAMs' supplies now joined: the top's grid feeds the heads' M6 supply
+       pins too weakly, not yet analysed further; VDDA and VSSA pass
    * - ``cde_top:lvs:*``
-     - The head's GDS cell differed from its view because the head and the
-       top each had a via cell VIA45_1_2_58_58 and the merge joined them;
-       with the via cells prefixed by level, the first-pass GDS passes
-       gds/cells and the trace finds 253 shorts and 2 opens (the table SRAM
-       supplies) in the congested first-pass layout; the new layout has not
-       been traced yet
-   * - ``cde_top:crossings:unlisted/*``
-     - Every crossing has a [[crossing]] entry but scan_out[19], which the
-       func SDC now times against clk_reg (commit 3dcffb7); run with --only
-       crossings on the first-pass layout: 1 crossing left, not yet re-run
-   * - ``cde_top:rtl:registers``
-     - The pairwise merges now carry 280 bits and the low head bit is added
-       at the center (commit 3dcffb7), so no stage register holds a constant;
-       not yet compared on a layout built from that RTL
+     - Sign-off of run top-route-415003c: 3 shorts (VDD to _02018_, _02183_
+       and _03335_, VSS to _00307_, _00675_ and _02562_, _04590_ to _10745_),
+       at the detailed route's markers against the supply straps; 253 shorts
+       on the first-pass layout
    * - ``cde_top:levels:*``
      - The head now signs off (run head-route-415003c) and the top of run
        top-route-415003c is built from its views; the top's own sign-off has

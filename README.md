@@ -14,10 +14,11 @@ The design is **not signed off**: the head partition is, and the top level is
 not. The head of the second full `make signoff` run (commit cd8ddc7, ECO stage
 of 415003c) gives SIGNOFF PASS, with setup +3.1 ps, hold +7.3 ps and a
 port-register skew of 22.9 ps (run head-route-415003c). The top's global route
-has no overflow, but at global route it still misses setup by up to 311 ps on
-`m_axi_rready`, and its register clock tree spreads the top's flops over about
-195 ps against the 100 ps skew limit and reaches the latest of them 83 ps after
-the 595 ps insertion limit. Release 1.0 has not been made: its first attempt stopped in
+has no overflow, and its detailed route ends with 63 markers. The top's
+sign-off misses setup by 49.8 ps inside and by 175.4 ps on the `m_axi_rready`
+output, hold by 293.1 ps in shift mode, the port-register skew (94.9 ps), and
+the IR drop by far (VDD 13.99% against the top's 2%); its register clock tree
+spreads the top's flops over about 195 ps against the 100 ps skew limit. Release 1.0 has not been made: its first attempt stopped in
 the head's ECO stage (record release-attempt-c9a6853), and the second full run
 was resumed after a fix, so it is no clean run from an empty `build/`.
 `signoff/pending` lists every open item with its figure and reason, and
@@ -45,21 +46,23 @@ touches an SRAM is an estimate.
 | IR drop, head | 1% (its share of 3%) | 0.55% | run head-route-415003c |
 | routing and DRC, head | no markers, no DRC class beyond a stock block's | 0 router markers, DRC passes | run head-route-415003c |
 | global route, top | no overflow | 0 overflowing edges (24,214 in the first pass) | runs top-route-cf6f4bf, top-route-415003c |
+| routing and LVS, top | no markers, LVS clean | 63 markers, 3 LVS shorts at them (230,773 and 253 in the first pass) | run top-route-415003c |
+| port-register skew, top | 44.4 ps | 94.9 ps, the output stage's free flops | run top-route-415003c |
 | setup, top (global route) | 0 ps | -311.0 ps (`m_axi_rready`), TNS -461.1 ps, flow's estimate after repair | run top-route-415003c |
-| setup and hold, top, signed off | 0 ps | setup -484.7 ps, hold -132.3 ps (first pass; not yet signed off on the new layout) | run top-route-first-pass |
+| setup and hold, top, signed off | 0 ps | setup -49.8 ps (func SS), -175.4 ps on the `m_axi_rready` output; hold -23.5 ps (func FF), -293.1 ps (shift SS); first pass -484.7 and -132.3 ps | runs top-route-415003c, top-route-first-pass |
 | sustained workload | at least 7,800 pixels per 1,000 cycles | 8,000 | bench `+test=workload` |
 | one head alone | 97.5% of its 4,000 | 4,000 | bench `+test=one_head` |
 | lookup latency | at most 8 cycles | 7 cycles | `make check-lookup-latency` |
 | head size | 24,000 cells planned | 38,216 after synthesis, 6,113.0 um2 of cells routed | run head-route-415003c |
 | partition utilization | 53% | 52.3% routed | run head-route-415003c |
-| head outline | from the netlist | 150.768 x 166.6 um | runs head-route-7bc2945, head-route-58af885 |
+| head outline | from the netlist | 150.768 x 166.6 um | run head-route-415003c |
 | top outline, aspect | at most 1.3, die area at most 173,219 um2 | 419.04 x 413.37 um, 1.014 | `make check-layout`, `signoff lock` |
 | plain channels | at most 12 um | 11.992 um at most | `make check-layout`, run top-route-first-pass |
 | SLVT share | at most 32% | head 1.4%, top 2.0%, both after the clock tree (the tree buffers are SLVT) | runs head-route-7bc2945, top-route-cf6f4bf |
 | clock insertion, flat | at most 595 ps | 476.6 to 851.1 ps at SS (first pass); top's flops 482.2 to 677.7 ps, mean 551.2 ps, heads' clock pins 380 to 383 ps, at global route (router's estimate); head alone 192.0 ps | `make flat-timing`, runs top-route-first-pass, top-route-415003c, head-route-415003c |
 | clock skew, flat | at most 100 ps | 374.5 ps at SS (first pass); spread of the top's flops 195.5 ps at global route (router's estimate); head alone 36.0 ps | `make flat-timing`, runs top-route-first-pass, top-route-415003c, head-route-415003c |
 | clock slew | 80 ps in the SDCs | 243 pins over at SS, worst 287 ps (first pass) | `make flat-timing`, run top-route-first-pass |
-| IR drop, top | 2% | not yet computed on the new grid; VDDA 0.43%, VSSA 0.41% (first pass) | run top-route-first-pass |
+| IR drop, top | 2% | VDD 13.99%, VSS 15.04%, worst in the heads; VDDA and VSSA pass | run top-route-415003c |
 | PLL keep-out | no cells, no other wires | first pass: 4 PLL nets jog on M3 in the ring; a routing experiment of the moved pins shows none | `make check-layout`, run top-route-cf6f4bf |
 | scan shift, reset X | every chain, no unknown control output | 20 chains pass; 17 of 17 items pass (first pass) | `make scan-shift-sim reset-x-sim` |
 | mutants | 26 of 30, 14 of 20 in control | head 28 of 30, 19 of 20; top 29 of 30, 18 of 20 | `signoff --only mutants` |
