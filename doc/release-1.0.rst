@@ -74,9 +74,10 @@ At the time of writing the block is not signed off. The head partition is: the
 head of the second full run gives SIGNOFF PASS (run head-route-415003c). The
 top level is not, and its open items, with the figure and the run that gave
 each, are listed in the integration notes (section Open items), copied from
-``signoff/pending``. The main ones are the top's register clock tree, whose
-flops spread over about 195 ps and reach past the 595 ps insertion limit, and
-setup on the read port's ``m_axi_rready`` (-311.0 ps at global route).
+``signoff/pending``. The main ones are the top's static IR drop (VDD 13.99%
+and VSS 15.04% against its 2%), its register clock tree, whose flops spread
+over about 195 ps, setup on the read port's ``m_axi_rready`` (-175.4 ps) and
+hold in shift mode (-293.1 ps), all from run top-route-415003c.
 
 Two attempts at the release run have been made. The first (commit c9a6853)
 stopped in the head's ECO stage on GRT-0116, and the second (commit cd8ddc7)
