@@ -213,6 +213,8 @@ SRAMs' supply pins. Those rows were removed afterwards. The misses:
 
 Every other check that had run at the time of this record passed, the
 gate-level simulation, equivalence, the bench and coverage among them. The
-IR drop is the new finding: with the grid now in one piece, the drop to the
-heads' supply pins is seven times the top's share, and the cause (the M7 drop
-onto the heads' M6 pins, or the bump feed) has not been analysed yet.
+IR drop is the new finding: with the grid now in one piece, the drop is seven
+times the top's share. Even the top's own cells drop by 44 to 88 mV on VDD
+(0.586 to 0.542 V, median 0.577 V, ``ir/VDD.voltage.csv``), so the floor lies in
+the path from the bump points on M9 down to the rows, not only in the heads.
+The grid's straps, via arrays and bump feed have not been analysed yet.
