@@ -545,17 +545,8 @@ the head remains.
        and _03335_, VSS to _00307_, _00675_ and _02562_, _04590_ to _10745_),
        at the detailed route's markers against the supply straps; 253 shorts
        on the first-pass layout
-   * - ``cde_top:levels:*``
-     - The head now signs off (run head-route-415003c) and the top of run
-       top-route-415003c is built from its views; the top's own sign-off has
-       not read that top yet
    * - ``cde_top:record:run``
      - Runs/signoff.csv is written by the first run that signs off
-   * - ``cde_top:drc:*``
-     - With the via cells prefixed by level, the first-pass GDS has 4,922
-       markers of classes a stock block has none of (188 M4.S.1, 194 M4.AUX.3
-       and more around the congested band); the new layout has not been
-       checked yet
    * - ``insertion_delay``
      - 476.6 to 851.1 ps at SS flat on the first-pass layout (run top-route-
        first-pass); on the top of run top-route-415003c the top's flops reach

@@ -166,10 +166,15 @@ Sign-off
 --------
 
 ``signoff run signoff/cde_top.toml`` on this top, inside ``make signoff``
-(12 threads). It read the open items as they stood, so four checks fail only on
-rows whose checks now pass: the crossings (every crossing listed), the bank
-grid (the table SRAMs' supplies reach the grid), the stage registers and the
-SRAMs' supply pins. Those rows were removed afterwards. The misses:
+(12 threads, 35 minutes)::
+
+    SIGNOFF FAIL cde_top (not signed off): 17 passed; failed: rtl, crossings, macros, grid, drc, levels; open: routing, ir, lvs, slack, clocks, electrical, record; ...
+
+It read the open items as they stood, so six checks fail only on rows whose
+checks now pass: the crossings (every crossing listed), the bank grid (the table
+SRAMs' supplies reach the grid), the stage registers, the SRAMs' supply pins,
+DRC (no class beyond a stock block's) and the levels (the head's views and
+sign-off). Those rows were removed afterwards. The misses:
 
 .. list-table::
    :header-rows: 1
@@ -211,8 +216,9 @@ SRAMs' supply pins. Those rows were removed afterwards. The misses:
      - 13.99% / 15.04% against 2%, worst in ``u_head1`` and ``u_head2``
      - not computed (grid cut off)
 
-Every other check that had run at the time of this record passed, the
-gate-level simulation, equivalence, the bench and coverage among them. The
+Every other check passed, DRC, the gate-level simulation, equivalence, the
+bench, coverage and the mutants among them. Power at the workload's activity is
+231.9 mW. The
 IR drop is the new finding: with the grid now in one piece, the drop is seven
 times the top's share. Even the top's own cells drop by 44 to 88 mV on VDD
 (0.586 to 0.542 V, median 0.577 V, ``ir/VDD.voltage.csv``), so the floor lies in

@@ -46,7 +46,7 @@ touches an SRAM is an estimate.
 | IR drop, head | 1% (its share of 3%) | 0.55% | run head-route-415003c |
 | routing and DRC, head | no markers, no DRC class beyond a stock block's | 0 router markers, DRC passes | run head-route-415003c |
 | global route, top | no overflow | 0 overflowing edges (24,214 in the first pass) | runs top-route-cf6f4bf, top-route-415003c |
-| routing and LVS, top | no markers, LVS clean | 63 markers, 3 LVS shorts at them (230,773 and 253 in the first pass) | run top-route-415003c |
+| routing, LVS and DRC, top | no markers, LVS clean, no DRC class beyond a stock block's | 63 markers, 3 LVS shorts at them (230,773 and 253 in the first pass), DRC passes | run top-route-415003c |
 | port-register skew, top | 44.4 ps | 94.9 ps, the output stage's free flops | run top-route-415003c |
 | setup, top (global route) | 0 ps | -311.0 ps (`m_axi_rready`), TNS -461.1 ps, flow's estimate after repair | run top-route-415003c |
 | setup and hold, top, signed off | 0 ps | setup -49.8 ps (func SS), -175.4 ps on the `m_axi_rready` output; hold -23.5 ps (func FF), -293.1 ps (shift SS); first pass -484.7 and -132.3 ps | runs top-route-415003c, top-route-first-pass |
