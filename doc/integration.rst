@@ -548,31 +548,23 @@ the head remains.
    * - ``cde_top:record:run``
      - Runs/signoff.csv is written by the first run that signs off
    * - ``insertion_delay``
-     - 476.6 to 851.1 ps at SS flat on the first-pass layout (run top-route-
-       first-pass); on the top of run top-route-415003c the top's flops reach
-       677.7 ps and average 551.2 ps at global route (the router's
-       parasitics), over the 595 ps limit before the heads' flops are
-       counted; the head alone has 192.0 ps (run head-route-415003c)
+     - 666.7 ps at SS flat (u_stream_output.skid_valid, the output stage's
+       free flops), 537.9 ps at TT, 468.9 ps at FF, against 595 ps (make
+       flat-timing, run top-route-415003c; 851.1 ps in the first pass)
    * - ``clock_skew``
-     - 374.5 ps at SS flat against 100 ps, between csr_wdata[1] and a head
-       reset flop (make flat-timing, run top-route-first-pass); on the top of
-       run top-route-415003c the top's flops alone spread over 195.5 ps at
-       global route (the router's parasitics); the head alone has 36.0 ps
-       (sign-off, run head-route-415003c)
+     - 163.8 ps at SS flat against 100 ps, between u_stream_output.skid_valid
+       and u_bank2.u_mem/clk, 131.4 ps at TT, 122.8 ps at FF (make flat-
+       timing, run top-route-415003c; 374.5 ps in the first pass); the head
+       alone has 36.0 ps
    * - ``clock_slew``
-     - 243 of 38,052 clock-tree pins over the SDCs' 80 ps at SS, worst 287 ps
-       at the input of u_core_regs.descriptor_clk's root buffer (make flat-
-       timing, run top-route-first-pass)
+     - 25 of 38,118 clock-tree pins over the SDCs' 80 ps at SS, worst 192.7
+       ps at the m_axis_aclk port (make flat-timing, run top-route-415003c;
+       243 pins, worst 287 ps, in the first pass)
    * - ``flat_timing``
-     - Setup -490.1 ps at SS (4,518 endpoints), -43.7 ps at TT, hold -132.3
-       ps at SS and -83.5 ps at FF, shift setup -482.4 ps and hold -188.1 ps
-       (make flat-timing, run top-route-first-pass)
-   * - ``keep_out``
-     - On the first-pass layout 4 of the PLL's 14 nets jog on M3 inside the
-       ring (run top-route-first-pass); the six PLL pins whose tracks met
-       rail via pads east of the ring moved (commit cf6f4bf), and a routing
-       experiment of the PLL nets shows no jog, but make check-layout has not
-       run on a new layout yet
+     - Setup -200.8 ps at SS (237 endpoints) and -60.1 ps at TT, hold -0.2 ps
+       at TT and -23.5 ps at FF in func, and -311.1 ps at SS in shift (264
+       endpoints, scan_enable to the SE pins and the register CDC's read
+       data); make flat-timing, run top-route-415003c
    * - ``mutant_survivors``
      - 3 of 50 survive at the top: cde_stream_merge.sv:38 and
        cde_slot_queue.sv:39 cannot change behaviour there (a unit test kills

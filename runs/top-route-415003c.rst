@@ -224,3 +224,59 @@ times the top's share. Even the top's own cells drop by 44 to 88 mV on VDD
 (0.586 to 0.542 V, median 0.577 V, ``ir/VDD.voltage.csv``), so the floor lies in
 the path from the bump points on M9 down to the rows, not only in the heads.
 The grid's straps, via arrays and bump feed have not been analysed yet.
+
+Flat timing and the project's checks
+------------------------------------
+
+``make flat-timing`` on both final netlists, with the sign-off runs'
+parasitics, the heads flattened (201,517 leaf cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+     - first pass, SS
+   * - setup, func
+     - -200.8 ps, 237 endpoints
+     - -60.1 ps, 1
+     - +21.7 ps
+     - -490.1 ps
+   * - hold, func
+     - +21.1 ps
+     - -0.2 ps, 1
+     - -23.5 ps, 22
+     - -132.3 ps
+   * - hold, shift
+     - -311.1 ps, 264
+     - -222.4 ps, 265
+     - -192.6 ps, 286
+     - -188.1 ps
+   * - clock insertion, max (limit 595 ps)
+     - 666.7 ps
+     - 537.9 ps
+     - 468.9 ps
+     - 851.1 ps
+   * - clock skew (limit 100 ps)
+     - 163.8 ps
+     - 131.4 ps
+     - 122.8 ps
+     - 374.5 ps
+   * - clock slew over 80 ps
+     - 25 pins, worst 192.7 ps at ``m_axis_aclk``
+     - 15 pins
+     - 12 pins
+     - 243 pins, worst 287 ps
+
+The latest clock pin at every corner is ``u_stream_output.skid_valid``, one of
+the output stage's free flops, and the skew runs from it to a table SRAM's
+clock pin. The earliest flop sits at 502.8 ps at SS, so the 28 SRAMs and 31,986
+sinks of the core clock stay within 164 ps.
+
+``make check-layout`` passes every item on this layout: utilization 52.34%,
+aspect 1.014, the widest plain channel 11.992 um, SLVT 2.6% at the top and
+1.6% over the design, the PLL keep-out in full (no cell in the ring, no other
+wire over it, each of the 14 PLL nets straight across the ring), and VDDA and
+VSSA at 0.43% and 0.41%. The scan shift simulation passes all 20 chains.

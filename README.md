@@ -50,6 +50,7 @@ touches an SRAM is an estimate.
 | port-register skew, top | 44.4 ps | 94.9 ps, the output stage's free flops | run top-route-415003c |
 | setup, top (global route) | 0 ps | -311.0 ps (`m_axi_rready`), TNS -461.1 ps, flow's estimate after repair | run top-route-415003c |
 | setup and hold, top, signed off | 0 ps | setup -49.8 ps (func SS), -175.4 ps on the `m_axi_rready` output; hold -23.5 ps (func FF), -293.1 ps (shift SS); first pass -484.7 and -132.3 ps | runs top-route-415003c, top-route-first-pass |
+| setup and hold, flat | 0 ps | setup -200.8 ps (func SS), hold -23.5 ps (func FF), -311.1 ps (shift SS); first pass -490.1 and -132.3 ps | `make flat-timing`, run top-route-415003c |
 | sustained workload | at least 7,800 pixels per 1,000 cycles | 8,000 | bench `+test=workload` |
 | one head alone | 97.5% of its 4,000 | 4,000 | bench `+test=one_head` |
 | lookup latency | at most 8 cycles | 7 cycles | `make check-lookup-latency` |
@@ -57,13 +58,13 @@ touches an SRAM is an estimate.
 | partition utilization | 53% | 52.3% routed | run head-route-415003c |
 | head outline | from the netlist | 150.768 x 166.6 um | run head-route-415003c |
 | top outline, aspect | at most 1.3, die area at most 173,219 um2 | 419.04 x 413.37 um, 1.014 | `make check-layout`, `signoff lock` |
-| plain channels | at most 12 um | 11.992 um at most | `make check-layout`, run top-route-first-pass |
-| SLVT share | at most 32% | head 1.4%, top 2.0%, both after the clock tree (the tree buffers are SLVT) | runs head-route-7bc2945, top-route-cf6f4bf |
-| clock insertion, flat | at most 595 ps | 476.6 to 851.1 ps at SS (first pass); top's flops 482.2 to 677.7 ps, mean 551.2 ps, heads' clock pins 380 to 383 ps, at global route (router's estimate); head alone 192.0 ps | `make flat-timing`, runs top-route-first-pass, top-route-415003c, head-route-415003c |
-| clock skew, flat | at most 100 ps | 374.5 ps at SS (first pass); spread of the top's flops 195.5 ps at global route (router's estimate); head alone 36.0 ps | `make flat-timing`, runs top-route-first-pass, top-route-415003c, head-route-415003c |
-| clock slew | 80 ps in the SDCs | 243 pins over at SS, worst 287 ps (first pass) | `make flat-timing`, run top-route-first-pass |
+| plain channels | at most 12 um | 11.992 um at most | `make check-layout`, run top-route-415003c |
+| SLVT share | at most 32% | head 1.4%, top 2.6%, whole design 1.6% | `make check-layout`, run top-route-415003c |
+| clock insertion, flat | at most 595 ps | 666.7 ps at SS, 537.9 ps at TT, 468.9 ps at FF (851.1 ps in the first pass); head alone 192.0 ps | `make flat-timing`, runs top-route-415003c, head-route-415003c |
+| clock skew, flat | at most 100 ps | 163.8 ps at SS, 131.4 ps at TT, 122.8 ps at FF (374.5 ps in the first pass); head alone 36.0 ps | `make flat-timing`, runs top-route-415003c, head-route-415003c |
+| clock slew | 80 ps in the SDCs | 25 pins over at SS, worst 192.7 ps at `m_axis_aclk` (243 pins, worst 287 ps, in the first pass) | `make flat-timing`, run top-route-415003c |
 | IR drop, top | 2% | VDD 13.99%, VSS 15.04%, worst in the heads; VDDA and VSSA pass | run top-route-415003c |
-| PLL keep-out | no cells, no other wires | first pass: 4 PLL nets jog on M3 in the ring; a routing experiment of the moved pins shows none | `make check-layout`, run top-route-cf6f4bf |
+| PLL keep-out | no cells, no other wires | passes in full: no cell in the ring, each of the 14 PLL nets straight across it | `make check-layout`, run top-route-415003c |
 | scan shift, reset X | every chain, no unknown control output | 20 chains pass; 17 of 17 items pass (first pass) | `make scan-shift-sim reset-x-sim` |
 | mutants | 26 of 30, 14 of 20 in control | head 28 of 30, 19 of 20; top 29 of 30, 18 of 20 | `signoff --only mutants` |
 | coverage | 90% lines and branches | 99.2% lines, 98.9% branches (head) | `signoff --only coverage` |
