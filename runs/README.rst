@@ -183,10 +183,10 @@ routing markers.
    * - `top-route-415003c <top-route-415003c.rst>`_
      - ``cde_top``
      - cd8ddc7, ECO of the head from 415003c
-     - detailed route, 20 iterations
-     - -311.0 (global route after repair, flow's estimate)
-     - -461.1 (global route)
-     - not judged
+     - GDS, sign-off, flat timing
+     - -175.4 (flat -200.8)
+     - -1,349 inside, -175.4 at the outputs
+     - -293.1 (shift SS), -23.5 (func FF)
      - 0
      - 63 router markers
      - 27,977 cells (3,955.4 um2), 419.04 x 413.37 um
