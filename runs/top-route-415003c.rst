@@ -280,3 +280,11 @@ aspect 1.014, the widest plain channel 11.992 um, SLVT 2.6% at the top and
 1.6% over the design, the PLL keep-out in full (no cell in the ring, no other
 wire over it, each of the 14 PLL nets straight across the ring), and VDDA and
 VSSA at 0.43% and 0.41%. The scan shift simulation passes all 20 chains.
+
+The resumed ``make signoff`` ended after 298 minutes with status 2, because
+both sign-off runs inside it fail (the head's only on its three open rows that
+had since passed, and signed off in its run with ``--record``) and flat timing
+fails. The layout checks, the scan shift simulation, the four-state reset
+simulation, the lookup latency (7 cycles against 8) and the lock fan-out check
+pass, and each check's fault target rejected its bad input. The first command,
+on commit cd8ddc7, had built the head to its detailed route in 47 minutes.
