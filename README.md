@@ -17,10 +17,12 @@ port-register skew of 22.9 ps (run head-route-415003c). The top's global route
 has no overflow, and its detailed route ends with 63 markers. The top's
 sign-off misses setup by 49.8 ps inside and by 175.4 ps on the `m_axi_rready`
 output, hold by 293.1 ps in shift mode, the port-register skew (94.9 ps), and
-the IR drop by far (VDD 13.99% against the top's 2%); its register clock tree
-spreads the top's flops over about 195 ps against the 100 ps skew limit. Release 1.0 has not been made: its first attempt stopped in
-the head's ECO stage (record release-attempt-c9a6853), and the second full run
-was resumed after a fix, so it is no clean run from an empty `build/`.
+the IR drop by far (VDD 13.99% against the top's 2%). Flat, the clock skew is
+163.8 ps against 100 ps and the insertion 666.7 ps against 595 ps at SS. The
+PLL keep-out and every other layout target pass. Release 1.0 has not been
+made: its first attempt stopped in the head's ECO stage (record
+release-attempt-c9a6853), and the second full run was resumed after a fix, so
+it is no clean run from an empty `build/`.
 `signoff/pending` lists every open item with its figure and reason, and
 `runs/` has the records.
 
