@@ -364,6 +364,14 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_SIGNOFF := $(or $(SIGNOFF_OUT),$(BUILD)/signoff)
 HANDOFF_BUILT := $(HEAD)/6_final.odb $(HEAD)/6_final.gds $(HEAD_VIEWS) $(TOP)/6_final.odb $(TOP)/6_final.gds
 
+# Flat timing reports of each mode and corner, with the summary and the head budget table
+HANDOFF_FLAT := $(BUILD)/flat
+HANDOFF_FLAT_REPORTS := flat/summary.txt=flat-timing=$(HANDOFF_FLAT)/summary.txt \
+	flat/head_budgets.txt=flat-timing=$(HANDOFF_FLAT)/head_budgets.txt \
+	$(foreach corner,SS TT FF,$(foreach report,setup hold clock_latency clock_slew,\
+		flat/func_$(corner)_$(report).rpt=flat-timing=$(HANDOFF_FLAT)/func_$(corner)/$(report).rpt) \
+		$(foreach report,setup hold clock_slew,flat/shift_$(corner)_$(report).rpt=flat-timing=$(HANDOFF_FLAT)/shift_$(corner)/$(report).rpt))
+
 # Copied views, as name=target=source
 HANDOFF_COPIES := cde_top.gds=final-top=$(TOP)/6_final.gds cde_top.v=final-top=$(TOP)/6_final.v \
 	cde_head.gds=final-head=$(HEAD)/6_final.gds cde_head.v=final-head=$(HEAD)/6_final.v \
@@ -372,7 +380,8 @@ HANDOFF_COPIES := cde_top.gds=final-top=$(TOP)/6_final.gds cde_top.v=final-top=$
 	$(foreach level,cde_head cde_top,$(foreach corner,SS TT FF,\
 		spef/$(level)_$(corner).spef=signoff=$(HANDOFF_SIGNOFF)/$(level)/parasitics/$(corner).spef)) \
 	$(foreach level,cde_head cde_top,$(foreach mode,func shift,sdc/$(level)_$(mode).sdc=committed=flow/$(level)/$(mode).sdc)) \
-	cde_pll.lef=committed=views/cde_pll.lef $(foreach corner,ss tt ff,cde_pll_$(corner).lib=committed=views/cde_pll_$(corner).lib)
+	cde_pll.lef=committed=views/cde_pll.lef $(foreach corner,ss tt ff,cde_pll_$(corner).lib=committed=views/cde_pll_$(corner).lib) \
+	$(HANDOFF_FLAT_REPORTS)
 HANDOFF_RUNS := $(foreach level,cde_head cde_top,$(level)=$(HANDOFF_SIGNOFF)/$(level)/report.json=$(BUILD)/$(level)/6_final.odb)
 
 handoff: $(wildcard $(STAMPS)/*.sha256)
@@ -381,7 +390,7 @@ handoff: $(wildcard $(STAMPS)/*.sha256)
 	if [ -n "$$missing" ]; then echo "handoff rebuilds nothing, and these files are missing:$$missing"; exit 1; fi
 	@$(MAKE) --no-print-directory -q -o FORCE $(HANDOFF_BUILT) || \
 		{ echo "handoff rebuilds nothing, and the databases or views are out of date with the checkout: run make signoff first"; exit 1; }
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF)/logs
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF)/flat $(HANDOFF)/logs
 	@for view in $(HANDOFF_COPIES); do cp $${view##*=} $(HANDOFF)/$${view%%=*} || exit 1; done
 	$(call run,$(HANDOFF)/logs/abstract_top.log,BUILD_DIR=$(TOP) LEF_FILE=$(HANDOFF)/cde_top.lef $(OPENROAD) flow/cde_top/abstract.tcl)
 	@python3 flow/handoff_manifest.py --folder $(HANDOFF) $(foreach run,$(HANDOFF_RUNS),--run $(run)) \
