@@ -51,13 +51,21 @@ so it follows a full ``make signoff``.
      - ``sdc/cde_top_func.sdc``, ``sdc/cde_top_shift.sdc``,
        ``sdc/cde_head_func.sdc``, ``sdc/cde_head_shift.sdc``
      - the two modes of each level, with the port budgets below
+   * - top abstract
+     - ``cde_top.lef``
+     - pins by edge, and the M8 and M9 straps of each supply as its pins
+   * - flat timing
+     - ``flat/summary.txt``, ``flat/head_budgets.txt``, and for each mode and
+       corner ``flat/func_SS_setup.rpt``, ``_hold.rpt``, ``_clock_latency.rpt``
+       (func only) and ``_clock_slew.rpt``
+     - the whole design with the heads flattened, from ``make flat-timing``
+   * - manifest
+     - ``MANIFEST``
+     - each file with the make target and commit that built it and its sha256
 
-``make handoff`` writes no abstract (LEF) and no timing model (Liberty) of
-``cde_top`` itself. Until it does, the chip can time the block flat from the
-two netlists, their parasitics and the top's constraints. The flat timing
-reports of both levels are written by ``make flat-timing`` in ``build/flat/``
-(a summary and one log per mode and corner), and ``make handoff`` does not copy
-them.
+``make handoff`` writes no timing model (Liberty) of ``cde_top`` itself. The
+chip can time the block flat from the two netlists, their parasitics and the
+top's constraints, as ``make flat-timing`` does.
 
 PLL views
 ~~~~~~~~~
