@@ -508,7 +508,7 @@ Open items
 These are the open items of sign-off as ``signoff/pending`` lists them, each
 with its figure, its cause and the run that gave it. Items named by level are
 checks of the ``signoff`` command, and the others are the project's own checks
-and open points. The head signs off (run head-route-415003c), so no item of
+and open points. The head signs off (release run 1.0), so no item of
 the head remains.
 
 .. list-table::
@@ -517,101 +517,114 @@ the head remains.
    * - item
      - figure, cause and run
    * - ``cde_top:routing:*``
-     - The global route has no overflow since the stream merges follow the
-       data flow (runs top-route-cf6f4bf and top-route-415003c; 24,214 in run
-       top-route-first-pass); the detailed route of run top-route-415003c
-       ended at its limit of 20 iterations with 63 markers, 42 of them shorts
-       and spacings against VDD or VSS on M2 and M3, in the register band,
-       the stream band beside the spine and the read ingress
+     - The global route has no overflow since the stream merges follow
+       the data flow (runs top-route-cf6f4bf and release run 1.0; 24,214
+       in run top-route-first-pass); the detailed route of release run
+       1.0 ended at its limit of 20 iterations with 63 markers, 42 of
+       them shorts and spacings against VDD or VSS on M2 and M3, in the
+       register band, the stream band beside the spine and the read
+       ingress
    * - ``cde_top:slack:*``
-     - Sign-off of run top-route-415003c: setup -49.8 ps at SS (101 of 10,826
-       endpoints, u_head1/epoch_busy to the descriptor gate's enable), -175.4
-       ps at SS and -31.7 ps at TT on m_axi_rready (a head's read_rready
-       loaded with about 28 fF against its 10 fF budget, the wire to the
-       north port and the ready merge, against an m_axi_aclk that leaves the
-       tree before the heads' flops); hold -23.5 ps at FF (22 endpoints) in
-       func, and -293.1 ps at SS in shift (264 endpoints, scan_enable to the
-       SE pins and u_reg_cdc.core_rdata to core_response_rdata)
+     - Sign-off of release run 1.0: setup -49.8 ps at SS (101 of 10,826
+       endpoints, u_head1/epoch_busy to the descriptor gate's enable),
+       -175.4 ps at SS and -31.7 ps at TT on m_axi_rready (the ready
+       comes from the lower heads' ready flops through 250 um of wire
+       and the ID select, 735 ps from the head's clock pin where the 400
+       ps budget leaves 462; a spare ingress entry that takes the ready
+       from a flop is reviewed as R16 and passes the bench, but its
+       first layouts stopped in the global router, GRT-0228); hold -23.5
+       ps at FF (22 endpoints) in func, and -293.1 ps at SS in shift
+       (264 endpoints, scan_enable to the SE pins and
+       u_reg_cdc.core_rdata to core_response_rdata: the tree builder put
+       200 ps of delay ahead of the register clock mux's core input, so
+       the register flops ran 350 ps after the core's in shift mode;
+       record top-clock-forwarded)
    * - ``cde_top:clocks:*``
-     - Sign-off of run top-route-415003c: port-register skew 94.9 ps at SS
+     - Sign-off of release run 1.0: port-register skew 94.9 ps at SS
        against 44.4 ps (16 of 612 port registers, the latest
-       u_stream_output.skid_valid at 628.3 ps against a mean of 533.5 ps),
-       clock-pin slew 183 ps at TT against 60 ps on 29 pins, all at the
-       output stage's free flops, which the builder hung on a wire far from
-       them; at global route the top's flops spread from 482.2 to 677.7 ps
-       (router's parasitics)
+       u_stream_output.skid_valid at 628.3 ps against a mean of 533.5
+       ps), clock-pin slew 183 ps at TT against 60 ps on 29 pins, all at
+       the output stage's free flops, which the builder hung on a wire
+       far from them; at global route the top's flops spread from 482.2
+       to 677.7 ps (router's parasitics)
    * - ``cde_top:electrical:*``
-     - Sign-off of run top-route-415003c: 137 pins over 320 ps of slew at SS,
+     - Sign-off of release run 1.0: 137 pins over 320 ps of slew at SS,
        worst 421.3 ps at place12758/A, and 48 at TT and FF
    * - ``cde_top:ir:drop/*``
-     - Sign-off of run top-route-415003c: VDD 13.99% (88.1 mV at u_head1) and
-       VSS 15.04% (94.7 mV at u_head2) against the top's 2%, with the table
-       SRAMs' supplies now joined: the top's grid feeds the heads' M6 supply
-       pins too weakly, not yet analysed further; VDDA and VSSA pass
+     - Sign-off of release run 1.0: VDD 13.99% (88.1 mV at u_head1) and
+       VSS 15.04% (94.7 mV at u_head2) against the top's 2%: M9 and M8
+       carry 79% of it, one 1.6 um strap of each rail every 50 um
+       (record top-grid-analysis); a grid with 2 um M9 straps, seven M8
+       straps of each rail every 50 um and extra M7 straps drops 1.31%
+       and 1.35% on the same database, and is not yet in a full run;
+       VDDA and VSSA pass
    * - ``cde_top:lvs:*``
-     - Sign-off of run top-route-415003c: 3 shorts (VDD to _02018_, _02183_
-       and _03335_, VSS to _00307_, _00675_ and _02562_, _04590_ to _10745_),
-       at the detailed route's markers against the supply straps; 253 shorts
-       on the first-pass layout
+     - Sign-off of release run 1.0: 3 shorts (VDD to _02018_, _02183_
+       and _03335_, VSS to _00307_, _00675_ and _02562_, _04590_ to
+       _10745_), at the detailed route's markers against the supply
+       straps; 253 shorts on the first-pass layout
    * - ``cde_top:record:run``
      - Runs/signoff.csv is written by the first run that signs off
    * - ``insertion_delay``
-     - 666.7 ps at SS flat (u_stream_output.skid_valid, the output stage's
-       free flops), 537.9 ps at TT, 468.9 ps at FF, against 595 ps (make
-       flat-timing, run top-route-415003c; 851.1 ps in the first pass)
+     - 666.7 ps at SS flat (u_stream_output.skid_valid, the output
+       stage's free flops), 537.9 ps at TT, 468.9 ps at FF, against 595
+       ps (make flat-timing, release run 1.0; 851.1 ps in the first
+       pass)
    * - ``clock_skew``
-     - 163.8 ps at SS flat against 100 ps, between u_stream_output.skid_valid
-       and u_bank2.u_mem/clk, 131.4 ps at TT, 122.8 ps at FF (make flat-
-       timing, run top-route-415003c; 374.5 ps in the first pass); the head
-       alone has 36.0 ps
+     - 163.8 ps at SS flat against 100 ps, between
+       u_stream_output.skid_valid and u_bank2.u_mem/clk, 131.4 ps at TT,
+       122.8 ps at FF (make flat-timing, release run 1.0; 374.5 ps in
+       the first pass); the head alone has 36.0 ps
    * - ``clock_slew``
-     - 25 of 38,118 clock-tree pins over the SDCs' 80 ps at SS, worst 192.7
-       ps at the m_axis_aclk port (make flat-timing, run top-route-415003c;
-       243 pins, worst 287 ps, in the first pass)
+     - 25 of 38,118 clock-tree pins over the SDCs' 80 ps at SS, worst
+       192.7 ps at the m_axis_aclk port (make flat-timing, release run
+       1.0; 243 pins, worst 287 ps, in the first pass)
    * - ``flat_timing``
-     - Setup -200.8 ps at SS (237 endpoints) and -60.1 ps at TT, hold -0.2 ps
-       at TT and -23.5 ps at FF in func, and -311.1 ps at SS in shift (264
-       endpoints, scan_enable to the SE pins and the register CDC's read
-       data); make flat-timing, run top-route-415003c
+     - Setup -200.8 ps at SS (237 endpoints) and -60.1 ps at TT, hold
+       -0.2 ps at TT and -23.5 ps at FF in func, and -311.1 ps at SS in
+       shift (264 endpoints, scan_enable to the SE pins and the register
+       CDC's read data); make flat-timing, release run 1.0
    * - ``mutant_survivors``
      - 3 of 50 survive at the top: cde_stream_merge.sv:38 and
-       cde_slot_queue.sv:39 cannot change behaviour there (a unit test kills
-       the first, an assertion covers the second), cde_head_ctrl.sv:173 shows
-       only above 4 lanes (the head unit test kills it). 3 of 50 survive at
-       the head. cde_desc_store.sv:85 (the descriptor SRAM enabled in every
-       cycle) changes only the SRAM's own pins and the read register in
-       cycles in which it holds no valid word, and every user takes that
-       register only with its valid. cde_fetch.sv:312 (windows_done ignoring
-       product_valid) lets the walk leave its wait state up to 3 cycles
-       early, but the window table is still written 2 edges before the first
-       run can read it (3 edges from product_valid to the write, at least 5
-       from windows_done to the read), so no burst and no data change; the
+       cde_slot_queue.sv:39 cannot change behaviour there (a unit test
+       kills the first, an assertion covers the second),
+       cde_head_ctrl.sv:173 shows only above 4 lanes (the head unit test
+       kills it). 3 of 50 survive at the head. cde_desc_store.sv:85 (the
+       descriptor SRAM enabled in every cycle) changes only the SRAM's
+       own pins and the read register in cycles in which it holds no
+       valid word, and every user takes that register only with its
+       valid. cde_fetch.sv:312 (windows_done ignoring product_valid)
+       lets the walk leave its wait state up to 3 cycles early, but the
+       window table is still written 2 edges before the first run can
+       read it (3 edges from product_valid to the write, at least 5 from
+       windows_done to the read), so no burst and no data change; the
        specification fixes no cycle for the walk. Applied by hand, each
        passes all 12 runs, and with cde_fetch.sv:312 no AR handshake or
-       stream transfer moves by a cycle in workload, one_head, formats and
-       static, while a walk that leaves before the last descriptor word
-       returns fails +test=formats. cde_clock_gate.sv:8 (the clock of
-       u_desc_store.u_rect_gate inverted) shifts each live rectangle in half
-       a cycle early from the same read word, and nothing reads those flops
-       before the load ends; applied by hand it passes all 12 runs with no AR
-       handshake or stream transfer moved
+       stream transfer moves by a cycle in workload, one_head, formats
+       and static, while a walk that leaves before the last descriptor
+       word returns fails +test=formats. cde_clock_gate.sv:8 (the clock
+       of u_desc_store.u_rect_gate inverted) shifts each live rectangle
+       in half a cycle early from the same read word, and nothing reads
+       those flops before the load ends; applied by hand it passes all
+       12 runs with no AR handshake or stream transfer moved
    * - ``pll_enable_pin``
-     - The requirements' PLL pin list has no enable, so PLL_CTRL.enable is a
-       register state that holds the core in reset; whether the PLL itself
-       has an enable and how soon lock falls are for the PLL's owners to
-       confirm
+     - The requirements' PLL pin list has no enable, so PLL_CTRL.enable
+       is a register state that holds the core in reset; whether the PLL
+       itself has an enable and how soon lock falls are for the PLL's
+       owners to confirm
    * - ``top_table_region``
      - The table logic is not fenced into the spine channel, because
        exclusive regions there left the crossbar no free rows
    * - ``eco_stage``
-     - Flow/lib/eco.tcl runs through on the routed head with two fixes from
-       the runs of this pass, an incremental global route that may end
-       congested (GRT-0116) and a reroute of a net whose pin the router finds
-       no access to (DRT-1231); on the head of run head-route-415003c it took
-       setup from +0.2 to +10.1 ps and hold from +1.0 to +6.4 ps in 31
-       minutes, and that head signs off; on the first-pass top it stops in
-       legalization (DPL-0017 in the final merge's fence), so the top's final
-       stage still takes its routed database
+     - Flow/lib/eco.tcl runs through on the routed head with two fixes
+       from the runs of this pass, an incremental global route that may
+       end congested (GRT-0116) and a reroute of a net whose pin the
+       router finds no access to (DRT-1231); on the head of run
+       head-route-415003c it took setup from +0.2 to +10.1 ps and hold
+       from +1.0 to +6.4 ps in 31 minutes, and that head signs off; on
+       the first-pass top it stops in legalization (DPL-0017 in the
+       final merge's fence), so the top's final stage still takes its
+       routed database
 
 Points for the PLL's owners
 ---------------------------

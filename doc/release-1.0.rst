@@ -1,5 +1,5 @@
-Valbonne-CDE release 1.0 (draft)
-================================
+Valbonne-CDE release 1.0
+========================
 
 Valbonne-CDE is the display composition and tile-delta engine of a
 multi-monitor zero-client host chip. It composes the desktops of up to four
@@ -9,10 +9,9 @@ the encoder only the tiles whose signature changed. It is one hard block,
 ``cde_head``, a tile-state table of eight SRAM banks and a PLL in its southwest
 corner. How it connects to the chip is described in the integration notes.
 
-This page is a draft. The release run is a full ``make signoff`` from a clean
-checkout of the release commit, followed by ``make handoff``. The commit and
-the verdicts below are left blank until that run has been made, and nothing on
-this page reports a result of it.
+Release 1.0 is **not signed off**. The head partition signs off, and the top
+level does not. It is released so that integration can start on the
+floorplan, the pins, the clocks and the views, with the open items below.
 
 Release
 -------
@@ -22,64 +21,54 @@ Release
 
    * - item
      - value
-     - where it comes from
    * - commit
-     - *blank, from the release run*
-     - the checkout of the release run
-   * - verdict of ``cde_head``
-     - *blank, from the release run*
-     - last line of ``signoff run signoff/cde_head.toml``, report in
-       ``build/signoff/cde_head/``
-   * - verdict of ``cde_top``
-     - *blank, from the release run*
-     - last line of ``signoff run signoff/cde_top.toml``, report in
-       ``build/signoff/cde_top/``
+     - c8cba32, built by one ``make NUM_THREADS=12 signoff`` from an empty
+       ``build/`` (record release-1.0), in 6 hours and 25 minutes
+   * - ``cde_head``
+     - SIGNOFF PASS, 28 checks passed
+   * - ``cde_top``
+     - SIGNOFF OPEN, 23 checks passed, open: routing, ir, lvs, slack, clocks,
+       electrical, record
    * - flat timing
-     - *blank, from the release run*
-     - ``make flat-timing``, summary in ``build/flat/summary.txt``
+     - fails: setup -200.8 ps at SS, hold -23.5 ps at FF and -311.1 ps in
+       shift, insertion 666.7 ps and skew 163.8 ps at SS, clock slew 192.7 ps
    * - layout targets
-     - *blank, from the release run*
-     - ``make check-layout``
+     - pass, the PLL keep-out in full and VDDA 0.43%
    * - scan shift simulation
-     - *blank, from the release run*
-     - ``make scan-shift-sim``
+     - passes, all 20 chains
    * - four-state reset simulation
-     - *blank, from the release run*
-     - ``make reset-x-sim``
+     - passes, 17 items
    * - lookup latency
-     - *blank, from the release run*
-     - ``make check-lookup-latency``
+     - passes, 7 cycles against 8
 
-``make signoff`` runs all of these in turn. Only SIGNOFF PASS on both levels,
-with the project's own checks passing, means that the block is signed off. The
-figures of the run that signs off are recorded in ``runs/signoff.csv`` (the
-``--record`` option of ``signoff run``), and the release run gets a record in
-``runs/`` like every other run.
+Only SIGNOFF PASS on both levels, with the project's own checks passing, means
+that the block is signed off. The head's figures are in ``runs/signoff.csv``.
 
 Views
 -----
 
-``make handoff`` puts the views in ``build/handoff/`` of the checkout: the top
-GDS with its four heads, the head's GDS, LEF and Liberty, the PLL views, the
-final netlists of both levels, the parasitics of both levels at SS, TT and FF
-from the sign-off runs (``spef/``), and the constraints of both modes
-(``sdc/``). The integration notes (section Hand-off views) list every file.
-No abstract or timing model of ``cde_top`` itself is among them, and the flat
-timing reports stay in ``build/flat/``.
+``make handoff`` collects the views of the release run in ``build/handoff/``
+without rebuilding anything: the top GDS with its four heads and the top LEF,
+the head's GDS, LEF and Liberty at SS, TT and FF, the PLL views, the final
+netlists of both levels, the parasitics of both levels at SS, TT and FF from
+the sign-off runs, the constraints of both modes, and the flat timing reports
+of each mode and corner. ``MANIFEST`` gives each file's make target, commit
+and sha256. The integration notes list every file.
 
 Open items
 ----------
 
-At the time of writing the block is not signed off. The head partition is: the
-head of the second full run gives SIGNOFF PASS (run head-route-415003c). The
-top level is not, and its open items, with the figure and the run that gave
-each, are listed in the integration notes (section Open items), copied from
-``signoff/pending``. The main ones are the top's static IR drop (VDD 13.99%
-and VSS 15.04% against its 2%), its register clock tree, whose flops spread
-over about 195 ps, setup on the read port's ``m_axi_rready`` (-175.4 ps) and
-hold in shift mode (-293.1 ps), all from run top-route-415003c.
+Each has its figure and cause in ``signoff/pending`` and in the integration
+notes (section Open items):
 
-Two attempts at the release run have been made. The first (commit c9a6853)
-stopped in the head's ECO stage on GRT-0116, and the second (commit cd8ddc7)
-on DRT-1231, also in the head's ECO stage. Both stops are fixed, and the second
-run was resumed from the ECO stage, so neither counts as the release run.
+* the top's static IR drop, VDD 13.99% and VSS 15.04% against its 2%;
+* setup on ``m_axi_rready`` (-175.4 ps), whose path from the lower heads is
+  too long for the 400 ps output budget;
+* setup at the descriptor gate's enable (-49.8 ps), hold at FF (-23.5 ps) and
+  hold in shift mode (-293.1 ps);
+* the clock: port-register skew 94.9 ps, clock-pin slew 183 ps at TT, and flat
+  skew 163.8 ps and insertion 666.7 ps;
+* signal slew on 137 pins, 63 routing markers and 3 LVS shorts at them.
+
+The timing views of the SRAMs have one typical corner only, so every timing
+figure that touches an SRAM is an estimate.

@@ -190,3 +190,14 @@ routing markers.
      - 0
      - 63 router markers
      - 27,977 cells (3,955.4 um2), 419.04 x 413.37 um
+   * - `release-1.0 <release-1.0.rst>`_
+     - both
+     - c8cba32
+     - GDS of both levels, sign-off, project checks; head SIGNOFF PASS, top
+       SIGNOFF OPEN
+     - head +3.1; top -175.4 (flat -200.8)
+     - head 0; top -1,349 inside, -175.4 at the outputs
+     - head +7.3; top -293.1 (shift SS), -23.5 (func FF)
+     - 0
+     - head 0, top 63 router markers
+     - head 6,113.0 um2 of cells; top 27,977 cells (3,955.4 um2)

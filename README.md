@@ -8,23 +8,24 @@ sent. It is built in ASAP7 for 1.125 GHz: four copies of the hardened head
 partition `cde_head` around a tile-state table of eight SRAM banks in the top
 level `cde_top`, with the PLL at the southwest corner.
 
-![routed top, run top-route-415003c](runs/images/top-final-415003c.png)
+![routed top, release run 1.0](runs/images/top-final-release-1.0.png)
 
+Release 1.0 is commit c8cba32, built and checked by one `make signoff` from an
+empty `build/` (record release-1.0, release notes in `doc/release-1.0.rst`).
 The design is **not signed off**: the head partition is, and the top level is
-not. The head of the second full `make signoff` run (commit cd8ddc7, ECO stage
-of 415003c) gives SIGNOFF PASS, with setup +3.1 ps, hold +7.3 ps and a
-port-register skew of 22.9 ps (run head-route-415003c). The top's global route
-has no overflow, and its detailed route ends with 63 markers. The top's
-sign-off misses setup by 49.8 ps inside and by 175.4 ps on the `m_axi_rready`
-output, hold by 293.1 ps in shift mode, the port-register skew (94.9 ps), and
-the IR drop by far (VDD 13.99% against the top's 2%). Flat, the clock skew is
-163.8 ps against 100 ps and the insertion 666.7 ps against 595 ps at SS. The
-PLL keep-out and every other layout target pass. Release 1.0 has not been
-made: its first attempt stopped in the head's ECO stage (record
-release-attempt-c9a6853), and the second full run was resumed after a fix, so
-it is no clean run from an empty `build/`.
-`signoff/pending` lists every open item with its figure and reason, and
-`runs/` has the records.
+not. The head gives SIGNOFF PASS, with setup +3.1 ps, hold +7.3 ps and a
+port-register skew of 22.9 ps. The top gives SIGNOFF OPEN. Its global route
+has no overflow, and its detailed route ends with 63 markers and 3 shorts in
+LVS. It misses setup by 49.8 ps inside and by 175.4 ps on the `m_axi_rready`
+output, hold by 23.5 ps at FF and by 293.1 ps in shift mode, the port-register
+skew (94.9 ps), the clock-pin slew, the signal slew, and the IR drop by far
+(VDD 13.99% against the top's 2%). Flat, the clock skew is 163.8 ps against
+100 ps and the insertion 666.7 ps against 595 ps at SS. The PLL keep-out and
+every other layout target pass. `signoff/pending` lists every open item with
+its figure and reason, and `runs/` has the records. Work on the open items
+after the release (a new top grid, the read ingress's ready from a flop, the
+register tree in shift mode) is described in the records top-grid-analysis
+and top-clock-forwarded, with figures up to global route only.
 
 **RTL freeze.** The RTL was frozen at its content of commit 1e10ee4, with the
 top outline fixed at 419.04 x 413.37 um (now a locked limit). Two changes were
@@ -41,32 +42,32 @@ touches an SRAM is an estimate.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup, head | 0 ps at 888.9 ps | +3.1 ps | run head-route-415003c |
-| hold, head | 0 ps at SS and FF, both modes | +7.3 ps | run head-route-415003c |
-| port-register skew, head | 44.4 ps | 22.9 ps | run head-route-415003c |
-| slew, head | 320 ps | none over | run head-route-415003c |
-| IR drop, head | 1% (its share of 3%) | 0.55% | run head-route-415003c |
-| routing and DRC, head | no markers, no DRC class beyond a stock block's | 0 router markers, DRC passes | run head-route-415003c |
-| global route, top | no overflow | 0 overflowing edges (24,214 in the first pass) | runs top-route-cf6f4bf, top-route-415003c |
-| routing, LVS and DRC, top | no markers, LVS clean, no DRC class beyond a stock block's | 63 markers, 3 LVS shorts at them (230,773 and 253 in the first pass), DRC passes | run top-route-415003c |
-| port-register skew, top | 44.4 ps | 94.9 ps, the output stage's free flops | run top-route-415003c |
-| setup, top (global route) | 0 ps | -311.0 ps (`m_axi_rready`), TNS -461.1 ps, flow's estimate after repair | run top-route-415003c |
-| setup and hold, top, signed off | 0 ps | setup -49.8 ps (func SS), -175.4 ps on the `m_axi_rready` output; hold -23.5 ps (func FF), -293.1 ps (shift SS); first pass -484.7 and -132.3 ps | runs top-route-415003c, top-route-first-pass |
-| setup and hold, flat | 0 ps | setup -200.8 ps (func SS), hold -23.5 ps (func FF), -311.1 ps (shift SS); first pass -490.1 and -132.3 ps | `make flat-timing`, run top-route-415003c |
+| setup, head | 0 ps at 888.9 ps | +3.1 ps | release run 1.0 |
+| hold, head | 0 ps at SS and FF, both modes | +7.3 ps | release run 1.0 |
+| port-register skew, head | 44.4 ps | 22.9 ps | release run 1.0 |
+| slew, head | 320 ps | none over | release run 1.0 |
+| IR drop, head | 1% (its share of 3%) | 0.55% | release run 1.0 |
+| routing and DRC, head | no markers, no DRC class beyond a stock block's | 0 router markers, DRC passes | release run 1.0 |
+| global route, top | no overflow | 0 overflowing edges (24,214 in the first pass) | runs top-route-cf6f4bf, release run 1.0 |
+| routing, LVS and DRC, top | no markers, LVS clean, no DRC class beyond a stock block's | 63 markers, 3 LVS shorts at them (230,773 and 253 in the first pass), DRC passes | release run 1.0 |
+| port-register skew, top | 44.4 ps | 94.9 ps, the output stage's free flops | release run 1.0 |
+| setup, top (global route) | 0 ps | -311.0 ps (`m_axi_rready`), TNS -461.1 ps, flow's estimate after repair | release run 1.0 |
+| setup and hold, top, signed off | 0 ps | setup -49.8 ps (func SS), -175.4 ps on the `m_axi_rready` output; hold -23.5 ps (func FF), -293.1 ps (shift SS); first pass -484.7 and -132.3 ps | release run 1.0, run top-route-first-pass |
+| setup and hold, flat | 0 ps | setup -200.8 ps (func SS), hold -23.5 ps (func FF), -311.1 ps (shift SS); first pass -490.1 and -132.3 ps | `make flat-timing`, release run 1.0 |
 | sustained workload | at least 7,800 pixels per 1,000 cycles | 8,000 | bench `+test=workload` |
 | one head alone | 97.5% of its 4,000 | 4,000 | bench `+test=one_head` |
 | lookup latency | at most 8 cycles | 7 cycles | `make check-lookup-latency` |
-| head size | 24,000 cells planned | 38,216 after synthesis, 6,113.0 um2 of cells routed | run head-route-415003c |
-| partition utilization | 53% | 52.3% routed | run head-route-415003c |
-| head outline | from the netlist | 150.768 x 166.6 um | run head-route-415003c |
+| head size | 24,000 cells planned | 38,216 after synthesis, 6,113.0 um2 of cells routed | release run 1.0 |
+| partition utilization | 53% | 52.3% routed | release run 1.0 |
+| head outline | from the netlist | 150.768 x 166.6 um | release run 1.0 |
 | top outline, aspect | at most 1.3, die area at most 173,219 um2 | 419.04 x 413.37 um, 1.014 | `make check-layout`, `signoff lock` |
-| plain channels | at most 12 um | 11.992 um at most | `make check-layout`, run top-route-415003c |
-| SLVT share | at most 32% | head 1.4%, top 2.6%, whole design 1.6% | `make check-layout`, run top-route-415003c |
-| clock insertion, flat | at most 595 ps | 666.7 ps at SS, 537.9 ps at TT, 468.9 ps at FF (851.1 ps in the first pass); head alone 192.0 ps | `make flat-timing`, runs top-route-415003c, head-route-415003c |
-| clock skew, flat | at most 100 ps | 163.8 ps at SS, 131.4 ps at TT, 122.8 ps at FF (374.5 ps in the first pass); head alone 36.0 ps | `make flat-timing`, runs top-route-415003c, head-route-415003c |
-| clock slew | 80 ps in the SDCs | 25 pins over at SS, worst 192.7 ps at `m_axis_aclk` (243 pins, worst 287 ps, in the first pass) | `make flat-timing`, run top-route-415003c |
-| IR drop, top | 2% | VDD 13.99%, VSS 15.04%, worst in the heads; VDDA and VSSA pass | run top-route-415003c |
-| PLL keep-out | no cells, no other wires | passes in full: no cell in the ring, each of the 14 PLL nets straight across it | `make check-layout`, run top-route-415003c |
+| plain channels | at most 12 um | 11.992 um at most | `make check-layout`, release run 1.0 |
+| SLVT share | at most 32% | head 1.4%, top 2.6%, whole design 1.6% | `make check-layout`, release run 1.0 |
+| clock insertion, flat | at most 595 ps | 666.7 ps at SS, 537.9 ps at TT, 468.9 ps at FF (851.1 ps in the first pass); head alone 192.0 ps | `make flat-timing`, release run 1.0 |
+| clock skew, flat | at most 100 ps | 163.8 ps at SS, 131.4 ps at TT, 122.8 ps at FF (374.5 ps in the first pass); head alone 36.0 ps | `make flat-timing`, release run 1.0 |
+| clock slew | 80 ps in the SDCs | 25 pins over at SS, worst 192.7 ps at `m_axis_aclk` (243 pins, worst 287 ps, in the first pass) | `make flat-timing`, release run 1.0 |
+| IR drop, top | 2% | VDD 13.99%, VSS 15.04%, worst in the heads; VDDA and VSSA pass | release run 1.0 |
+| PLL keep-out | no cells, no other wires | passes in full: no cell in the ring, each of the 14 PLL nets straight across it | `make check-layout`, release run 1.0 |
 | scan shift, reset X | every chain, no unknown control output | 20 chains pass; 17 of 17 items pass (first pass) | `make scan-shift-sim reset-x-sim` |
 | mutants | 26 of 30, 14 of 20 in control | head 28 of 30, 19 of 20; top 29 of 30, 18 of 20 | `signoff --only mutants` |
 | coverage | 90% lines and branches | 99.2% lines, 98.9% branches (head) | `signoff --only coverage` |
