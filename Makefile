@@ -115,7 +115,7 @@ $(HEAD)/4_cts.odb: $(HEAD)/3_place.odb $(STAMPS)/head_cts.sha256
 
 $(HEAD)/5_1_global_route.odb: $(HEAD)/4_cts.odb $(STAMPS)/head_global_route.sha256
 	$(call run,$(HEAD)/logs/5_1_global_route.log,LEVEL=cde_head BUILD_DIR=$(HEAD) SDC_FILE=$(HEAD_SDC) $(OPENROAD) flow/lib/global_route.tcl)
-	@head -3 $(HEAD)/reports/5_1_global_route_timing.rpt
+	@head -3 $(HEAD)/reports/5_1_route_timing.rpt 2>/dev/null || head -3 $(HEAD)/reports/5_1_global_route_timing.rpt
 
 $(HEAD)/5_route.odb: $(HEAD)/5_1_global_route.odb $(STAMPS)/head_route.sha256
 	$(call run,$(HEAD)/logs/5_route.log,LEVEL=cde_head BUILD_DIR=$(HEAD) SDC_FILE=$(HEAD_SDC) $(OPENROAD) flow/lib/detail_route.tcl)
@@ -262,7 +262,7 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(HEAD_VIEWS) $(STAMPS)/top_cts.sha256
 
 $(TOP)/5_1_global_route.odb: $(TOP)/4_cts.odb $(STAMPS)/top_global_route.sha256
 	$(call run,$(TOP)/logs/5_1_global_route.log,LEVEL=cde_top BUILD_DIR=$(TOP) HEAD_DIR=$(HEAD) SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/lib/global_route.tcl)
-	@head -3 $(TOP)/reports/5_1_global_route_timing.rpt
+	@head -3 $(TOP)/reports/5_1_route_timing.rpt 2>/dev/null || head -3 $(TOP)/reports/5_1_global_route_timing.rpt
 
 $(TOP)/5_route.odb: $(TOP)/5_1_global_route.odb $(STAMPS)/top_route.sha256
 	$(call run,$(TOP)/logs/5_route.log,LEVEL=cde_top BUILD_DIR=$(TOP) HEAD_DIR=$(HEAD) SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/lib/detail_route.tcl)

@@ -5,11 +5,12 @@ Before any RTL was written, the plan was checked against the requirements by
 working concrete cases through it: areas and pin counts against the floorplan,
 budgets across boundaries and corners, the clock and power plans, and the
 design's hazards. Only faults that could be shown with a failing case were
-kept. R1 to R9 came from the first pass, and R10 to R15 from a second reading
-of the revised plan. Each fix below is now part of the specification or the
-interface specification, and the last two columns give what covers each case
-and its latest result. Any later change to the architecture goes through the
-same review.
+kept. R1 to R9 came from the first pass, R10 to R15 from a second reading of
+the revised plan, and R16 and R17 from the review of a read ingress change that
+the top's sign-off asked for. Each fix below except R16's is now part of the
+specification or the interface specification, and the last two columns give
+what covers each case and its latest result. Any later change to the
+architecture goes through the same review.
 
 Findings
 --------
@@ -196,6 +197,35 @@ Findings
        least 64 beats in flight.
      - ``+test=one_head`` with ``FIGURE one_head_pixels_per_kcycle``
      - Passes with 4,000 pixels per 1,000 cycles, against 3,900.
+
+   * - R16
+     - ``m_axi_rready`` comes from the heads' ready flops through the ID
+       select. From ``u_head3``, 250 to 300 um from the north port, that path
+       takes 735 ps from the head's clock pin at SS, where the 400 ps output
+       budget leaves 462 ps after the forwarded clock's edge. Sign-off misses
+       setup on ``m_axi_rready`` by 175.4 ps (release run 1.0).
+     - high
+     - Proposed, not yet in the RTL: the ingress register gets a spare entry
+       behind it, and ``m_axi_rready`` is the inverse of the spare's valid
+       flop. A beat that arrives while the register is held waits in the
+       spare. Stalls cost the port as many cycles as before.
+     - ``signoff`` checks ``bench``, ``mutants`` and ``slack`` on the north
+       ports (record top-read-ingress)
+     - With the change, ``bench`` passes its 17 items with 8,000 pixels per
+       1,000 cycles and ``mutants`` passes with the same 3 survivors, but the
+       three layouts built with it stopped in the global router's repair
+       (GRT-0228 and GRT-0229), so the RTL is unchanged and the miss stands.
+   * - R17
+     - With the spare entry of R16, the port can take a beat with an error
+       response while the register still holds an earlier beat of the same
+       head, so the head's ``READ_ERROR`` bit can be set a few cycles before
+       the beats ahead of the errored one reach the head.
+     - low
+     - None needed. The bit only sets the sticky status register, which
+       software reads through the register crossing, so no order against the
+       beats can be seen.
+     - 
+     - 
 
 Found sound
 -----------

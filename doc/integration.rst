@@ -537,8 +537,10 @@ the head remains.
        (264 endpoints, scan_enable to the SE pins and
        u_reg_cdc.core_rdata to core_response_rdata: the tree builder put
        200 ps of delay ahead of the register clock mux's core input, so
-       the register flops ran 350 ps after the core's in shift mode;
-       record top-clock-forwarded)
+       the register flops ran 350 ps after the core's in shift mode; the
+       flow now hangs that input on the trunk with its own delay, -13.5
+       ps after the tree, not yet in a full run, record
+       top-clock-forwarded)
    * - ``cde_top:clocks:*``
      - Sign-off of release run 1.0: port-register skew 94.9 ps at SS
        against 44.4 ps (16 of 612 port registers, the latest

@@ -749,9 +749,25 @@ SRAM clock pins of both levels are taken off the clock before the tree is
 built. Each then gets a copy of the nearest ungated leaf buffer of its root,
 driven from that leaf's parent net and placed at the SRAM's pin. Hung directly
 on a flop leaf, an SRAM pin and its wire made that leaf up to 100 ps late in the
-first head tree. The forwarded clocks ``m_axi_aclk`` and ``m_axis_aclk`` are
-driven the same way, by a copy of the leaf buffer nearest to their port, so
-they leave the tree at the arrival of the port registers beside them.
+first head tree.
+
+The forwarded clocks ``m_axi_aclk`` and ``m_axis_aclk`` are driven the same
+way, by a copy of the ungated leaf buffer nearest to their port, placed at the
+port. Their port registers sit behind clock gates and deeper branches, so the
+ports run ahead of them, by 70 and 64 ps at sign-off of release run 1.0. The
+north and east budgets count from the clock pins, so this is inside the
+timing, and the early clock gives the inputs their hold margin. Delay buffers
+that brought the ports to their registers' mean gained 44 ps on
+``m_axi_rready`` at global route, but cost hold buffers on every input bit
+(record top-clock-forwarded), so they are not used.
+
+In shift mode the register tree runs on the core clock through the test-mode
+mux at its root. The mux's core input is taken off before the tree is built,
+since the builder took it for a sink and put 200 ps of delay ahead of it, so
+that the register flops came 350 ps after the core's and shift-mode hold
+missed by 293 ps (release run 1.0). It is then hung on the trunk where
+the trunk turns north, beside the register band, with delay buffers ahead of
+it until, with ``test_mode`` set, the register flops reach the balance target.
 
 .. list-table::
    :header-rows: 1
@@ -781,6 +797,18 @@ heads use M1 to M6, with M5 and M6 straps and supply pins on M6, and the top
 drops onto those pins through M7. VDDA and VSSA come from a separate bump pair
 over the PLL and stay on M9 straps inside the keep-out. No core strap crosses
 the keep-out.
+
+Static analysis feeds each bump through the M9 strap under it only as far as
+the next M8 crossing, and M9 is thin (0.401 ohm a square), so the upper mesh
+is sized for that. Each bump column has one M9 strap of 2 um, the widest
+allowed, and M8 has seven 2 um straps of each rail every 50 um, so that a strap
+of the pad's rail passes under the bottom, middle and top of every pad. M7
+has a 0.544 um strap of each rail every 10.8 um, with extra straps beside each
+head's centre line and at the ends of the bank channels' rows, where the heads'
+supply pins and the channel rails otherwise hang up to 9.7 um from a strap. On
+the routed database of run top-route-415003c this grid drops 1.31 % on VDD and
+1.35 % on VSS, where the first grid, with one 1.6 um strap of each rail every
+50 um on M8 and M9, dropped 13.99 % and 15.04 % (record top-grid-analysis).
 
 Drops of the two levels add, so the 3 % limit on VDD and VSS is split. The top
 gets 2 % on each net, which also meets the 2 % limit on VDDA and VSSA, and a

@@ -201,3 +201,34 @@ routing markers.
      - 0
      - head 0, top 63 router markers
      - head 6,113.0 um2 of cells; top 27,977 cells (3,955.4 um2)
+   * - `top-grid-analysis <top-grid-analysis.rst>`_
+     - ``cde_top``
+     - c8cba32, grid of the working tree
+     - static IR drop of the routed top with its grid rebuilt
+     - not measured
+     - not measured
+     - not judged
+     - not run
+     - not run
+     - VDD 13.99 -> 1.31%, VSS 15.04 -> 1.35%
+   * - `top-read-ingress <top-read-ingress.rst>`_
+     - ``cde_top``
+     - c8cba32 with a read ingress change of the working tree
+     - global route, three layouts, each stopped in the router (GRT-0228 and
+       GRT-0229)
+     - -168.1 to -394.4 before repair
+     - not measured
+     - not judged
+     - not measured
+     - not run
+     - 17,508 cells after synthesis
+   * - `top-clock-forwarded <top-clock-forwarded.rst>`_
+     - ``cde_top``
+     - c8cba32 with the clock scripts of the working tree
+     - global route, four runs
+     - -306.2 (adopted flow, flow's estimate after repair)
+     - -558.0
+     - shift-mode hold -381.9 -> -13.5 after the tree
+     - not measured
+     - not run
+     - 5,177 hold buffers at the tree stage

@@ -6,6 +6,7 @@ source [file dirname [info script]]/../lib/placement.tcl
 source [file dirname [info script]]/../lib/clock.tcl
 source [file dirname [info script]]/../scan.tcl
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/balance.tcl
 
 read_top_kit {SS FF}
 load_stage [stage_path 3_place] [level_sdc]
@@ -33,6 +34,26 @@ legalize
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pll_clock [[$block findInst $pll_instance] findITerm clk_out]
+
+# Test clock mux
+# The core clock's input of the register clock mux is taken off while the
+# tree is built. The builder took it for a sink, fed it from a leaf of the
+# south root and put 200 ps of delay ahead of it, so that in shift mode the
+# register flops were clocked 350 ps after the core's, and hold in shift mode
+# missed by 293 ps (run top-route-415003c). It is hung on the trunk below.
+set mux_pins {}
+foreach load [[$pll_clock getNet] getITerms] {
+  set master [[$load getInst] getMaster]
+  if {[$load isInputSignal] && ![$master isSequential] && ![$master isBlock]
+      && ![string match ICG* [$master getName]] && ![string match BUF* [$master getName]]} {
+    lappend mux_pins $load
+  }
+}
+if {[llength $mux_pins] != 1} {
+  error "expected one core clock input of the register clock mux, found [llength $mux_pins]"
+}
+set mux_pin [lindex $mux_pins 0]
+$mux_pin disconnect
 lassign [box_center [$pll_clock getBBox]] pll_x pll_y
 set start_x [expr {$pll_x / double($dbu) + $pll_ring + 2.0}]
 set start_y [expr {$pll_y / double($dbu)}]
@@ -214,39 +235,8 @@ estimate_parasitics -placement
 # A head's flops are clocked at its pin's arrival plus the head's own insertion
 # delay, taken as the middle of the range that its Liberty view gives. The mean
 # arrival at the top's flops is brought within balance_tolerance of that.
-proc head_insertion {} {
-  set stream [open $::head_dir/${::head_master}_ss.lib]
-  set lines [split [read $stream] \n]
-  close $stream
-  foreach kind {min max} {
-    set start [lsearch -regexp $lines "timing_type : ${kind}_clock_tree_path"]
-    set found [lsearch -regexp -start $start -inline $lines {values\(}]
-    if {$start < 0 || ![regexp {values\("([0-9.]+)"} $found -> value]} {
-      error "no ${kind}_clock_tree_path in the head view"
-    }
-    set $kind $value
-  }
-  return [expr {($min + $max) / 2}]
-}
-
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
 set insertion [head_insertion]
-set root_clocks [dict create clkbuf_registers {} clkbuf_south {}]
-foreach pin [all_registers -clock clk_core -clock_pins] {
-  if {[get_property $pin lib_pin_name] ne "CLK"} {
-    continue
-  }
-  set y [lindex [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] 1]
-  set root [expr {$y < $south_band * $dbu ? "clkbuf_south" : "clkbuf_registers"}]
-  dict lappend root_clocks $root $pin
-}
+set root_clocks [root_clock_pins]
 set head_clocks [get_pins [lmap head $heads {string cat [$head getName] /clk}]]
 set branches $branch_drivers
 
@@ -291,6 +281,39 @@ for {set delay 0} {$delay < $max_clock_delays} {incr delay} {
     break
   }
 }
+legalize
+estimate_parasitics -placement
+
+# Register tree in shift mode
+# With test_mode set, the register tree runs on the core clock through the
+# mux. The mux's core input hangs on the trunk where it turns north, beside
+# the register band, and delay buffers go ahead of it until the register
+# flops reach the balance target.
+set register_clocks {}
+foreach pin [all_registers -clock_pins] {
+  set flop [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {$flop ne "NULL" && [$flop findITerm CLK] ne "NULL" && ![string match ICG* [[$flop getMaster] getName]]
+      && [clock_root $flop] eq $register_clock_root} {
+    lappend register_clocks $pin
+  }
+}
+$mux_pin connect $corner_net
+set_case_analysis 1 [get_ports test_mode]
+estimate_parasitics -placement
+lassign [[$mux_pin getInst] getLocation] mux_x mux_y
+for {set delay 0} {$delay < $max_clock_delays} {incr delay} {
+  set register_mean [mean_arrival $register_clocks]
+  puts [format "register tree in shift mode: %d flops at %.1f ps, target %.1f ps" [llength $register_clocks] $register_mean $target]
+  if {$register_mean >= $target - $balance_tolerance} {
+    break
+  }
+  set buffer [clock_buffer clkbuf_delay_test_mux_$delay $delay_buffer [$mux_pin getNet] \
+    [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu)}]]
+  $mux_pin disconnect
+  $mux_pin connect [[$buffer findITerm Y] getNet]
+  estimate_parasitics -placement
+}
+set_case_analysis 0 [get_ports test_mode]
 legalize
 estimate_parasitics -placement
 

@@ -4,6 +4,10 @@ source [file dirname [info script]]/reports.tcl
 source [file dirname [info script]]/database.tcl
 source [file dirname [info script]]/placement.tcl
 source [file dirname [info script]]/../$::env(LEVEL)/setup.tcl
+set balance_script [file dirname [info script]]/../$::env(LEVEL)/balance.tcl
+if {[file exists $balance_script]} {
+  source $balance_script
+}
 
 read_level_kit {SS FF}
 load_stage [stage_path 4_cts] [level_sdc]
@@ -26,6 +30,16 @@ global_route -guide_file $::env(BUILD_DIR)/5_1_route.guide \
   -congestion_report_file [report_file 5_1_route congestion] {*}$global_route_options
 estimate_parasitics -global_routing
 report_timing_summary 5_1_global_route
+
+# A level with a clock balance of its own balances again on the global
+# router's parasitics, in an incremental route of its own, before the repair.
+if {[info procs rebalance_clock_roots] ne ""} {
+  global_route -start_incremental
+  rebalance_clock_roots $balance_tolerance
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_timing_summary 5_1_global_route_balanced
+}
 
 # Repair on global-route parasitics
 # A level whose global route still overflows skips it (global_route_repair 0):

@@ -22,10 +22,14 @@ skew (94.9 ps), the clock-pin slew, the signal slew, and the IR drop by far
 (VDD 13.99% against the top's 2%). Flat, the clock skew is 163.8 ps against
 100 ps and the insertion 666.7 ps against 595 ps at SS. The PLL keep-out and
 every other layout target pass. `signoff/pending` lists every open item with
-its figure and reason, and `runs/` has the records. Work on the open items
-after the release (a new top grid, the read ingress's ready from a flop, the
-register tree in shift mode) is described in the records top-grid-analysis
-and top-clock-forwarded, with figures up to global route only.
+its figure and reason, and `runs/` has the records. Since the release, the
+top is built with a new power grid (1.31% of VDD drop on the release's
+database, record top-grid-analysis) and with its register tree balanced in
+shift mode (record top-clock-forwarded). Both have been taken to global route
+only, so every figure on this page is still the release run's. A read ingress
+change that takes `m_axi_rready` from a flop passed the bench but was not
+adopted, because its layouts stopped in the global router (record
+top-read-ingress).
 
 **RTL freeze.** The RTL was frozen at its content of commit 1e10ee4, with the
 top outline fixed at 419.04 x 413.37 um (now a locked limit). Two changes were
