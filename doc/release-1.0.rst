@@ -23,7 +23,9 @@ Release
      - value
    * - commit
      - c8cba32, built by one ``make NUM_THREADS=12 signoff`` from an empty
-       ``build/`` (record release-1.0), in 6 hours and 25 minutes
+       ``build/`` (record release-1.0), in 6 hours and 25 minutes. The tag
+       ``release-1.0`` (89bb4f2) adds the run's records and the flat reports
+       to ``make handoff``, and changes no flow or RTL file
    * - ``cde_head``
      - SIGNOFF PASS, 28 checks passed
    * - ``cde_top``

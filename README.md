@@ -10,8 +10,9 @@ level `cde_top`, with the PLL at the southwest corner.
 
 ![routed top, release run 1.0](runs/images/top-final-release-1.0.png)
 
-Release 1.0 is commit c8cba32, built and checked by one `make signoff` from an
-empty `build/` (record release-1.0, release notes in `doc/release-1.0.rst`).
+Release 1.0 (tag `release-1.0`) was built and checked from commit c8cba32 by
+one `make signoff` from an empty `build/` (record release-1.0, release notes
+in `doc/release-1.0.rst`).
 The design is **not signed off**: the head partition is, and the top level is
 not. The head gives SIGNOFF PASS, with setup +3.1 ps, hold +7.3 ps and a
 port-register skew of 22.9 ps. The top gives SIGNOFF OPEN. Its global route
