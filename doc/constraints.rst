@@ -80,6 +80,17 @@ sign-off tool's ``sdc.tcl``). The ports of ``m_axi_*`` and ``m_axis_*`` count
 from the edge of their forwarded clock at the port, which is the edge that the
 interconnect and the encoder see.
 
+The flow's clock-tree, global-route and ECO stages load SS and FF in one
+session. There OpenSTA gives a generated clock the fastest corner's latency
+where a check needs the early edge and the slowest corner's where it needs the
+late one, which made every north and east port path about 120 ps worse than it
+is. A session that loads several corners therefore sets
+``forwarded_port_reference``, and the file then counts those budgets from
+``clk_core`` as it arrives at the forwarded clock's pin (``-reference_pin``).
+That is within 55 ps of one corner's figure, inputs pessimistic and outputs
+optimistic (record top-forwarded-corners). Sign-off and every session of one
+corner use the generated clocks.
+
 Mode settings
 -------------
 

@@ -540,7 +540,13 @@ the head remains.
        the register flops ran 350 ps after the core's in shift mode; the
        flow now hangs that input on the trunk with its own delay, -13.5
        ps after the tree, not yet in a full run, record
-       top-clock-forwarded)
+       top-clock-forwarded); the flow's repairs, which load SS and FF
+       together, timed every north and east port path about 120 ps worse
+       than it is, and with the budgets counted from the forwarded
+       clocks' pins there and the forwarded clocks at their port
+       registers' mean, global route shows m_axi_rready at -53.0 ps in
+       the flow's own timing (record top-forwarded-corners, not yet in a
+       full run)
    * - ``cde_top:clocks:*``
      - Sign-off of release run 1.0: port-register skew 94.9 ps at SS
        against 44.4 ps (16 of 612 port registers, the latest
@@ -580,7 +586,9 @@ the head remains.
    * - ``clock_slew``
      - 25 of 38,118 clock-tree pins over the SDCs' 80 ps at SS, worst
        192.7 ps at the m_axis_aclk port (make flat-timing, release run
-       1.0; 243 pins, worst 287 ps, in the first pass)
+       1.0; 243 pins, worst 287 ps, in the first pass); the copy that
+       drives m_axis_aclk now stands at its pin (record
+       top-forwarded-corners, not yet in a full run)
    * - ``flat_timing``
      - Setup -200.8 ps at SS (237 endpoints) and -60.1 ps at TT, hold
        -0.2 ps at TT and -23.5 ps at FF in func, and -311.1 ps at SS in
@@ -624,9 +632,13 @@ the head remains.
        router finds no access to (DRT-1231); on the head of run
        head-route-415003c it took setup from +0.2 to +10.1 ps and hold
        from +1.0 to +6.4 ps in 31 minutes, and that head signs off; on
-       the first-pass top it stops in legalization (DPL-0017 in the
-       final merge's fence), so the top's final stage still takes its
-       routed database
+       the top of release run 1.0 its legalization stopped on
+       slew-repair buffers over u_head3 (DPL-0036), which a second pass
+       with a longer reach now places; its repair then took setup to
+       -128.3 ps (3 endpoints, all m_axi_rready) and hold to +8.0 ps,
+       and its detailed route was stopped at 63 markers after 6
+       iterations to free memory (record top-forwarded-corners), so the
+       top's final stage still takes its routed database
 
 Points for the PLL's owners
 ---------------------------

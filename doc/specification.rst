@@ -752,14 +752,14 @@ on a flop leaf, an SRAM pin and its wire made that leaf up to 100 ps late in the
 first head tree.
 
 The forwarded clocks ``m_axi_aclk`` and ``m_axis_aclk`` are driven the same
-way, by a copy of the ungated leaf buffer nearest to their port, placed at the
-port. Their port registers sit behind clock gates and deeper branches, so the
-ports run ahead of them, by 70 and 64 ps at sign-off of release run 1.0. The
-north and east budgets count from the clock pins, so this is inside the
-timing, and the early clock gives the inputs their hold margin. Delay buffers
-that brought the ports to their registers' mean gained 44 ps on
-``m_axi_rready`` at global route, but cost hold buffers on every input bit
-(record top-clock-forwarded), so they are not used.
+way, by a copy of the ungated leaf buffer nearest to their port, placed 3 um
+inside the core beside the port so that it joins the fence there. Their port
+registers sit behind clock gates and deeper branches, so the copies would run
+ahead of them (by 70 and 64 ps at sign-off of release run 1.0). Delay buffers
+therefore go ahead of each copy until the port is within 10 ps of its port
+registers' mean arrival, on placement parasitics after the tree and again on
+the global router's. At global route this took ``m_axi_rready`` from -123.5
+to -53.0 ps in the flow's own timing (record top-forwarded-corners).
 
 In shift mode the register tree runs on the core clock through the test-mode
 mux at its root. The mux's core input is taken off before the tree is built,

@@ -232,3 +232,14 @@ routing markers.
      - not measured
      - not run
      - 5,177 hold buffers at the tree stage
+   * - `top-forwarded-corners <top-forwarded-corners.rst>`_
+     - ``cde_top``
+     - 11bf460 placement, clock and route scripts of this record's commit
+     - global route, three runs; ECO on the release top stopped in its
+       detailed route (memory)
+     - -53.0 (flow's own timing, reference pins, after repair)
+     - -53.0
+     - hold buffers 5,292 -> 3,779
+     - 0
+     - not run
+     - 2,788 hold buffers at the tree stage

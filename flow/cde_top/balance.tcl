@@ -136,3 +136,83 @@ proc rebalance_clock_roots {tolerance} {
     estimate_parasitics -global_routing
   }
 }
+
+# Forwarded clocks
+# A forwarded clock leaves the tree at a copy of the ungated leaf nearest its
+# port, while its port registers sit behind clock gates and deeper branches.
+# At sign-off m_axi_aclk ran 70 ps and m_axis_aclk 64 ps ahead of their port
+# registers' mean (run top-route-415003c), and the north outputs lost that much
+# of their budget. The placement estimate put m_axis_aclk 114 ps after its
+# registers instead, so the port is balanced here, on the router's parasitics.
+# Delay buffers go ahead of the port's buffer until the port is within the
+# tolerance of that mean.
+proc port_registers {ports} {
+  set found {}
+  foreach pin [concat [get_fanin -to $ports -startpoints_only -flat] [get_fanout -from $ports -endpoints_only -flat]] {
+    set cell [get_cells -of_objects $pin]
+    set master [[sta::sta_to_db_inst $cell] getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      foreach clock_pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $clock_pin lib_pin_name] eq "CLK"} {
+          dict set found [get_full_name $clock_pin] $clock_pin
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Delay buffers ahead of a port's buffer, nearest first. The resizer appends a
+# number to each name, so they are found by walking up from the port.
+proc forwarded_delays {clock} {
+  set found {}
+  set inst [[ord::get_db_block] findInst clkbuf_$clock]
+  while {1} {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_delay_${clock}_* [[$driver getInst] getName]]} {
+      return $found
+    }
+    set inst [$driver getInst]
+    lappend found $inst
+  }
+}
+
+proc balance_forwarded_clocks {tolerance parasitics} {
+  set block [ord::get_db_block]
+  foreach clock $::forwarded_clocks {
+    set ports [lsearch -all -inline -not -exact [get_ports [string range $clock 0 end-4]*] [get_ports $clock]]
+    set registers [port_registers $ports]
+    set port_buffer [$block findInst clkbuf_$clock]
+    if {$port_buffer eq "NULL" || ![llength $registers]} {
+      error "no port buffer or no port registers for $clock"
+    }
+    # One direction a call, so that a step longer than the window can't swing.
+    set direction 0
+    for {set step 0} {$step <= $::max_clock_delays} {incr step} {
+      set arrival [get_property [sta::find_pin $clock] arrival_max_rise]
+      set target [mean_arrival $registers]
+      set delays [forwarded_delays $clock]
+      puts [format "forwarded clock %s at %.1f ps after %d delay buffers, its %d port registers at %.1f ps" \
+        $clock $arrival [llength $delays] [llength $registers] $target]
+      if {$arrival < $target - $tolerance && $direction >= 0} {
+        set direction 1
+        # The resizer inserts it beside the port's buffer, so that the
+        # estimator stays in step (EST-0104 after a buffer made in the
+        # database directly). With a location given, it crashed in
+        # legalization.
+        insert_buffer -buffer_cell $::delay_buffer -load_pins [list [$port_buffer getName]/A] \
+          -buffer_name clkbuf_delay_${clock}_ -net_name clknet_delay_${clock}_
+      } elseif {$arrival > $target + $tolerance && [llength $delays] && $direction <= 0} {
+        set direction -1
+        remove_buffers [[lindex $delays 0] getName]
+      } else {
+        break
+      }
+      estimate_parasitics $parasitics
+    }
+    if {$arrival > $target + $tolerance && $direction <= 0} {
+      puts [format "forwarded clock %s is %.1f ps after its port registers, with no delay buffer left to take out" \
+        $clock [expr {$arrival - $target}]]
+    }
+  }
+}

@@ -208,7 +208,10 @@ puts "south root: $moved clock pins from the center root"
 # delay buffers ahead of the flops in a trial. The core clock is defined at the
 # register root while the tree is built, and the forwarded clocks, which stop
 # the builder (CTS-0114), are taken out until the SDC is read again below.
-delete_generated_clock [get_clocks $forwarded_clocks]
+set generated_clocks [get_clocks -quiet $forwarded_clocks]
+if {[llength $generated_clocks]} {
+  delete_generated_clock $generated_clocks
+}
 create_clock -name clk_core -period [get_property [get_clocks clk_core] period] [get_pins {clkbuf_registers/Y clkbuf_south/Y}]
 set_wire_rc -clock -layer M5
 set placed_before [instance_names]
@@ -314,6 +317,12 @@ for {set delay 0} {$delay < $max_clock_delays} {incr delay} {
   estimate_parasitics -placement
 }
 set_case_analysis 0 [get_ports test_mode]
+legalize
+estimate_parasitics -placement
+
+# Forwarded clocks at their port registers' mean, again on the router's
+# parasitics after global route
+balance_forwarded_clocks $balance_tolerance -placement
 legalize
 estimate_parasitics -placement
 

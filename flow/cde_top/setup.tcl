@@ -22,6 +22,9 @@ proc top_view_libs {corner} {
 
 proc read_top_kit {corners} {
   global macros head_dir head_master pll_master views_dir
+  # A session of several corners times the forwarded ports against their
+  # pins, because of the generated clocks' latency there (func.sdc).
+  set ::forwarded_port_reference [expr {[llength $corners] > 1}]
   read_kit $corners $macros top_view_libs
   read_lef $head_dir/$head_master.lef
   read_lef $views_dir/$pll_master.lef
@@ -194,6 +197,7 @@ set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB
 # overflow.
 set route_adjustments {M2 0.2 M3 0.1 M4-M7 0.0}
 set global_route_options {-congestion_iterations 30 -allow_congestion -verbose}
+set legalize_before_repair 1
 
 # Detailed route
 # The router had 78 markers after 12 iterations of run top-route-cf6f4bf and

@@ -144,12 +144,19 @@ proc detach_forwarded_clocks {ports} {
   return $detached
 }
 
+# The copy stands just inside the core. Put at the pin itself, it lay partly
+# outside the core, joined no fence, and was legalized 230 um away from the
+# m_axis_aclk pin, whose wire then had 193 ps of slew (run top-route-415003c).
 proc attach_forwarded_clocks {detached} {
   set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set margin [expr {3 * [$block getDbUnitsPerMicron]}]
   set leaves [clock_leaves]
   foreach entry $detached {
     lassign $entry port root_name
     lassign [box_center [$port getBBox]] x y
+    set x [expr {max([$core xMin] + $margin, min([$core xMax] - $margin, $x))}]
+    set y [expr {max([$core yMin] + $margin, min([$core yMax] - $margin, $y))}]
     set net [leaf_copy $leaves $root_name $x $y [$port getName]]
     $port connect $net
   }

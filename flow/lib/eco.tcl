@@ -203,7 +203,22 @@ if {$failed} {
     }
   }
   puts "eco: $freed neighbours freed for a second legalization"
-  detailed_placement
+
+  # Repair buffers on long wires can stand over a head, further from a free
+  # row than the legalizer's stock reach, so the second pass reaches further.
+  foreach name [lsort -unique $names] {
+    set inst [$block findInst $name]
+    set over {}
+    foreach macro [$block getInsts] {
+      set box [$macro getBBox]
+      lassign [$inst getLocation] x y
+      if {[[$macro getMaster] isBlock] && $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        lappend over [$macro getName]
+      }
+    }
+    puts "eco: $name at [$inst getLocation] over {$over}"
+  }
+  legalize
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -33,9 +33,14 @@ report_timing_summary 5_1_global_route
 
 # A level with a clock balance of its own balances again on the global
 # router's parasitics, in an incremental route of its own, before the repair.
+# The forwarded clocks follow their port registers.
 if {[info procs rebalance_clock_roots] ne ""} {
   global_route -start_incremental
   rebalance_clock_roots $balance_tolerance
+  # The resizer's buffer insertion below crashed in legalization (a signal 8
+  # in the detailed placer) unless the placer had run in the session.
+  legalize
+  balance_forwarded_clocks $balance_tolerance -global_routing
   global_route -end_incremental
   estimate_parasitics -global_routing
   report_timing_summary 5_1_global_route_balanced
@@ -52,11 +57,21 @@ if {![info exists global_route_repair] || $global_route_repair} {
   # Slew and capacitance keep a margin of 20%, because the extracted wires of
   # the routed head drove one 153-load net to 370 ps against 320 where the
   # global-route estimate had passed it (run head-route-7bc2945).
-  global_route -start_incremental
+  # The setup repair updates the routes as it goes, and each update first
+  # legalizes with the stock reach. On the top that stopped on the slew
+  # repair's buffers over the heads (DPL-0036), and once they were legalized,
+  # on congestion (GRT-0232). A level that sets legalize_before_repair
+  # legalizes them first, lets the updates end congested and keeps its
+  # buffers, as the ECO does.
+  set guarded [expr {[info exists legalize_before_repair] && $legalize_before_repair}]
+  global_route -start_incremental {*}[expr {$guarded ? "-allow_congestion" : ""}]
   unset_case_analysis [get_ports scan_enable]
   repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 [get_ports scan_enable]
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  if {$guarded} {
+    legalize
+  }
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}[expr {$guarded ? "-skip_buffer_removal" : ""}]
   unset_dont_use $hold_buffers
   unset_case_analysis [get_ports scan_enable]
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0
