@@ -243,3 +243,13 @@ routing markers.
      - 0
      - not run
      - 2,788 hold buffers at the tree stage
+   * - `full-run-d43a41e <full-run-d43a41e.rst>`_
+     - both
+     - d43a41e
+     - head signed off; top stopped in global route's repair (GRT-0116)
+     - head +0.8; top not measured
+     - head 0.0
+     - head +6.8
+     - 0 before the repair
+     - head 97 router markers, sign-off routing and DRC pass
+     - head 38,216 cells after synthesis

@@ -90,11 +90,12 @@ stopped on the slew repair's buffers over the heads::
     [WARNING EST-0165] Exception during parasitic update: DPL-0036.
 
 With those buffers legalized first, the next update stopped on congestion
-(``[ERROR GRT-0232] Routing congestion too high``). The top now legalizes
-after the slew repair, starts the repair's incremental route with leave to
-end congested, and keeps its buffers in the setup repair, as the ECO does
-(``legalize_before_repair``). The route at the end of the stage had no
-overflow.
+(``[ERROR GRT-0232] Routing congestion too high``). In the runs of the tables
+below the top legalized after the slew repair, started the repair's
+incremental route with leave to end congested, and kept its buffers in the
+setup repair, as the ECO does (``legalize_before_repair``). The route at the
+end of the stage had no overflow. The section on 12 threads below changes
+this once more.
 
 The forwarded clock copies
 --------------------------
@@ -167,6 +168,60 @@ the one-corner figures in the first table come from the release run's routed
 top, not from the new ones. The flow change was built on the placement of a
 scratch run; the full run that started this session at commit d43a41e does
 not contain it.
+
+At 12 threads
+-------------
+
+The full run of record full-run-d43a41e stopped in the top's global route.
+From its top placement (12 threads), the clock stage and global route of this
+record's flow were run again at 12 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - full run d43a41e
+     - this flow
+   * - hold buffers at the tree stage
+     - 5,600
+     - 3,318
+   * - setup after the tree stage's repair (ps)
+     - -392.5
+     - -135.1
+   * - setup after global route's repair (ps), TNS
+     - -363.1, -532.4
+     - -87.2, -97.0 (6 endpoints, worst ``m_axi_rready``)
+   * - hold repair at global route
+     - 374 buffers, -143.1 ps left
+     - 1,355 buffers, +8.0 ps
+   * - end of the stage
+     - GRT-0116, congestion
+     - RSZ-0074 in the slew repair after hold repair
+
+This time the setup repair's route updates could not restore the routes of
+over a thousand nets from their guides, and the slew repair then stopped on
+one of them::
+
+    [WARNING GRT-0304] Fail to restore routing segments from guides for net _00003_. The following pins are not covered: _19859_/A _19883_/A _19534_/A .
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_16734_/Y' and net 'g_bank\[6\].u_channel.winner\[0\]' at grid (222015, 229425): found route to 26 pins, expected 27
+
+The legalization before the setup repair had carried 106 repair buffers up to
+178 um from the heads. They are now first moved to the nearest point beside
+the head (``move_off_macros`` in ``flow/lib/placement.tcl``), after which the
+60 um pass places them all, and the final route may end congested so that its
+map can be judged. The same stop followed (GRT-0304, then the same RSZ-0074),
+so the route warnings do not come from those moves.
+A third trial routed the changed nets again between the hold repair and the
+slew repair (``global_route -end_incremental`` and a new incremental
+session). The router left over a thousand of them without a route to a pin
+(EST-0026, ``Missing route to pin``) and the slew repair stopped at the same
+net. The guide restores of the setup repair therefore leave the router's own
+state broken on this placement, while the placements made at 3 threads passed.
+Not yet tried: a full global route after the repair instead of the incremental
+one, and a repair on placement parasitics. Until then the top's global route
+at 12 threads stops here, and the flow in the repository is the second of
+these trials (buffers moved off the heads, final route allowed to end
+congested).
 
 Top ECO
 -------

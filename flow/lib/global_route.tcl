@@ -59,16 +59,17 @@ if {![info exists global_route_repair] || $global_route_repair} {
   # global-route estimate had passed it (run head-route-7bc2945).
   # The setup repair updates the routes as it goes, and each update first
   # legalizes with the stock reach. On the top that stopped on the slew
-  # repair's buffers over the heads (DPL-0036), and once they were legalized,
-  # on congestion (GRT-0232). A level that sets legalize_before_repair
-  # legalizes them first, lets the updates end congested and keeps its
-  # buffers, as the ECO does.
+  # repair's buffers over the heads (DPL-0036). A level that sets
+  # legalize_before_repair moves them beside the heads and legalizes them
+  # first, keeps its buffers, as the ECO does, and lets the final route end
+  # congested, so that its map can be judged.
   set guarded [expr {[info exists legalize_before_repair] && $legalize_before_repair}]
-  global_route -start_incremental {*}[expr {$guarded ? "-allow_congestion" : ""}]
+  global_route -start_incremental
   unset_case_analysis [get_ports scan_enable]
   repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 [get_ports scan_enable]
   if {$guarded} {
+    move_off_macros
     legalize
   }
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}[expr {$guarded ? "-skip_buffer_removal" : ""}]
@@ -78,8 +79,12 @@ if {![info exists global_route_repair] || $global_route_repair} {
   repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 [get_ports scan_enable]
   set_dont_use $hold_buffers
+  if {$guarded} {
+    move_off_macros
+  }
   legalize
-  global_route -end_incremental -congestion_report_file [report_file 5_1_route congestion_repair]
+  global_route -end_incremental -congestion_report_file [report_file 5_1_route congestion_repair] \
+    {*}[expr {$guarded ? "-allow_congestion" : ""}]
   estimate_parasitics -global_routing
   report_timing_summary 5_1_route
 }

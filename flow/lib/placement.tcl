@@ -39,3 +39,51 @@ proc legalize {} {
     detailed_placement -max_displacement {200 200}
   }
 }
+
+# Repair buffers over a macro
+# The resizer buffers a long wire along its route, and on the top those wires
+# cross the heads on M7, so a buffer can stand in the middle of a head. Such a
+# cell is moved to the nearest point beside the macro and inside the core, so
+# that the legalizer need not carry it up to 178 um to a free row and the wire
+# keeps its buffer at the crossing.
+proc move_off_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set margin [$block getDbUnitsPerMicron]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    foreach box $macros {
+      if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} {
+        continue
+      }
+      set candidates {}
+      foreach {new_x new_y} [list \
+          [expr {[$box xMin] - $width - $margin}] $y [expr {[$box xMax] + $margin}] $y \
+          $x [expr {[$box yMin] - $height - $margin}] $x [expr {[$box yMax] + $margin}]] {
+        if {$new_x >= [$core xMin] && $new_x + $width <= [$core xMax] && $new_y >= [$core yMin] && $new_y + $height <= [$core yMax]} {
+          lappend candidates [list [expr {abs($new_x - $x) + abs($new_y - $y)}] $new_x $new_y]
+        }
+      }
+      if {[llength $candidates]} {
+        lassign [lindex [lsort -real -index 0 $candidates] 0] distance new_x new_y
+        $inst setLocation $new_x $new_y
+        incr moved
+      }
+      break
+    }
+  }
+  puts "moved $moved cells off the macros"
+}
+

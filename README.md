@@ -26,11 +26,17 @@ every other layout target pass. `signoff/pending` lists every open item with
 its figure and reason, and `runs/` has the records. Since the release, the
 top is built with a new power grid (1.31% of VDD drop on the release's
 database, record top-grid-analysis) and with its register tree balanced in
-shift mode (record top-clock-forwarded). Both have been taken to global route
-only, so every figure on this page is still the release run's. A read ingress
-change that takes `m_axi_rready` from a flop passed the bench but was not
-adopted, because its layouts stopped in the global router (record
-top-read-ingress).
+shift mode (record top-clock-forwarded). The first full run with them
+(commit d43a41e) signed off the head again and stopped in the top's global
+route, where the repair chased hold misses on the stream outputs that were not
+real (record full-run-d43a41e). Their cause was the flow's timing of the
+forwarded clocks with two corners loaded, and the flow now times those ports
+against the forwarded clock pins there and balances the forwarded clocks to
+their port registers (record top-forwarded-corners). That flow has been taken
+to global route only, so every figure on this page is still the release
+run's. A read ingress change that takes `m_axi_rready` from a flop passed the
+bench but was not adopted, because its layouts stopped in the global router
+(record top-read-ingress).
 
 **RTL freeze.** The RTL was frozen at its content of commit 1e10ee4, with the
 top outline fixed at 419.04 x 413.37 um (now a locked limit). Two changes were
@@ -98,8 +104,9 @@ on four threads.
 a stage is rebuilt when the content of its inputs changes. The head's routed
 database goes through a scripted ECO stage (`flow/lib/eco.tcl`: repair on the
 extracted wires, legalization of the changed cells only, reroute of the
-touched nets) before its final stage; the top's does not yet, because the
-stage stopped in legalization on the first-pass top. `make signoff` runs
+touched nets) before its final stage. The top's does not yet, because the stage's
+detailed route has not been run to its end on the top (record
+top-forwarded-corners). `make signoff` runs
 `signoff` in full on both levels and then the project's own checks of the
 targets that the command does not measure, each with its deliberate failure:
 
