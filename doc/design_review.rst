@@ -7,7 +7,7 @@ budgets across boundaries and corners, the clock and power plans, and the
 design's hazards. Only faults that could be shown with a failing case were
 kept. R1 to R9 came from the first pass, R10 to R15 from a second reading of
 the revised plan, and R16 and R17 from the review of a read ingress change that
-the top's sign-off asked for. Each fix below except R16's is now part of the
+the top's sign-off asked for. Each fix below is now part of the
 specification or the interface specification, and the last two columns give
 what covers each case and its latest result. Any later change to the
 architecture goes through the same review.
@@ -199,22 +199,24 @@ Findings
      - Passes with 4,000 pixels per 1,000 cycles, against 3,900.
 
    * - R16
-     - ``m_axi_rready`` comes from the heads' ready flops through the ID
+     - ``m_axi_rready`` came from the heads' ready flops through the ID
        select. From ``u_head3``, 250 to 300 um from the north port, that path
-       takes 735 ps from the head's clock pin at SS, where the 400 ps output
-       budget leaves 462 ps after the forwarded clock's edge. Sign-off misses
+       took 735 ps from the head's clock pin at SS, where the 400 ps output
+       budget leaves 462 ps after the forwarded clock's edge. Sign-off missed
        setup on ``m_axi_rready`` by 175.4 ps (release run 1.0).
      - high
-     - Proposed, not yet in the RTL: the ingress register gets a spare entry
-       behind it, and ``m_axi_rready`` is the inverse of the spare's valid
-       flop. A beat that arrives while the register is held waits in the
-       spare. Stalls cost the port as many cycles as before.
+     - The ingress register gets a spare entry behind it, and
+       ``m_axi_rready`` is the inverse of the spare's valid flop. A beat that
+       arrives while the register is held waits in the spare. Stalls cost the
+       port as many cycles as before.
      - ``signoff`` checks ``bench``, ``mutants`` and ``slack`` on the north
        ports (record top-read-ingress)
-     - With the change, ``bench`` passes its 17 items with 8,000 pixels per
-       1,000 cycles and ``mutants`` passes with the same 3 survivors, but the
-       three layouts built with it stopped in the global router's repair
-       (GRT-0228 and GRT-0229), so the RTL is unchanged and the miss stands.
+     - ``bench`` passes its 17 items with 8,000 pixels per 1,000 cycles and
+       ``mutants`` passes with the same 3 survivors. The first three layouts
+       stopped in the global router's repair (GRT-0228 and GRT-0229); with the
+       flow of record top-forwarded-corners the fourth reached the end of
+       global route, and ``m_axi_rready`` is no longer among its failing
+       endpoints. Sign-off waits for the next full run.
    * - R17
      - With the spare entry of R16, the port can take a beat with an error
        response while the register still holds an earlier beat of the same
@@ -224,8 +226,8 @@ Findings
      - None needed. The bit only sets the sticky status register, which
        software reads through the register crossing, so no order against the
        beats can be seen.
-     - 
-     - 
+     - None, since no port shows the order
+     - Not tested
 
 Found sound
 -----------

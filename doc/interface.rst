@@ -153,8 +153,8 @@ North edge, AXI4 read master, 400 ps input and output delay from
    * - ``m_axi_rresp``
      - in
      - 2
-     - a value other than OKAY sets the head's bit in ``READ_ERROR``; the
-       data are used as returned
+     - a value other than OKAY sets the head's bit in ``READ_ERROR`` in the
+       cycle after the port accepts the beat; the data are used as returned
    * - ``m_axi_rlast``
      - in
      - 1

@@ -175,10 +175,13 @@ Read and stream merges
 The read merge grants the AR channel to one head per burst, round-robin, and
 sends the head index as ``m_axi_arid``. Returned beats are caught in a single
 register at the north edge and offered from there to all four heads, each of
-which takes only the beats with its ID. ``m_axi_rready`` is high when that
-register is empty or when the head named by its ID is ready, and the heads'
-ready comes from FIFO flops. No path runs combinationally from an input pin to
-an output pin. A 400 ps input budget and a 400 ps output budget leave 888.9 -
+which takes only the beats with its ID. A spare entry stands behind the
+register, and ``m_axi_rready`` is high while the spare is empty. When the head
+named by the register's ID is not ready, the next beat waits in the spare and
+the port is held. ``m_axi_rready`` therefore comes from a flop. Taken from the
+heads' readies through the ID select, it crossed the die from the lower heads
+and missed its budget by 175.4 ps (run top-route-415003c). No path runs
+combinationally from an input pin to an output pin. A 400 ps input budget and a 400 ps output budget leave 888.9 -
 400 - 400 - 27 = 62 ps, less than two port buffers and a 4:1 select need at SS.
 
 The stream merge passes whole transfers round-robin. The two west heads and the

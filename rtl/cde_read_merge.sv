@@ -1,8 +1,8 @@
 // Merge of the four head read masters onto the AXI4 read port.
 // AR bursts are granted round-robin through a flop-driven ready and queue in a two-entry
-// output buffer. R beats land in one register at the north edge and are offered to every
-// head, and the head named by the ID takes it. Every output comes from flops, so no path
-// runs from an input port to an output port.
+// output buffer. R beats land in a register at the north edge, with a spare entry behind
+// it, and are offered to every head, and the head named by the ID takes it. Every output
+// comes from flops, so no path runs from an input port to an output port.
 module cde_read_merge
   import cde_pkg::*;
 (
@@ -154,41 +154,76 @@ module cde_read_merge
   assign m_axi_arlen = out_request[ADDR_BITS+7:ADDR_BITS];
   assign m_axi_arid = out_request[AR_BITS-1:AR_BITS-2];
 
-  // R ingress register
+  // R ingress register with a spare entry
+  // The port's ready comes from the spare entry's flop. Taken from the heads' readies, it
+  // crossed the die from the lower heads to the north port and missed its 400 ps budget.
+  // A beat that arrives while the register is held waits in the spare entry.
   logic                 beat_valid;
   logic [DATA_BITS-1:0] beat_data;
   logic [1:0]           beat_id;
   logic                 beat_last;
   logic                 beat_taken;
-  logic                 beat_load;
+  logic                 beat_free;
+  logic                 beat_valid_next;
+  logic                 spare_valid;
+  logic [DATA_BITS-1:0] spare_data;
+  logic [1:0]           spare_id;
+  logic                 spare_last;
+  logic                 spare_valid_next;
+  logic                 port_load;
 
   assign beat_taken = beat_valid && head_rready[beat_id];
-  assign m_axi_rready = (!beat_valid || beat_taken) && port_rst_n;
-  assign beat_load = m_axi_rvalid && m_axi_rready;
+  assign beat_free = !beat_valid || beat_taken;
+  assign m_axi_rready = !spare_valid && port_rst_n;
+  assign port_load = m_axi_rvalid && m_axi_rready;
+
+  always_comb begin
+    if (beat_free) begin
+      beat_valid_next = spare_valid || port_load;
+      spare_valid_next = 1'b0;
+    end else begin
+      beat_valid_next = 1'b1;
+      spare_valid_next = spare_valid || port_load;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
-    end else if (beat_load) begin
-      beat_valid <= 1'b1;
-    end else if (beat_taken) begin
-      beat_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      beat_valid <= beat_valid_next;
+      spare_valid <= spare_valid_next;
     end
   end
 
   logic beat_clk;
+  logic spare_clk;
 
   cde_clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (beat_load),
+    .enable      (beat_free && (spare_valid || port_load)),
     .test_enable (scan_enable),
     .gated_clk   (beat_clk)
   );
 
+  cde_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (!beat_free && port_load),
+    .test_enable (scan_enable),
+    .gated_clk   (spare_clk)
+  );
+
   always_ff @(posedge beat_clk) begin
-    beat_data <= m_axi_rdata;
-    beat_id <= m_axi_rid;
-    beat_last <= m_axi_rlast;
+    beat_data <= spare_valid ? spare_data : m_axi_rdata;
+    beat_id <= spare_valid ? spare_id : m_axi_rid;
+    beat_last <= spare_valid ? spare_last : m_axi_rlast;
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= m_axi_rdata;
+    spare_id <= m_axi_rid;
+    spare_last <= m_axi_rlast;
   end
 
   always_comb begin
@@ -206,7 +241,7 @@ module cde_read_merge
       read_error <= '0;
     end else begin
       for (int head = 0; head < HEADS; head++) begin
-        read_error[head] <= beat_load && (m_axi_rresp != 2'b00) && (m_axi_rid == 2'(head));
+        read_error[head] <= port_load && (m_axi_rresp != 2'b00) && (m_axi_rid == 2'(head));
       end
     end
   end

@@ -1,5 +1,5 @@
-Read ingress with a spare entry (not adopted)
-=============================================
+Read ingress with a spare entry
+===============================
 
 Sign-off of release run 1.0 misses setup on ``m_axi_rready`` by 175.4 ps::
 
@@ -70,5 +70,26 @@ top-clock-forwarded and top-grid-analysis), so the change itself is what the
 router trips over, at the north ingress where it adds 259 flops and their
 select. Its setup before repair was dominated by hold buffers that the tree
 stage put on the ``m_axi_rdata`` inputs (up to 20 on one bit). The cause of the
-router fault was not traced, so the RTL stays as frozen and the miss stays
-listed.
+router fault was not traced then.
+
+A fourth layout
+---------------
+
+Record top-forwarded-corners later found that the setup repair at global
+route updates the routes as it goes and stops where an update fails, and
+that with SS and FF loaded the flow saw every north and east port path about
+120 ps worse than it is, which put the hold buffers on the ``m_axi_rdata``
+inputs. With the flow of that record (reference pins in sessions of two
+corners, forwarded clocks at their pins, guarded repair), the changed RTL was
+synthesized again and taken from the floorplan to the end of global route in
+a scratch run at 3 threads. The route had no overflow, the repair ran through,
+and the endpoints that still failed in the flow's own timing were the output
+stage's clock-gate enables behind ``m_axis_tready`` (-194.3 and -174.2 ps,
+through four repair buffers between the port and its input buffer), the
+descriptor gate (-15.5 ps) and ``output_valid`` (-8.2 ps). ``m_axi_rready``,
+now driven from a flop beside the port, was not among them. The tree stage
+put 3,089 hold buffers in and global route 1,160.
+
+The change is adopted on that evidence. Its sign-off figures wait for the
+next full run, and the ``m_axis_tready`` path, which passed at global route in
+the layouts of the released RTL (+12.3 ps), is listed with them.
