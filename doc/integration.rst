@@ -523,18 +523,26 @@ the head remains.
        1.0 ended at its limit of 20 iterations with 63 markers, 42 of
        them shorts and spacings against VDD or VSS on M2 and M3, in the
        register band, the stream band beside the spine and the read
-       ingress
+       ingress; from the placement of the full run at d43a41e (12
+       threads) the flow's global route stops in its repair (GRT-0116 in
+       that run; RSZ-0074 after GRT-0304 with the flow of record
+       top-forwarded-corners), so no full run can reach the detailed
+       route until that is mended
    * - ``cde_top:slack:*``
      - Sign-off of release run 1.0: setup -49.8 ps at SS (101 of 10,826
        endpoints, u_head1/epoch_busy to the descriptor gate's enable),
        -175.4 ps at SS and -31.7 ps at TT on m_axi_rready (the ready
        comes from the lower heads' ready flops through 250 um of wire
        and the ID select, 735 ps from the head's clock pin where the 400
-       ps budget leaves 462; a spare ingress entry that takes the ready
-       from a flop is reviewed as R16 and passes the bench, but its
-       first layouts stopped in the global router, GRT-0228); hold -23.5
-       ps at FF (22 endpoints) in func, and -293.1 ps at SS in shift
-       (264 endpoints, scan_enable to the SE pins and
+       ps budget leaves 462; the read ingress now takes the ready from a
+       spare entry's flop (design review R16), and with the flow of
+       record top-forwarded-corners its layout reaches the end of global
+       route with m_axi_rready no longer failing, while the output
+       stage's clock-gate enables behind m_axis_tready fail there by up
+       to 194.3 ps through four repair buffers between the port and its
+       input buffer (record top-read-ingress), not yet in a full run);
+       hold -23.5 ps at FF (22 endpoints) in func, and -293.1 ps at SS
+       in shift (264 endpoints, scan_enable to the SE pins and
        u_reg_cdc.core_rdata to core_response_rdata: the tree builder put
        200 ps of delay ahead of the register clock mux's core input, so
        the register flops ran 350 ps after the core's in shift mode; the

@@ -32,18 +32,22 @@ route, where the repair chased hold misses on the stream outputs that were not
 real (record full-run-d43a41e). Their cause was the flow's timing of the
 forwarded clocks with two corners loaded, and the flow now times those ports
 against the forwarded clock pins there and balances the forwarded clocks to
-their port registers (record top-forwarded-corners). That flow has been taken
-to global route only, so every figure on this page is still the release
-run's. A read ingress change that takes `m_axi_rready` from a flop passed the
-bench but was not adopted, because its layouts stopped in the global router
-(record top-read-ingress).
+their port registers (record top-forwarded-corners). From placements made at
+3 threads that flow passes global route, but from the full run's placement at
+12 threads the top's global route still stops in its repair (RSZ-0074), so
+the next full run cannot pass until that is mended, and every figure on this
+page is still the release run's. The read ingress now takes `m_axi_rready`
+from a flop (design review R16), which passes the bench and, with the new
+flow, global route, where `m_axi_rready` no longer fails (record
+top-read-ingress).
 
 **RTL freeze.** The RTL was frozen at its content of commit 1e10ee4, with the
-top outline fixed at 419.04 x 413.37 um (now a locked limit). Two changes were
-made since, each for a sign-off report: the fetch generator works out its next
-burst ahead of `read_arready` (a 17.4 ps setup miss), and the pairwise stream
+top outline fixed at 419.04 x 413.37 um (now a locked limit). Three changes were
+made since, each for a sign-off report: the fetch generator works out its
+next burst ahead of `read_arready` (a 17.4 ps setup miss), the pairwise stream
 merges carry 280 bits, the low head bit being added at the center (registers
-that synthesis removed).
+that synthesis removed), and the read ingress has the spare entry above (the
+175.4 ps miss on `m_axi_rready`).
 
 ## Targets and results
 
