@@ -647,6 +647,14 @@ the head remains.
        and its detailed route was stopped at 63 markers after 6
        iterations to free memory (record top-forwarded-corners), so the
        top's final stage still takes its routed database
+   * - ``head_eco_markers``
+     - In the full run at d43a41e the head's ECO route ended with 97
+       router markers (83 metal spacing, 10 shorts, 4 end-of-line) after
+       a DRT-1231 retry, where release run 1.0's ended with none;
+       sign-off's routing, LVS and DRC still pass, but its DRC deck ran
+       on 55 of 272 windows, and the two runs part at the head's global
+       route with the same inputs at 12 threads (record
+       full-run-d43a41e)
 
 Points for the PLL's owners
 ---------------------------
