@@ -235,8 +235,9 @@ routing markers.
    * - `top-forwarded-corners <top-forwarded-corners.rst>`_
      - ``cde_top``
      - 11bf460 placement, clock and route scripts of this record's commit
-     - global route, three runs; ECO on the release top stopped in its
-       detailed route (memory)
+     - global route: three runs at 3 threads passed, three at 12 threads
+       stopped in the repair (RSZ-0074); ECO on the release top stopped in
+       its detailed route (memory)
      - -53.0 (flow's own timing, reference pins, after repair)
      - -53.0
      - hold buffers 5,292 -> 3,779
