@@ -340,6 +340,7 @@ unset_case_analysis [get_ports scan_enable]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 set_case_analysis 0 [get_ports scan_enable]
 set_dont_use $hold_buffers
+place_port_hold_buffers
 legalize
 check_placement -verbose
 global_connect

@@ -188,6 +188,8 @@ set balance_tolerance 10.0
 set setup_margin 10
 set hold_margin 8
 set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# The hold buffers of port nets stand beside their ports (place_port_hold_buffers).
+set port_hold_buffers_at_port 1
 
 # Global route
 # Wires cross the spine over the SRAMs on M5 to M7, and the pair streams cross

@@ -161,6 +161,11 @@ unset_case_analysis [get_ports scan_enable]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 set_case_analysis 0 [get_ports scan_enable]
 set_dont_use $hold_buffers
+# A level that sets port_hold_buffers_at_port puts its port nets' hold buffers
+# beside their ports, as its tree and global route do.
+if {[info exists port_hold_buffers_at_port] && $port_hold_buffers_at_port} {
+  place_port_hold_buffers
+}
 
 # Legalization of new and resized cells
 # Every other cell is locked, so the routed placement stays as it is. Where a

@@ -71,6 +71,14 @@ if {![info exists global_route_repair] || $global_route_repair} {
   if {$guarded} {
     move_off_macros
     legalize
+    # The legalizer's moves leave their nets' routes short of the moved pins.
+    # The setup repair saves routes before each move and restores them when it
+    # takes the move back, and restored routes then missed those pins
+    # (GRT-0304, then RSZ-0074 in the next slew repair). Routing the moved
+    # nets here gives it routes that reach every pin.
+    global_route -end_incremental -allow_congestion
+    global_route -start_incremental
+    estimate_parasitics -global_routing
   }
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}[expr {$guarded ? "-skip_buffer_removal" : ""}]
   unset_dont_use $hold_buffers
@@ -80,6 +88,7 @@ if {![info exists global_route_repair] || $global_route_repair} {
   set_case_analysis 0 [get_ports scan_enable]
   set_dont_use $hold_buffers
   if {$guarded} {
+    place_port_hold_buffers
     move_off_macros
   }
   legalize

@@ -87,3 +87,43 @@ proc move_off_macros {} {
   puts "moved $moved cells off the macros"
 }
 
+
+# Hold buffers on a port's net
+# The resizer placed the hold buffers of port nets up to 229 um from their
+# port: at the top's tree the one between m_axis_tready and its input buffer
+# stood 176 um west of both, and global route's slew repair then strung four
+# wire buffers out to it and back (-194.3 ps at the output stage's clock-gate
+# enables, record top-read-ingress). Each hold buffer on a port's net that
+# stands more than 20 um from the port is moved to the port's nearest point
+# inside the core, and the legalizer then puts it beside the port buffer.
+proc place_port_hold_buffers {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] == 0} {
+        continue
+      }
+      set pin [[lindex [$net getBTerms] 0] getBBox]
+      set port_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set port_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set new_x [expr {min(max($port_x, [$core xMin]), [$core xMax] - $width)}]
+      set new_y [expr {min(max($port_y, [$core yMin]), [$core yMax] - $height)}]
+      lassign [$inst getLocation] x y
+      if {abs($new_x - $x) + abs($new_y - $y) > $reach} {
+        $inst setLocation $new_x $new_y
+        incr moved
+      }
+      break
+    }
+  }
+  puts "moved $moved hold buffers of port nets to their ports"
+}
