@@ -93,37 +93,65 @@ proc move_off_macros {} {
 # port: at the top's tree the one between m_axis_tready and its input buffer
 # stood 176 um west of both, and global route's slew repair then strung four
 # wire buffers out to it and back (-194.3 ps at the output stage's clock-gate
-# enables, record top-read-ingress). Each hold buffer on a port's net that
-# stands more than 20 um from the port is moved to the port's nearest point
-# inside the core, and the legalizer then puts it beside the port buffer.
+# enables, record top-read-ingress). Where the port stands in a fence, a
+# buffer moved to the port but left out of the fence's group was carried just
+# as far by the legalizer. Each hold buffer on a port's net that stands more
+# than 20 um from the port therefore takes the place and the group of the cell
+# on its nets that stands nearest the port (the port buffer, as a rule), and
+# the legalizer puts it beside that cell.
 proc place_port_hold_buffers {} {
   set block [ord::get_db_block]
-  set core [$block getCoreArea]
   set reach [expr {20 * [$block getDbUnitsPerMicron]}]
   set moved 0
   foreach inst [$block getInsts] {
     if {![string match hold* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
       continue
     }
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
+    set port ""
+    set neighbours {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] == 0} {
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
         continue
       }
-      set pin [[lindex [$net getBTerms] 0] getBBox]
-      set port_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-      set port_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-      set new_x [expr {min(max($port_x, [$core xMin]), [$core xMax] - $width)}]
-      set new_y [expr {min(max($port_y, [$core yMin]), [$core yMax] - $height)}]
-      lassign [$inst getLocation] x y
-      if {abs($new_x - $x) + abs($new_y - $y) > $reach} {
-        $inst setLocation $new_x $new_y
-        incr moved
+      if {[llength [$net getBTerms]]} {
+        set port [[lindex [$net getBTerms] 0] getBBox]
       }
-      break
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {$cell ne $inst && ![string match hold* [$cell getName]] && ![[$cell getMaster] isBlock]} {
+          lappend neighbours $cell
+        }
+      }
     }
+    if {$port eq "" || ![llength $neighbours]} {
+      continue
+    }
+    set port_x [expr {([$port xMin] + [$port xMax]) / 2}]
+    set port_y [expr {([$port yMin] + [$port yMax]) / 2}]
+    set nearest ""
+    foreach cell $neighbours {
+      lassign [$cell getLocation] x y
+      set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $cell
+        set nearest_distance $distance
+      }
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $port_x) + abs($y - $port_y) <= $nearest_distance + $reach} {
+      continue
+    }
+    lassign [$nearest getLocation] new_x new_y
+    $inst setLocation $new_x $new_y
+    set group [$nearest getGroup]
+    if {$group ne "NULL" && [$inst getGroup] ne $group} {
+      if {[$inst getGroup] ne "NULL"} {
+        [$inst getGroup] removeInst $inst
+      }
+      $group addInst $inst
+    }
+    incr moved
   }
-  puts "moved $moved hold buffers of port nets to their ports"
+  puts "moved $moved hold buffers of port nets beside their port buffers"
 }
