@@ -96,9 +96,9 @@ proc move_off_macros {} {
 # enables, record top-read-ingress). Where the port stands in a fence, a
 # buffer moved to the port but left out of the fence's group was carried just
 # as far by the legalizer. Each hold buffer on a port's net that stands more
-# than 20 um from the port therefore takes the place and the group of the cell
-# on its nets that stands nearest the port (the port buffer, as a rule), and
-# the legalizer puts it beside that cell.
+# than 20 um from the port, or outside the group of the cell on its nets that
+# stands nearest the port (the port buffer, as a rule), takes that cell's
+# place and group, and the legalizer puts it beside that cell.
 proc place_port_hold_buffers {} {
   set block [ord::get_db_block]
   set reach [expr {20 * [$block getDbUnitsPerMicron]}]
@@ -139,17 +139,19 @@ proc place_port_hold_buffers {} {
       }
     }
     lassign [$inst getLocation] x y
-    if {abs($x - $port_x) + abs($y - $port_y) <= $nearest_distance + $reach} {
+    set group [$nearest getGroup]
+    if {abs($x - $port_x) + abs($y - $port_y) <= $nearest_distance + $reach && [$inst getGroup] eq $group} {
       continue
     }
     lassign [$nearest getLocation] new_x new_y
     $inst setLocation $new_x $new_y
-    set group [$nearest getGroup]
-    if {$group ne "NULL" && [$inst getGroup] ne $group} {
+    if {[$inst getGroup] ne $group} {
       if {[$inst getGroup] ne "NULL"} {
         [$inst getGroup] removeInst $inst
       }
-      $group addInst $inst
+      if {$group ne "NULL"} {
+        $group addInst $inst
+      }
     }
     incr moved
   }
