@@ -523,11 +523,12 @@ the head remains.
        1.0 ended at its limit of 20 iterations with 63 markers, 42 of
        them shorts and spacings against VDD or VSS on M2 and M3, in the
        register band, the stream band beside the spine and the read
-       ingress; from the placement of the full run at d43a41e (12
-       threads) the flow's global route stops in its repair (GRT-0116 in
-       that run; RSZ-0074 after GRT-0304 with the flow of record
-       top-forwarded-corners), so no full run can reach the detailed
-       route until that is mended
+       ingress; the stop of the flow's global route in its repair at 12
+       threads (GRT-0116 in the full run at d43a41e, then RSZ-0074 after
+       GRT-0304) came from routes restored short of legalized pins and
+       is mended: the top of record top-route-1154c2c passes global
+       route at 12 threads with no overflow, and its detailed route is
+       not yet judged
    * - ``cde_top:slack:*``
      - Sign-off of release run 1.0: setup -49.8 ps at SS (101 of 10,826
        endpoints, u_head1/epoch_busy to the descriptor gate's enable),
@@ -538,11 +539,14 @@ the head remains.
        spare entry's flop (design review R16), and with the flow of
        record top-forwarded-corners its layout reaches the end of global
        route with m_axi_rready no longer failing, while the output
-       stage's clock-gate enables behind m_axis_tready fail there by up
-       to 194.3 ps through four repair buffers between the port and its
-       input buffer (record top-read-ingress), not yet in a full run);
-       hold -23.5 ps at FF (22 endpoints) in func, and -293.1 ps at SS
-       in shift (264 endpoints, scan_enable to the SE pins and
+       stage's clock-gate enables behind m_axis_tready failed there by
+       up to 194.3 ps through a hold buffer that the legalizer had
+       carried 176 um from the port (record top-read-ingress); with that
+       buffer kept beside its port, the layout of record
+       top-route-1154c2c ends global route with one endpoint at -30.8 ps
+       in the flow's timing, the descriptor gate's enable); hold -23.5
+       ps at FF (22 endpoints) in func, and -293.1 ps at SS in shift
+       (264 endpoints, scan_enable to the SE pins and
        u_reg_cdc.core_rdata to core_response_rdata: the tree builder put
        200 ps of delay ahead of the register clock mux's core input, so
        the register flops ran 350 ps after the core's in shift mode; the

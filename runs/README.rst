@@ -254,3 +254,14 @@ routing markers.
      - 0 before the repair
      - head 97 router markers, sign-off routing and DRC pass
      - head 38,216 cells after synthesis
+   * - `top-route-1154c2c <top-route-1154c2c.rst>`_
+     - ``cde_top``
+     - 1154c2c, the head of run full-run-d43a41e
+     - global route at 12 threads through its repair; detailed route
+       running
+     - -30.8 (flow's own timing after repair, one endpoint)
+     - -30.8
+     - +8.0 after 164 hold buffers (flow's timing)
+     - 0
+     - not run
+     - 27,385 cells after the tree stage, 3,431 hold buffers there

@@ -1,0 +1,137 @@
+Top: global route through its repair at 12 threads, and the hold buffers of port nets
+=====================================================================================
+
+The full run at commit d43a41e stopped in the top's global route, and with the
+flow of record top-forwarded-corners the same stage, started from that run's
+placement at 12 threads, still stopped in its repair (RSZ-0074 after over a
+thousand GRT-0304 warnings). The layout of record top-read-ingress failed at
+global route by 194.3 ps behind ``m_axis_tready``. This record finds both
+causes and fixes them, and takes the top of the checkout through the tree and
+global route at 12 threads.
+
+The run
+-------
+
+A scratch build at 12 threads, driven by ``make`` from a worktree of this
+record's commit:
+
+* the top synthesized from the checkout's RTL (the read ingress of design
+  review R16 included; 17,508 cells);
+* the head taken from the build of the full run at d43a41e, whose head gave
+  SIGNOFF PASS (record full-run-d43a41e). The head's RTL has not changed since,
+  and no flow change since then alters what its stages do (the new procedures
+  run only where the top calls them, and its ECO's first legalization did not
+  fail, so the changed second pass never ran). Its files were therefore kept
+  with ``make -o`` for each of them, so make did not build the head again;
+* the top's placement was made with the flow of commit 014399a. The two later
+  commits only change ``place_port_hold_buffers`` in
+  ``flow/lib/placement.tcl``, which placement does not call, so it was kept
+  with ``make -o`` too. The tree and global route ran with this commit's flow.
+
+Cause 1: routes restored short of moved pins
+--------------------------------------------
+
+The guarded repair of the top (``legalize_before_repair``) legalizes the slew
+repair's buffers inside the incremental route session, before the setup
+repair. The legalizer moved 106 cells (up to 60 um), and their nets' routes
+were still the old ones when the setup repair began. That repair saves each
+net's route before a move and restores it when it takes the move back, and
+the restored routes missed the moved pins::
+
+    [WARNING GRT-0304] Fail to restore routing segments from guides for net _00003_. The following pins are not covered: _19859_/A _19883_/A _19534_/A .
+
+The first warnings name the legalized repair and hold buffers (``place*``,
+``hold*``, ``wire*``). One such net later stopped the slew repair after the
+hold repair (RSZ-0074, 26 of 27 pins reached). The moved nets are now routed
+(``global_route -end_incremental`` and a new ``-start_incremental``) between
+that legalization and the setup repair.
+
+From the full run's tree stage at 12 threads (the database of the trials of
+record top-forwarded-corners), the stage then gave no GRT-0304, the same setup
+repair as before (-87.2 ps, TNS -97.0 ps, old RTL) and 1,353 hold buffers, and
+the slew repair after them ran through (30 violations, 4 buffers) where it had
+stopped. That trial then stopped at the next line, which called a procedure
+that its script's own copy of ``flow/lib/placement.tcl`` did not yet define
+(the file had been edited while it ran). The stage as a whole ran through in
+the run below.
+
+Cause 2: hold buffers of port nets far from their ports
+-------------------------------------------------------
+
+In the layout of record top-read-ingress, five hold buffers of the tree stage
+stood more than 60 um from their driver and from every load, all on port nets
+(``m_axis_tready``, ``reg_wdata[2]``, ``reg_addr[9]``, ``reg_addr[10]``,
+``reg_req``). The one between ``m_axis_tready`` and its input buffer stood
+229 um from the port, at x = 241 um, and global route's slew repair then
+strung four wire buffers out to it and back::
+
+    310.0  897.0 v input external delay
+     10.5  907.5 v m_axis_tready (in)
+     25.7  933.2 v wire20452/Y (BUFx16f_ASAP7_75t_SL)      at x = 407 um
+     41.8 1016.7 v wire20451/Y (BUFx16f_ASAP7_75t_SL)      at x = 307 um
+     40.2 1107.5 v hold17601/Y (BUFx12f_ASAP7_75t_SL)      at x = 241 um
+     ...
+     30.7 1272.2 v input264/Y (BUFx12f_ASAP7_75t_SL)       at x = 417 um
+    -194.3   slack (VIOLATED)
+
+The resizer leaves such a buffer at the port, out of every fence. The port
+stands inside the output stage's fence, so the legalizer's first pass (60 um)
+found it no site, and the second (200 um) carried it to the nearest row
+outside the fences. ``place_port_hold_buffers`` (``flow/lib/placement.tcl``)
+now gives each hold buffer of a port net the place and the fence group of the
+cell on its nets that stands nearest the port (the port buffer, as a rule),
+after the hold repair of the top's tree stage, of global route and of the ECO.
+A first version only moved buffers that stood more than 20 um from the port
+into the port's place; it moved one, and the legalizer carried it back
+(-502.8 ps at the tree stage, through ``hold17873`` at x = 241 um again). The
+version that joins the group moved 47 buffers at the tree stage and 4 at
+global route, and the path is -15.6 ps after the tree stage's repair.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - this run
+   * - cells after the tree stage
+     - 27,385 (4,673 flops, 9,783 buffers), 3,930.3 um2, utilization 77.8%
+   * - hold buffers at the tree stage
+     - 3,431 (3,318 in the trial of record top-forwarded-corners, old RTL)
+   * - setup after the tree stage's repair (flow's timing)
+     - -61.4 ps, ``u_head1/epoch_busy`` to ``u_core_regs.u_descriptor_gate``;
+       -15.6 ps ``m_axis_tready`` to the skid gate; -1.0 ps at a background gate
+   * - global route
+     - no overflow on any layer, 913,436 um of wire, 29,408 nets
+   * - forwarded clocks after the rebalance
+     - ``m_axi_aclk`` 616.0 ps against its 583 port registers' 623.8 ps,
+       ``m_axis_aclk`` 610.3 ps against 617.7 ps
+   * - setup before and after global route's repair
+     - -38.6 ps (TNS -1,878.3 ps, 177 endpoints) -> -30.8 ps, one endpoint:
+       ``u_core_regs.u_descriptor_gate.u_icg/ENA``
+   * - hold repair at global route
+     - 164 buffers, +8.0 ps (from -76.6 ps at ``u_read_merge.spare_data[230]``)
+   * - slew repair after it
+     - 33 violations, 13 buffers; none left in the stage's report
+   * - final legalization
+     - all cells placed in the 60 um pass
+   * - run time at 12 threads
+     - tree stage about 24 minutes, global route about 25 minutes
+
+The one setup miss left is the path from a head's ``epoch_busy`` through the
+register block's write-accept logic (ten cells) to the descriptor clock
+gate's enable. The gate is clocked at about 394 ps, ahead of its flops, and
+the head's output comes 377 ps after its clock pin at 426 ps, so the path has
+about 400 ps for a wire across the die and the logic. It is the same class as
+release run 1.0's -49.8 ps (``signoff/pending``).
+
+.. image:: images/top-gr-1154c2c.png
+   :width: 600
+
+The placement after global route's repair (heads and strips as blocks, the
+output stage at the east end of the south band, the PLL at the southwest
+corner).
+
+Detailed route and sign-off of this top follow in the same build; their
+figures are added here when they end.

@@ -32,14 +32,15 @@ route, where the repair chased hold misses on the stream outputs that were not
 real (record full-run-d43a41e). Their cause was the flow's timing of the
 forwarded clocks with two corners loaded, and the flow now times those ports
 against the forwarded clock pins there and balances the forwarded clocks to
-their port registers (record top-forwarded-corners). From placements made at
-3 threads that flow passes global route, but from the full run's placement at
-12 threads the top's global route still stops in its repair (RSZ-0074), so
-the next full run cannot pass until that is mended, and every figure on this
-page is still the release run's. The read ingress now takes `m_axi_rready`
-from a flop (design review R16), which passes the bench and, with the new
-flow, global route, where `m_axi_rready` no longer fails (record
-top-read-ingress).
+their port registers (record top-forwarded-corners). The read ingress now
+takes `m_axi_rready` from a flop (design review R16), which passes the bench
+and, with the new flow, global route, where `m_axi_rready` no longer fails
+(record top-read-ingress). The top's global route at 12 threads stopped in
+its repair on routes restored short of legalized pins, and the hold buffers of
+port nets were carried up to 229 um from their ports; both are mended, and the
+top of the checkout now passes global route at 12 threads with no overflow
+and one endpoint at -30.8 ps in the flow's timing (record top-route-1154c2c).
+Every sign-off figure on this page is still the release run's.
 
 **RTL freeze.** The RTL was frozen at its content of commit 1e10ee4, with the
 top outline fixed at 419.04 x 413.37 um (now a locked limit). Three changes were
