@@ -531,7 +531,10 @@ the head remains.
        not yet judged
    * - ``cde_top:slack:*``
      - Sign-off of release run 1.0: setup -49.8 ps at SS (101 of 10,826
-       endpoints, u_head1/epoch_busy to the descriptor gate's enable),
+       endpoints, u_head1/epoch_busy to the descriptor gate's enable, a
+       path that cannot be sensitized there; the gate enables now name
+       each write's own acceptance, proven equivalent by make
+       equiv-core-regs, not yet in a layout, record top-route-1154c2c),
        -175.4 ps at SS and -31.7 ps at TT on m_axi_rready (the ready
        comes from the lower heads' ready flops through 250 um of wire
        and the ID select, 735 ps from the head's clock pin where the 400

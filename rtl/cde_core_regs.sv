@@ -224,13 +224,29 @@ module cde_core_regs
     end
   end
 
+  // Clock-gate enables
+  // Each names its own write's acceptance: a background write is never
+  // refused and completes at once, and a descriptor's low half is refused only
+  // while the head's commit is pending. Both equal write_accepted under their
+  // selects, but write_accepted also carries the size check, which reads the
+  // heads' busy flags; synthesis kept that path through the gates' enables,
+  // where it cannot be sensitized, and it failed setup at the descriptor gate
+  // (-49.8 ps in release run 1.0's sign-off, -30.8 ps at global route in run
+  // top-route-1154c2c).
+  logic background_write;
+  logic descriptor_low_write;
+
+  assign background_write = access_valid && access_write && select_background;
+  assign descriptor_low_write = access_valid && access_write && select_descriptor && !offset[0] &&
+                                !commit_pending[head];
+
   // background colors, reset through the same gated clock
   for (genvar index = 0; index < HEADS; index++) begin : g_background
     logic        background_clk;
 
     cde_clock_gate u_background_gate (
       .clk         (clk),
-      .enable      (!rst_n || (write_accepted && select_background && (head == 2'(index)))),
+      .enable      (!rst_n || (background_write && (head == 2'(index)))),
       .test_enable (scan_enable),
       .gated_clk   (background_clk)
     );
@@ -253,7 +269,7 @@ module cde_core_regs
 
   cde_clock_gate u_descriptor_gate (
     .clk         (clk),
-    .enable      (write_accepted && select_descriptor && !offset[0]),
+    .enable      (descriptor_low_write),
     .test_enable (scan_enable),
     .gated_clk   (descriptor_clk)
   );

@@ -135,3 +135,31 @@ corner).
 
 Detailed route and sign-off of this top follow in the same build; their
 figures are added here when they end.
+
+The descriptor gate's enable
+----------------------------
+
+The register block enabled its descriptor gate with ``write_accepted &&
+select_descriptor && !offset[0]``, and its background gates with
+``write_accepted && select_background``. ``write_accepted`` also carries the
+size write's check, which reads the heads' busy flags (``scanning``). Under
+the descriptor or background select that term is off (the selects exclude
+the size register), so the path from ``epoch_busy`` to these enables cannot
+be sensitized, but synthesis kept it: it is the ten-cell path above, and
+release run 1.0's -49.8 ps. The enables now name each write's own acceptance:
+``access_valid && access_write && select_background`` for a background
+colour, which is never refused, and the same with ``select_descriptor &&
+!offset[0] && !commit_pending[head]`` for a descriptor's low half, which is
+refused only while the head's commit is pending. Ports and registers are
+unchanged.
+
+``make equiv-core-regs`` proves the block equivalent to its RTL of commit
+e955fcb with Yosys (``equiv_simple`` over two cycles, then ``equiv_status
+-assert``; the clock-gate cell a black box whose inputs are compared): 639 of
+639 equivalence points proven. ``make equiv-core-regs-fault`` runs the same
+proof on a copy without the commit-pending term
+(``tests/cases/core_regs_descriptor_enable.patch``) and must see it fail; it
+fails on ``u_descriptor_gate.enable``. The bench passes 17 of 17 with the
+change (8,000 pixels per 1,000 cycles). The layout of this record was built
+before the change, so its detailed route and sign-off still carry the path;
+the next full run is the first without it.

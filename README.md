@@ -43,12 +43,15 @@ and one endpoint at -30.8 ps in the flow's timing (record top-route-1154c2c).
 Every sign-off figure on this page is still the release run's.
 
 **RTL freeze.** The RTL was frozen at its content of commit 1e10ee4, with the
-top outline fixed at 419.04 x 413.37 um (now a locked limit). Three changes were
+top outline fixed at 419.04 x 413.37 um (now a locked limit). Four changes were
 made since, each for a sign-off report: the fetch generator works out its
 next burst ahead of `read_arready` (a 17.4 ps setup miss), the pairwise stream
 merges carry 280 bits, the low head bit being added at the center (registers
-that synthesis removed), and the read ingress has the spare entry above (the
-175.4 ps miss on `m_axi_rready`).
+that synthesis removed), the read ingress has the spare entry above (the
+175.4 ps miss on `m_axi_rready`), and the register block's clock-gate enables
+name each write's own acceptance (the 49.8 ps miss at the descriptor gate, a
+path from the heads' busy flags that cannot be sensitized there). The last
+is proven equivalent to the RTL before it (`make equiv-core-regs`).
 
 ## Targets and results
 
@@ -122,6 +125,11 @@ targets that the command does not measure, each with its deliberate failure:
 | `scan-shift-sim` | a shift through every one of the 20 chains, lengths and polarity traced from the netlists |
 | `reset-x-sim` | four-state simulation in Icarus: no control output unknown after reset |
 | `check-lookup-latency` | the table's verdict latency against 8 cycles |
+
+`make equiv-core-regs` proves the register block equivalent to its RTL before
+its clock-gate enables were rewritten (Yosys equivalence, needs the commit in
+the clone), and `make equiv-core-regs-fault` sees that proof fail on a copy
+with a changed enable.
 
 `make handoff` collects the hand-off views from the built databases without
 rebuilding them: the top GDS with its four heads, a top LEF abstract, the
