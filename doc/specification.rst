@@ -813,6 +813,16 @@ the routed database of run top-route-415003c this grid drops 1.31 % on VDD and
 1.35 % on VSS, where the first grid, with one 1.6 um strap of each rail every
 50 um on M8 and M9, dropped 13.99 % and 15.04 % (record top-grid-analysis).
 
+The M7 straps join the rows' M2 rails through stacked vias at every crossing.
+With the via arrays as wide as the strap, each stack put a 0.49 um pad across
+the M3 and M5 tracks every 0.54 um under the strap, so no vertical track
+passed a strap column on those layers, and 55 of the 63 router markers of
+release run 1.0 lay within 0.3 um of a strap column, which covers 21 % of the
+width. The stacks now have two cuts a layer (pads of 0.10 um on M3 and M5).
+With its single V5 cut unchanged, a stack's resistance about doubles if every
+cut has the same resistance. Neither its drop nor its routing has yet been
+measured in a full run.
+
 Drops of the two levels add, so the 3 % limit on VDD and VSS is split. The top
 gets 2 % on each net, which also meets the 2 % limit on VDDA and VSSA, and a
 head gets 1 %.

@@ -105,7 +105,10 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pit
 add_pdn_stripe -grid core -layer M9 -width $top_width -spacing [expr {$bump_pitch / 2 - $top_width}] -pitch $bump_pitch \
   -offset $top_offset -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+# Two cuts a layer: with arrays as wide as the strap, each stack's M3 and M5
+# pads (0.49 um) closed every vertical track under the strap, and 55 of the 63
+# router markers of release run 1.0 lay at the strap columns.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
