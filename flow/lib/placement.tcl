@@ -98,35 +98,51 @@ proc move_off_macros {} {
 # as far by the legalizer. Each hold buffer on a port's net that stands more
 # than 20 um from the port, or outside the group of the cell on its nets that
 # stands nearest the port (the port buffer, as a rule), takes that cell's
-# place and group, and the legalizer puts it beside that cell.
+# place and group, and the legalizer puts it beside that cell. A chain of hold
+# buffers counts as one: the cells beyond its ends are its neighbours.
 proc place_port_hold_buffers {} {
   set block [ord::get_db_block]
   set reach [expr {20 * [$block getDbUnitsPerMicron]}]
   set moved 0
-  foreach inst [$block getInsts] {
-    if {![string match hold* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
-    set port ""
+    # The chain of hold buffers from the port's net, and the other cells on
+    # its nets (a chain of two left the port buffer's fence in a trial)
+    set chain {}
     set neighbours {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      if {[llength [$net getBTerms]]} {
-        set port [[lindex [$net getBTerms] 0] getBBox]
-      }
-      foreach other [$net getITerms] {
-        set cell [$other getInst]
-        if {$cell ne $inst && ![string match hold* [$cell getName]] && ![[$cell getMaster] isBlock]} {
+    set nets [list $net]
+    set seen [dict create [$net getName] 1]
+    while {[llength $nets]} {
+      set nets [lassign $nets current]
+      foreach iterm [$current getITerms] {
+        set cell [$iterm getInst]
+        if {[[$cell getMaster] isBlock]} {
+          continue
+        }
+        if {![string match hold* [$cell getName]] || [$cell getPlacementStatus] ne "PLACED"} {
           lappend neighbours $cell
+          continue
+        }
+        if {$cell in $chain} {
+          continue
+        }
+        lappend chain $cell
+        foreach other [$cell getITerms] {
+          set next [$other getNet]
+          if {$next ne "NULL" && [$next getSigType] eq "SIGNAL" && ![dict exists $seen [$next getName]]} {
+            dict set seen [$next getName] 1
+            lappend nets $next
+          }
         }
       }
     }
-    if {$port eq "" || ![llength $neighbours]} {
+    if {![llength $chain] || ![llength $neighbours]} {
       continue
     }
+    set port [$bterm getBBox]
     set port_x [expr {([$port xMin] + [$port xMax]) / 2}]
     set port_y [expr {([$port yMin] + [$port yMax]) / 2}]
     set nearest ""
@@ -138,22 +154,24 @@ proc place_port_hold_buffers {} {
         set nearest_distance $distance
       }
     }
-    lassign [$inst getLocation] x y
     set group [$nearest getGroup]
-    if {abs($x - $port_x) + abs($y - $port_y) <= $nearest_distance + $reach && [$inst getGroup] eq $group} {
-      continue
-    }
     lassign [$nearest getLocation] new_x new_y
-    $inst setLocation $new_x $new_y
-    if {[$inst getGroup] ne $group} {
-      if {[$inst getGroup] ne "NULL"} {
-        [$inst getGroup] removeInst $inst
+    foreach inst $chain {
+      lassign [$inst getLocation] x y
+      if {abs($x - $port_x) + abs($y - $port_y) <= $nearest_distance + $reach && [$inst getGroup] eq $group} {
+        continue
       }
-      if {$group ne "NULL"} {
-        $group addInst $inst
+      $inst setLocation $new_x $new_y
+      if {[$inst getGroup] ne $group} {
+        if {[$inst getGroup] ne "NULL"} {
+          [$inst getGroup] removeInst $inst
+        }
+        if {$group ne "NULL"} {
+          $group addInst $inst
+        }
       }
+      incr moved
     }
-    incr moved
   }
   puts "moved $moved hold buffers of port nets beside their port buffers"
 }
