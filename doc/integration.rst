@@ -527,8 +527,10 @@ the head remains.
        threads (GRT-0116 in the full run at d43a41e, then RSZ-0074 after
        GRT-0304) came from routes restored short of legalized pins and
        is mended: the top of record top-route-1154c2c passes global
-       route at 12 threads with no overflow, and its detailed route is
-       not yet judged
+       route at 12 threads with no overflow, and its detailed route had
+       357 markers after 15 of 20 iterations; 55 of release run 1.0's 63
+       markers lay at the M7 straps' via stacks, whose arrays now have
+       two cuts a layer (not yet in a layout that has been routed)
    * - ``cde_top:slack:*``
      - Sign-off of release run 1.0: setup -49.8 ps at SS (101 of 10,826
        endpoints, u_head1/epoch_busy to the descriptor gate's enable, a

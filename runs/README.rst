@@ -257,8 +257,8 @@ routing markers.
    * - `top-route-1154c2c <top-route-1154c2c.rst>`_
      - ``cde_top``
      - 1154c2c, the head of run full-run-d43a41e
-     - global route at 12 threads through its repair; detailed route
-       running
+     - global route at 12 threads through its repair; detailed route at
+       357 markers after 15 of 20 iterations when recorded (release: 112)
      - -30.8 (flow's own timing after repair, one endpoint)
      - -30.8
      - +8.0 after 164 hold buffers (flow's timing)

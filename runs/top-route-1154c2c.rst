@@ -133,8 +133,51 @@ The placement after global route's repair (heads and strips as blocks, the
 output stage at the east end of the south band, the PLL at the southwest
 corner).
 
-Detailed route and sign-off of this top follow in the same build; their
-figures are added here when they end.
+Detailed route
+--------------
+
+The detailed route of this layout (20 iterations at most, 12 threads) was
+still running when this record was written. Its markers after each iteration,
+against release run 1.0's on its own layout::
+
+    iteration     0      1     2     3     4     5     6    7    8    9   10   11   12   13   14   15
+    this run  20698   7104  6479  2064  1390  1122  1044  917  802  798  689  655  616  395  380  357
+    release   18009   5789  6103  1746   862   650   544  460  319  299  200  162  140  129  114  112
+
+After iteration 15, 158 of the 357 markers were shorts and 135 end-of-line
+keep-outs, and 333 lay on M2, M3 and M4. The run converges about three times more
+slowly than the release's, whose last 63 markers were mostly shorts and
+spacings against VDD and VSS on M2 and M3. This layout has the new grid (record
+top-grid-analysis), which adds M7 straps beside the heads' centre lines and at
+both ends of every bank channel's rows.
+
+The markers of the release run show the cause. ``flow/lib/marker_columns.py``
+read the router's marker report and the M7 straps of that run's final DEF:
+55 of the 63 markers lay within 0.3 um of an M7 strap column, which covers
+21.1% of the die's width. Each strap joins the rows' M2 rails through stacked
+vias at every crossing, and the arrays were as wide as the 0.544 um strap, so
+each stack put a 0.486 um pad across the M3 tracks and a 0.492 um pad across
+the M5 tracks every 0.54 um down the column: no vertical track passed a strap
+column on M3 or M5. The stacks now have two cuts a layer
+(``add_pdn_connect -max_columns 2`` in ``flow/cde_top/pdn.tcl``, commit
+d9b2bce), which leaves pads of 0.096 um on M3 and 0.102 um on M5 at the
+floorplan. Their single V5 cut is unchanged. The drop and the routing of that
+grid are not yet measured.
+
+A second layout
+---------------
+
+A second scratch build takes the checkout at commit d9b2bce: the register
+block's rewritten gate enables (commit 4274f29, 17,459 cells after synthesis)
+and the grid above, with the same head. Its tree stage showed one more way for
+a port's hold buffers to leave their fence: ``m_axis_tready`` had a chain of
+two, neither of which had a non-hold cell on its own nets, so neither moved,
+and both were carried 176 um from the port (-453.5 ps after the tree stage's
+repair, 3,926 hold buffers). The chain is now followed to the cells beyond
+its ends (commit 2e360d2); on that tree stage's database both buffers then
+stood beside ``input264`` in the output stage's fence after legalization. The
+tree stage, global route and detailed route of that layout were started again
+with the fix and were running when this record was written.
 
 The descriptor gate's enable
 ----------------------------
