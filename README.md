@@ -39,8 +39,12 @@ and, with the new flow, global route, where `m_axi_rready` no longer fails
 its repair on routes restored short of legalized pins, and the hold buffers of
 port nets were carried up to 229 um from their ports; both are mended, and the
 top of the checkout now passes global route at 12 threads with no overflow
-and one endpoint at -30.8 ps in the flow's timing (record top-route-1154c2c).
-Every sign-off figure on this page is still the release run's.
+and one endpoint at -30.8 ps in the flow's timing (record top-route-1154c2c),
+a path that the register block's rewritten gate enables remove. Its detailed
+route converges slowly (357 markers after 15 of 20 iterations), and 55 of the
+release route's 63 markers lay at the via stacks under the M7 straps, which
+now have two cuts a layer. No layout with all of these has been routed yet,
+and every sign-off figure on this page is still the release run's.
 
 **RTL freeze.** The RTL was frozen at its content of commit 1e10ee4, with the
 top outline fixed at 419.04 x 413.37 um (now a locked limit). Four changes were
