@@ -175,9 +175,11 @@ two, neither of which had a non-hold cell on its own nets, so neither moved,
 and both were carried 176 um from the port (-453.5 ps after the tree stage's
 repair, 3,926 hold buffers). The chain is now followed to the cells beyond
 its ends (commit 2e360d2); on that tree stage's database both buffers then
-stood beside ``input264`` in the output stage's fence after legalization. The
-tree stage, global route and detailed route of that layout were started again
-with the fix and were running when this record was written.
+stood beside ``input264`` in the output stage's fence after legalization. With
+the fix, the tree stage of that layout moved 77 hold buffers of port nets and
+met setup after its repair (worst slack +7.8 ps, flow's timing, 3,926 hold
+buffers). Its global route and detailed route were running when this record
+was written.
 
 The descriptor gate's enable
 ----------------------------
