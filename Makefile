@@ -269,10 +269,9 @@ $(TOP)/5_route.odb: $(TOP)/5_1_global_route.odb $(STAMPS)/top_route.sha256
 	@cat $(TOP)/reports/5_route_cells.rpt
 
 # ECO
-# The same repair on the top's routed database. It stops in legalization on
-# the first-pass top, so the final stage takes the routed database until
-# TOP_FINAL_SOURCE is set to 5_3_eco.
-TOP_FINAL_SOURCE ?= 5_route
+# The same repair on the top's routed database. TOP_FINAL_SOURCE=5_route
+# leaves it out.
+TOP_FINAL_SOURCE ?= 5_3_eco
 eco-top: $(TOP)/5_3_eco.odb
 
 $(eval $(call content_stamp,top_eco,$(TOP_SDC) $(TOP_FLOW) flow/lib/placement.tcl flow/lib/eco.tcl,$(TOP_SDC) $(OPENROAD_VERSION)))
