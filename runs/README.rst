@@ -257,11 +257,22 @@ routing markers.
    * - `top-route-1154c2c <top-route-1154c2c.rst>`_
      - ``cde_top``
      - 1154c2c, the head of run full-run-d43a41e
-     - global route at 12 threads through its repair; detailed route at
-       357 markers after 15 of 20 iterations when recorded (release: 112)
-     - -30.8 (flow's own timing after repair, one endpoint)
-     - -30.8
-     - +8.0 after 164 hold buffers (flow's timing)
+     - sign-off (partial) of the routed top; detailed route 85 markers
+       after 20 iterations, 71 of them at the M7 straps' via stacks
+     - -86.7 (descriptor gate, removed by commit 4274f29)
+     - see record
+     - -170.4 in shift, -35.4 in func
      - 0
-     - not run
+     - 85
      - 27,385 cells after the tree stage, 3,431 hold buffers there
+   * - `top-route-2e360d2 <top-route-2e360d2.rst>`_
+     - ``cde_top``
+     - 2e360d2, the head of run full-run-d43a41e
+     - sign-off (partial) of the routed top and of its ECO; detailed route
+       in 63 minutes
+     - -73.5 routed, -9.0 after the ECO
+     - -657 routed, -78.6 after the ECO
+     - -67.5 / -64.8 in shift; func passes after the ECO
+     - 0
+     - 3 routed, 0 after the ECO
+     - 140,217 cells after the ECO (fill included, taps not), die 173,220 um2

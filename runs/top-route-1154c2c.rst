@@ -136,17 +136,17 @@ corner).
 Detailed route
 --------------
 
-The detailed route of this layout (20 iterations at most, 12 threads) was
-still running when this record was written. Its markers after each iteration,
-against release run 1.0's on its own layout::
+The detailed route of this layout (20 iterations at most, 12 threads) took
+about four hours and ended at its limit with 85 markers. Its markers after
+each iteration, against release run 1.0's on its own layout::
 
-    iteration     0      1     2     3     4     5     6    7    8    9   10   11   12   13   14   15
-    this run  20698   7104  6479  2064  1390  1122  1044  917  802  798  689  655  616  395  380  357
+    iteration     0      1     2     3     4     5     6    7    8    9   10   11   12   13   14   15   16    17   18   19   20
+    this run  20698   7104  6479  2064  1390  1122  1044  917  802  798  689  655  616  395  380  357  349  1220  168  108   85
     release   18009   5789  6103  1746   862   650   544  460  319  299  200  162  140  129  114  112
 
 After iteration 15, 158 of the 357 markers were shorts and 135 end-of-line
-keep-outs, and 333 lay on M2, M3 and M4. The run converges about three times more
-slowly than the release's, whose last 63 markers were mostly shorts and
+keep-outs, and 333 lay on M2, M3 and M4. The run converged about three times
+more slowly than the release's, whose last 63 markers were mostly shorts and
 spacings against VDD and VSS on M2 and M3. This layout has the new grid (record
 top-grid-analysis), which adds M7 straps beside the heads' centre lines and at
 both ends of every bank channel's rows.
@@ -161,8 +161,59 @@ the M5 tracks every 0.54 um down the column: no vertical track passed a strap
 column on M3 or M5. The stacks now have two cuts a layer
 (``add_pdn_connect -max_columns 2`` in ``flow/cde_top/pdn.tcl``, commit
 d9b2bce), which leaves pads of 0.096 um on M3 and 0.102 um on M5 at the
-floorplan. Their single V5 cut is unchanged. The drop and the routing of that
-grid are not yet measured.
+floorplan. Their single V5 cut is unchanged.
+
+The same script on this run's last 85 markers: 71 lie within 0.3 um of an M7
+strap column (22.5% of the width). 52 of them are in one 42 um square at the
+corner of the register band's fence beside ``u_head2`` and ``u_bank4``
+(x = 126 to 168 um, y = 42 to 84 um), and 14 in the north band near the top
+of ``u_bank0``. The layout of record top-route-2e360d2, with the two-cut
+stacks, ended its detailed route with 3 markers.
+
+Sign-off of this layout
+-----------------------
+
+The final stage took the routed database, and ``signoff run --only``
+checked placement, macros, grid, routing, power, IR drop, parasitics,
+corners, slack, clocks and the electrical rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - placement, macros, grid, parasitics, corners, power
+     - pass
+   * - IR drop
+     - VDD 1.35% (8.5 mV) against the top's 2%, so the pending row of the
+       release's 13.99% has nothing left to cover and sign-off failed on it;
+       the row is removed
+   * - routing
+     - 85 markers, 47 of them M3 shorts, most against VDD near (154, 55) um
+   * - setup, ``func`` at SS
+     - -86.7 ps, 100 endpoints, ``u_head1/epoch_busy`` to the descriptor
+       gate's enable (the path that commit 4274f29 removes)
+   * - hold, ``func`` at FF
+     - -35.4 ps, 51 endpoints, ``u_epoch_seq.dirty[2]`` to ``epoch_swap[2]``
+   * - hold, ``shift``
+     - -144.1 ps at SS, -158.5 ps at TT, -170.4 ps at FF (631 endpoints),
+       ``access_wdata[1]`` to ``commit_mask[1]``
+   * - output hold, ``shift`` at FF
+     - -5.8 ps at ``reg_rdata[8]``
+   * - port-register skew
+     - 121.3 ps at SS (``epoch_swap[2]`` at 681.6 ps against a mean of
+       560.3 ps, 18 of 872 port registers over 44.4 ps)
+   * - clock-pin slew at TT
+     - 126.6 ps at ``output_valid`` (9 pins over 60 ps)
+   * - slew at SS
+     - 75 pins over 320 ps, worst 456.4 ps at ``place13068/A``
+
+``make flat-timing`` and ``make check-layout`` were then run on this scratch
+build. The flat run failed for want of the head's sign-off netlist, which
+this build did not have (the head was taken from the full run's build without
+its sign-off outputs), so it gave no figure. The layout check passed
+utilization, SLVT share, aspect ratio, channel width and all five keep-out
+items, and VDDA and VSSA drop 0.43% and 0.41%.
 
 A second layout
 ---------------
@@ -178,8 +229,8 @@ its ends (commit 2e360d2); on that tree stage's database both buffers then
 stood beside ``input264`` in the output stage's fence after legalization. With
 the fix, the tree stage of that layout moved 77 hold buffers of port nets and
 met setup after its repair (worst slack +7.8 ps, flow's timing, 3,926 hold
-buffers). Its global route and detailed route were running when this record
-was written.
+buffers). Its global route, detailed route, sign-off and ECO are in record
+top-route-2e360d2.
 
 The descriptor gate's enable
 ----------------------------
@@ -205,6 +256,5 @@ e955fcb with Yosys (``equiv_simple`` over two cycles, then ``equiv_status
 proof on a copy without the commit-pending term
 (``tests/cases/core_regs_descriptor_enable.patch``) and must see it fail; it
 fails on ``u_descriptor_gate.enable``. The bench passes 17 of 17 with the
-change (8,000 pixels per 1,000 cycles). The layout of this record was built
-before the change, so its detailed route and sign-off still carry the path;
-the next full run is the first without it.
+change (8,000 pixels per 1,000 cycles). The first layout of this record was built
+before the change, so its detailed route and sign-off still carry the path.
