@@ -509,7 +509,8 @@ These are the open items of sign-off as ``signoff/pending`` lists them, each
 with its figure, its cause and the run that gave it. Items named by level are
 checks of the ``signoff`` command, and the others are the project's own checks
 and open points. The head signs off (release run 1.0), so no item of
-the head remains.
+the head remains. The table is generated from ``signoff/pending`` by
+``doc/open_items.py``.
 
 .. list-table::
    :header-rows: 1
@@ -575,14 +576,6 @@ the head remains.
    * - ``cde_top:electrical:*``
      - Sign-off of release run 1.0: 137 pins over 320 ps of slew at SS,
        worst 421.3 ps at place12758/A, and 48 at TT and FF
-   * - ``cde_top:ir:drop/*``
-     - Sign-off of release run 1.0: VDD 13.99% (88.1 mV at u_head1) and
-       VSS 15.04% (94.7 mV at u_head2) against the top's 2%: M9 and M8
-       carry 79% of it, one 1.6 um strap of each rail every 50 um
-       (record top-grid-analysis); a grid with 2 um M9 straps, seven M8
-       straps of each rail every 50 um and extra M7 straps drops 1.31%
-       and 1.35% on the same database, and is not yet in a full run;
-       VDDA and VSSA pass
    * - ``cde_top:lvs:*``
      - Sign-off of release run 1.0: 3 shorts (VDD to _02018_, _02183_
        and _03335_, VSS to _00307_, _00675_ and _02562_, _04590_ to
@@ -643,19 +636,17 @@ the head remains.
      - The table logic is not fenced into the spine channel, because
        exclusive regions there left the crossbar no free rows
    * - ``eco_stage``
-     - Flow/lib/eco.tcl runs through on the routed head with two fixes
-       from the runs of this pass, an incremental global route that may
-       end congested (GRT-0116) and a reroute of a net whose pin the
-       router finds no access to (DRT-1231); on the head of run
+     - Flow/lib/eco.tcl runs through on the routed database of both
+       levels, and both final stages take it; on the head of run
        head-route-415003c it took setup from +0.2 to +10.1 ps and hold
        from +1.0 to +6.4 ps in 31 minutes, and that head signs off; on
-       the top of release run 1.0 its legalization stopped on
-       slew-repair buffers over u_head3 (DPL-0036), which a second pass
-       with a longer reach now places; its repair then took setup to
-       -128.3 ps (3 endpoints, all m_axi_rready) and hold to +8.0 ps,
-       and its detailed route was stopped at 63 markers after 6
-       iterations to free memory (record top-forwarded-corners), so the
-       top's final stage still takes its routed database
+       the top of record top-route-2e360d2 it ran through in 25 minutes
+       at 12 threads, with the second, longer legalization pass for
+       slew-repair buffers over u_head3 (DPL-0036 in the first), and
+       took setup from -73.5 to -9.0 ps (24 endpoints) and hold from
+       -37.0 to +6.7 ps in the flow's extracted timing, with 13 slew
+       misses left and 0 router markers; the top's ECO has not yet been
+       signed off in a full run
    * - ``head_eco_markers``
      - In the full run at d43a41e the head's ECO route ended with 97
        router markers (83 metal spacing, 10 shorts, 4 end-of-line) after
