@@ -170,7 +170,9 @@ proc attach_forwarded_clocks {detached} {
 # after the mean. Each buffer of the builder's, that is one not named in
 # placed_before, more than limit um from the centroid of its loads is moved
 # there, from the leaves up, and legalized afterwards. Repeaters, with one
-# load, stay where the builder put them.
+# load, stay where the builder put them. The builder's wire buffers count too:
+# at the top one of them stood 77 um from the seven output-stage flops that it
+# clocked, whose pins then had 131 ps of slew at TT (record top-route-2e360d2).
 proc instance_names {} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -186,7 +188,8 @@ proc recenter_clock_buffers {limit placed_before} {
   for {set round 0} {$round < 8} {incr round} {
     set changed 0
     foreach inst [$block getInsts] {
-      if {![string match clkbuf_* [$inst getName]] || [dict exists $placed_before [$inst getName]]} {
+      set name [$inst getName]
+      if {!([string match clkbuf_* $name] || [string match wire* $name]) || [dict exists $placed_before $name]} {
         continue
       }
       set output [$inst findITerm Y]
