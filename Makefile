@@ -251,8 +251,8 @@ cts-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/5_route.odb
 final-top: $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/reports/6_final.png
 
-$(eval $(call content_stamp,top_cts,$(TOP_SDC) $(TOP_FLOW) $(TOP_VIEWS) $(FLOW_CLOCK) flow/cde_top/clock.tcl,$(TOP_SDC) $(OPENROAD_VERSION)))
-$(eval $(call content_stamp,top_global_route,$(TOP_SDC) $(TOP_FLOW) $(TOP_VIEWS) flow/lib/placement.tcl flow/lib/global_route.tcl,$(TOP_SDC) $(OPENROAD_VERSION)))
+$(eval $(call content_stamp,top_cts,$(TOP_SDC) $(TOP_FLOW) $(TOP_VIEWS) $(FLOW_CLOCK) flow/cde_top/clock.tcl flow/cde_top/balance.tcl,$(TOP_SDC) $(OPENROAD_VERSION)))
+$(eval $(call content_stamp,top_global_route,$(TOP_SDC) $(TOP_FLOW) $(TOP_VIEWS) flow/lib/placement.tcl flow/lib/global_route.tcl flow/cde_top/balance.tcl,$(TOP_SDC) $(OPENROAD_VERSION)))
 $(eval $(call content_stamp,top_route,$(TOP_SDC) $(TOP_FLOW) $(TOP_VIEWS) flow/lib/detail_route.tcl,$(TOP_SDC) $(OPENROAD_VERSION)))
 $(eval $(call content_stamp,top_final,$(TOP_SDC) $(TOP_FLOW) $(TOP_VIEWS) flow/lib/final.tcl,$(TOP_SDC) $(OPENROAD_VERSION)))
 
@@ -269,16 +269,25 @@ $(TOP)/5_route.odb: $(TOP)/5_1_global_route.odb $(STAMPS)/top_route.sha256
 	@cat $(TOP)/reports/5_route_cells.rpt
 
 # ECO
-# The same repair on the top's routed database. TOP_FINAL_SOURCE=5_route
-# leaves it out.
-TOP_FINAL_SOURCE ?= 5_3_eco
-eco-top: $(TOP)/5_3_eco.odb
+# The same repair on the top's routed database. A second pass on the shift
+# constraints then repairs hold between the register tree and the core tree,
+# which the func constraints treat as asynchronous. TOP_FINAL_SOURCE=5_3_eco
+# leaves the second pass out, and 5_route both.
+TOP_FINAL_SOURCE ?= 5_4_eco_shift
+TOP_SHIFT_SDC := flow/cde_top/shift.sdc
+eco-top: $(TOP)/5_4_eco_shift.odb
 
 $(eval $(call content_stamp,top_eco,$(TOP_SDC) $(TOP_FLOW) flow/lib/placement.tcl flow/lib/eco.tcl,$(TOP_SDC) $(OPENROAD_VERSION)))
+$(eval $(call content_stamp,top_eco_shift,$(TOP_SHIFT_SDC) $(TOP_FLOW) flow/lib/placement.tcl flow/lib/eco.tcl,$(TOP_SHIFT_SDC) $(OPENROAD_VERSION)))
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_route.odb $(STAMPS)/top_eco.sha256
 	$(call run,$(TOP)/logs/5_3_eco.log,LEVEL=cde_top BUILD_DIR=$(TOP) HEAD_DIR=$(HEAD) SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/lib/eco.tcl)
 	@cat $(TOP)/reports/5_3_eco_cells.rpt
+
+$(TOP)/5_4_eco_shift.odb: $(TOP)/5_3_eco.odb $(STAMPS)/top_eco_shift.sha256
+	$(call run,$(TOP)/logs/5_4_eco_shift.log,ECO_MODE=shift LEVEL=cde_top BUILD_DIR=$(TOP) HEAD_DIR=$(HEAD) \
+		SDC_FILE=$(TOP_SHIFT_SDC) $(OPENROAD) flow/lib/eco.tcl)
+	@cat $(TOP)/reports/5_4_eco_shift_cells.rpt
 
 $(TOP)/6_final.odb: $(TOP)/$(TOP_FINAL_SOURCE).odb $(STAMPS)/top_final.sha256
 	$(call run,$(TOP)/logs/6_final.log,LEVEL=cde_top BUILD_DIR=$(TOP) HEAD_DIR=$(HEAD) SDC_FILE=$(TOP_SDC) \

@@ -91,6 +91,14 @@ That is within 55 ps of one corner's figure, inputs pessimistic and outputs
 optimistic (record top-forwarded-corners). Sign-off and every session of one
 corner use the generated clocks.
 
+The func constraints take the paths between the register tree and the core
+tree for asynchronous crossings, so the flow's hold repair, which loads them,
+leaves those paths alone. In shift mode both trees run on ``clk_test``, and
+on the top of record top-route-2e360d2 the register block's held write data
+(``access_wdata``) reached the core's background and commit registers 64.8 ps
+too early at FF. The top's ECO therefore has a second pass that loads the
+shift constraints alone and repairs only hold.
+
 Mode settings
 -------------
 

@@ -5,10 +5,31 @@ source [file dirname [info script]]/database.tcl
 source [file dirname [info script]]/placement.tcl
 source [file dirname [info script]]/../$::env(LEVEL)/setup.tcl
 
+# Passes
+# The func pass repairs slew, setup and hold on the routed database. The shift
+# pass (ECO_MODE=shift, with the shift SDC) then repairs only hold, on the
+# paths that capture on clk_test between the register tree and the core tree,
+# which the func constraints take for asynchronous crossings.
+set eco_mode func
+if {[info exists ::env(ECO_MODE)]} {
+  set eco_mode $::env(ECO_MODE)
+}
+if {$eco_mode eq "func"} {
+  set source_stage 5_route
+  set source_markers [report_file 5_2_route drc]
+  set eco_stage 5_3_eco
+} elseif {$eco_mode eq "shift"} {
+  set source_stage 5_3_eco
+  set source_markers [report_file 5_3_eco drc]
+  set eco_stage 5_4_eco_shift
+} else {
+  error "ECO_MODE must be func or shift, not $eco_mode"
+}
+
 set start_time [clock seconds]
 set corners {SS FF}
 read_level_kit $corners
-load_stage [stage_path 5_route] [level_sdc]
+load_stage [stage_path $source_stage] [level_sdc]
 set ::clock_tree_built 1
 read_sdc [level_sdc]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -20,7 +41,7 @@ set block [ord::get_db_block]
 # (over 600,000 markers in a third of its first pass). Each extraction therefore
 # runs on a saved database in a session of its own. It annotates nothing for
 # timing by itself, so its SPEF is read back at each corner.
-set spef_file $::env(BUILD_DIR)/5_3_eco.spef
+set spef_file $::env(BUILD_DIR)/$eco_stage.spef
 proc read_routed_parasitics {database} {
   set commands [list \
     [list read_db $database] \
@@ -34,7 +55,8 @@ proc read_routed_parasitics {database} {
 }
 
 # Hold is given with the func SDC's case analysis and with scan_enable free,
-# which is how shift mode times the scan paths.
+# which is how shift mode times the scan paths. The shift SDC leaves
+# scan_enable free itself.
 proc report_figures {stage markers} {
   report_timing_summary $stage
   set figures [list \
@@ -44,13 +66,17 @@ proc report_figures {stage markers} {
     "hold worst slack (ps)" [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]] \
     "hold TNS (ps)" [format %.1f [expr {1e12 * [sta::total_negative_slack_cmd min]}]] \
     "hold failing endpoints" [sta::endpoint_violation_count min]]
-  unset_case_analysis [get_ports scan_enable]
+  if {$::eco_mode eq "func"} {
+    unset_case_analysis [get_ports scan_enable]
+  }
   lappend figures \
     "hold worst slack, enable free (ps)" [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]] \
     "hold failing, enable free" [sta::endpoint_violation_count min] \
     "slew violations" [sta::max_slew_violation_count] \
     "capacitance violations" [sta::max_capacitance_violation_count]
-  set_case_analysis 0 [get_ports scan_enable]
+  if {$::eco_mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_enable]
+  }
   lappend figures "router markers" $markers
   set out [open [report_file $stage figures] w]
   foreach {name value} $figures {
@@ -67,8 +93,8 @@ proc count_markers {report} {
   return [regexp -all -line {^violation type} [exec cat $report]]
 }
 
-read_routed_parasitics [stage_path 5_route]
-report_figures 5_3_eco_before [count_markers [report_file 5_2_route drc]]
+read_routed_parasitics [stage_path $source_stage]
+report_figures ${eco_stage}_before [count_markers $source_markers]
 
 # Snapshot
 # Each instance's master, origin and orientation, and each net's pins, to
@@ -110,56 +136,65 @@ foreach corner $corners {
   read_spef -corner [string tolower $corner] $spef_file
 }
 
-# Port buffer of scan_enable
-# buffer_ports passes over an input under case analysis, so the buffer is put
-# in by hand.
-set scan_enable_net [[$block findBTerm scan_enable] getNet]
-if {[llength [$scan_enable_net getITerms]] > 1} {
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$scan_enable_net getName] \
-    -buffer_name input_scan_enable -net_name scan_enable_buffered
-}
-
-# Electrical repair
-# Slew and capacitance are repaired with the case analysis lifted, so that
-# the enable's tree is repaired too.
-unset_case_analysis [get_ports scan_enable]
-repair_design
-set_case_analysis 0 [get_ports scan_enable]
-
-# Setup
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-
-# Useful skew
-# A flop that repair leaves under the setup margin, but no more than
-# skew_limit below zero, gets a buffer ahead of its clock pin, which delays its
-# capture edge by about 30 ps at SS. The paths behind the read port's input
-# budget need this, because their cells are already at their fastest. Flops on
-# one clock net share the buffer, and hold repair below covers their inputs.
-set skew_buffer BUFx2_ASAP7_75t_R
-set skew_limit 25.0
-set late_clock_pins [dict create]
-foreach data_pin [all_registers -edge_triggered -data_pins] {
-  set slack [get_property $data_pin slack_max]
-  set flop [get_cells -of_objects $data_pin]
-  if {$slack >= $setup_margin || $slack < -$skew_limit || [[[sta::sta_to_db_inst $flop] getMaster] isBlock]} {
-    continue
+if {$eco_mode eq "func"} {
+  # Port buffer of scan_enable
+  # buffer_ports passes over an input under case analysis, so the buffer is put
+  # in by hand.
+  set scan_enable_net [[$block findBTerm scan_enable] getNet]
+  if {[llength [$scan_enable_net getITerms]] > 1} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$scan_enable_net getName] \
+      -buffer_name input_scan_enable -net_name scan_enable_buffered
   }
-  foreach clock_pin [get_pins -of_objects $flop -filter "is_register_clock"] {
-    dict lappend late_clock_pins [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin]
+
+  # Electrical repair
+  # Slew and capacitance are repaired with the case analysis lifted, so that
+  # the enable's tree is repaired too. The new nets are estimated from their
+  # placement, which came short of their routes: on the top of record
+  # top-route-2e360d2, 13 pins were still over the slew limit after the ECO,
+  # so the repair keeps a margin, as at global route.
+  unset_case_analysis [get_ports scan_enable]
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports scan_enable]
+
+  # Setup
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+
+  # Useful skew
+  # A flop that repair leaves under the setup margin, but no more than
+  # skew_limit below zero, gets a buffer ahead of its clock pin, which delays its
+  # capture edge by about 30 ps at SS. The paths behind the read port's input
+  # budget need this, because their cells are already at their fastest. Flops on
+  # one clock net share the buffer, and hold repair below covers their inputs.
+  set skew_buffer BUFx2_ASAP7_75t_R
+  set skew_limit 25.0
+  set late_clock_pins [dict create]
+  foreach data_pin [all_registers -edge_triggered -data_pins] {
+    set slack [get_property $data_pin slack_max]
+    set flop [get_cells -of_objects $data_pin]
+    if {$slack >= $setup_margin || $slack < -$skew_limit || [[[sta::sta_to_db_inst $flop] getMaster] isBlock]} {
+      continue
+    }
+    foreach clock_pin [get_pins -of_objects $flop -filter "is_register_clock"] {
+      dict lappend late_clock_pins [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin]
+    }
   }
-}
-dict for {clock_net pins} $late_clock_pins {
-  puts "eco: clock of [lsort -unique $pins] delayed"
-  insert_buffer -buffer_cell $skew_buffer -net $clock_net -load_pins [lsort -unique $pins] \
-    -buffer_name skew_$clock_net -net_name ${clock_net}_skew
+  dict for {clock_net pins} $late_clock_pins {
+    puts "eco: clock of [lsort -unique $pins] delayed"
+    insert_buffer -buffer_cell $skew_buffer -net $clock_net -load_pins [lsort -unique $pins] \
+      -buffer_name skew_$clock_net -net_name ${clock_net}_skew
+  }
 }
 
 # Hold at both corners, with scan_enable free so that shift mode's paths to
 # the SE pins get their buffers too
 unset_dont_use $hold_buffers
-unset_case_analysis [get_ports scan_enable]
+if {$eco_mode eq "func"} {
+  unset_case_analysis [get_ports scan_enable]
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-set_case_analysis 0 [get_ports scan_enable]
+if {$eco_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_enable]
+}
 set_dont_use $hold_buffers
 # A level that sets port_hold_buffers_at_port puts its port nets' hold buffers
 # beside their ports, as its tree and global route do.
@@ -170,6 +205,10 @@ if {[info exists port_hold_buffers_at_port] && $port_hold_buffers_at_port} {
 # Legalization of new and resized cells
 # Every other cell is locked, so the routed placement stays as it is. Where a
 # cell finds no site, the cells within 3 um of it are freed for a second try.
+# Repair buffers that stand over a head first move beside it: on the top of
+# record top-route-2e360d2 the legalizer carried 24 of them away from the
+# heads' edges (DPL-0036 in its first pass).
+move_off_macros
 set locked {}
 set changed {}
 foreach inst [$block getInsts] {
@@ -272,7 +311,7 @@ if {![info exists detail_route_iterations]} {
 # pin. Such a net loses its wires and is routed again with the others.
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc [report_file 5_3_eco drc] \
+  set failed [catch {detailed_route -output_drc [report_file $eco_stage drc] \
     -droute_end_iter $detail_route_iterations -verbose 1} message]
   set route_log [utl::teeStringEnd]
   if {!$failed} {
@@ -298,9 +337,9 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-report_cells 5_3_eco
-save_stage 5_3_eco
+report_cells $eco_stage
+save_stage $eco_stage
 
-read_routed_parasitics [stage_path 5_3_eco]
-report_figures 5_3_eco [count_markers [report_file 5_3_eco drc]]
+read_routed_parasitics [stage_path $eco_stage]
+report_figures $eco_stage [count_markers [report_file $eco_stage drc]]
 puts "eco: run time [expr {([clock seconds] - $start_time) / 60}] min"

@@ -113,12 +113,12 @@ synthesis, and `signoff run --early` on both levels. It takes about 22 minutes
 on four threads.
 
 `make` builds both levels to GDS from the committed files into `build/`, and
-a stage is rebuilt when the content of its inputs changes. The head's routed
-database goes through a scripted ECO stage (`flow/lib/eco.tcl`: repair on the
-extracted wires, legalization of the changed cells only, reroute of the
-touched nets) before its final stage. The top's does not yet, because the stage's
-detailed route has not been run to its end on the top (record
-top-forwarded-corners). `make signoff` runs
+a stage is rebuilt when the content of its inputs changes. The routed
+database of each level goes through a scripted ECO stage (`flow/lib/eco.tcl`:
+repair on the extracted wires, legalization of the changed cells only, reroute
+of the touched nets) before its final stage. At the top a second pass on the
+shift constraints repairs hold between the register tree and the core tree.
+`make signoff` runs
 `signoff` in full on both levels and then the project's own checks of the
 targets that the command does not measure, each with its deliberate failure:
 
