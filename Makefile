@@ -56,7 +56,7 @@ export CLOCK_GATING_MIN_FLOPS ?= 8
 
 .PHONY: all synth-head floorplan-head place-head image-head cts-head abstract-head check-floorplan-head check-floorplan-fault \
 	synth-top floorplan-top place-top image-top check-floorplan-top check-floorplan-top-fault lint signoff-design signoff-early ci clean-head clean-top \
-	cts-head route-head final-head cts-top route-top final-top eco-head eco-top signoff handoff
+	cts-head route-head final-head cts-top route-top final-top eco-head eco-top eco-top-shift signoff handoff
 
 all: final-head abstract-head final-top
 
@@ -270,12 +270,15 @@ $(TOP)/5_route.odb: $(TOP)/5_1_global_route.odb $(STAMPS)/top_route.sha256
 
 # ECO
 # The same repair on the top's routed database. A second pass on the shift
-# constraints then repairs hold between the register tree and the core tree,
-# which the func constraints treat as asynchronous. TOP_FINAL_SOURCE=5_3_eco
-# leaves the second pass out, and 5_route both.
-TOP_FINAL_SOURCE ?= 5_4_eco_shift
+# constraints repairs hold between the register tree and the core tree, which
+# the func constraints treat as asynchronous. Its detailed route diverged in a
+# trial at 3 threads (record top-route-2e360d2), so the final stage takes it
+# only with TOP_FINAL_SOURCE=5_4_eco_shift. TOP_FINAL_SOURCE=5_route leaves
+# the ECO out.
+TOP_FINAL_SOURCE ?= 5_3_eco
 TOP_SHIFT_SDC := flow/cde_top/shift.sdc
-eco-top: $(TOP)/5_4_eco_shift.odb
+eco-top: $(TOP)/5_3_eco.odb
+eco-top-shift: $(TOP)/5_4_eco_shift.odb
 
 $(eval $(call content_stamp,top_eco,$(TOP_SDC) $(TOP_FLOW) flow/lib/placement.tcl flow/lib/eco.tcl,$(TOP_SDC) $(OPENROAD_VERSION)))
 $(eval $(call content_stamp,top_eco_shift,$(TOP_SHIFT_SDC) $(TOP_FLOW) flow/lib/placement.tcl flow/lib/eco.tcl,$(TOP_SHIFT_SDC) $(OPENROAD_VERSION)))

@@ -97,7 +97,8 @@ leaves those paths alone. In shift mode both trees run on ``clk_test``, and
 on the top of record top-route-2e360d2 the register block's held write data
 (``access_wdata``) reached the core's background and commit registers 64.8 ps
 too early at FF. The top's ECO therefore has a second pass that loads the
-shift constraints alone and repairs only hold.
+shift constraints alone and repairs only hold. It is not yet in ``make
+signoff``, because its detailed route diverged in a trial.
 
 Mode settings
 -------------

@@ -533,49 +533,37 @@ the head remains. The table is generated from ``signoff/pending`` by
        markers lay at the M7 straps' via stacks, whose arrays now have
        two cuts a layer (not yet in a layout that has been routed)
    * - ``cde_top:slack:*``
-     - Sign-off of release run 1.0: setup -49.8 ps at SS (101 of 10,826
-       endpoints, u_head1/epoch_busy to the descriptor gate's enable, a
-       path that cannot be sensitized there; the gate enables now name
-       each write's own acceptance, proven equivalent by make
-       equiv-core-regs, not yet in a layout, record top-route-1154c2c),
-       -175.4 ps at SS and -31.7 ps at TT on m_axi_rready (the ready
-       comes from the lower heads' ready flops through 250 um of wire
-       and the ID select, 735 ps from the head's clock pin where the 400
-       ps budget leaves 462; the read ingress now takes the ready from a
-       spare entry's flop (design review R16), and with the flow of
-       record top-forwarded-corners its layout reaches the end of global
-       route with m_axi_rready no longer failing, while the output
-       stage's clock-gate enables behind m_axis_tready failed there by
-       up to 194.3 ps through a hold buffer that the legalizer had
-       carried 176 um from the port (record top-read-ingress); with that
-       buffer kept beside its port, the layout of record
-       top-route-1154c2c ends global route with one endpoint at -30.8 ps
-       in the flow's timing, the descriptor gate's enable); hold -23.5
-       ps at FF (22 endpoints) in func, and -293.1 ps at SS in shift
-       (264 endpoints, scan_enable to the SE pins and
-       u_reg_cdc.core_rdata to core_response_rdata: the tree builder put
-       200 ps of delay ahead of the register clock mux's core input, so
-       the register flops ran 350 ps after the core's in shift mode; the
-       flow now hangs that input on the trunk with its own delay, -13.5
-       ps after the tree, not yet in a full run, record
-       top-clock-forwarded); the flow's repairs, which load SS and FF
-       together, timed every north and east port path about 120 ps worse
-       than it is, and with the budgets counted from the forwarded
-       clocks' pins there and the forwarded clocks at their port
-       registers' mean, global route shows m_axi_rready at -53.0 ps in
-       the flow's own timing (record top-forwarded-corners, not yet in a
-       full run)
+     - The layout of record top-route-2e360d2 (gate enables of commit
+       4274f29) ended its detailed route at setup -73.5 ps at SS
+       (east_valid to the center merge's skid-gate enable, 52 endpoints)
+       and hold -37.0 ps at FF in func; its ECO took setup to -9.0 ps
+       (24 endpoints, lookup ingress to bank 7's signature register) and
+       func hold to passing, and left hold in shift mode at -64.8 ps at
+       FF (279 endpoints, the register block's held write data to the
+       core's background and commit registers, which the func
+       constraints take for crossings) and -15.7 ps at the m_axis_tdata
+       outputs in shift; the ECO's shift pass repairs the first in the
+       flow's timing, but its detailed route diverged in a trial and it
+       is not yet in make signoff; release run 1.0's figures were setup
+       -49.8 ps, hold -23.5 ps in func and -293.1 ps in shift
    * - ``cde_top:clocks:*``
-     - Sign-off of release run 1.0: port-register skew 94.9 ps at SS
-       against 44.4 ps (16 of 612 port registers, the latest
-       u_stream_output.skid_valid at 628.3 ps against a mean of 533.5
-       ps), clock-pin slew 183 ps at TT against 60 ps on 29 pins, all at
-       the output stage's free flops, which the builder hung on a wire
-       far from them; at global route the top's flops spread from 482.2
-       to 677.7 ps (router's parasitics)
+     - On the ECO's database of record top-route-2e360d2: port-register
+       skew 86.0 ps at SS against 44.4 ps (282 of 873, the output
+       stage's gated registers early, m_axis_tdata[174] at 477.9 ps
+       against a mean of 563.9 ps; the trees are balanced on estimates
+       that put that branch 50 ps late and the read port's 9 ps early,
+       and a balance on the extracted wires in the ECO cost 561 hold
+       buffers and a diverging route), clock-pin slew 128.6 ps at TT
+       against 60 ps on 7 pins (output_valid and six more on a wire
+       buffer 77 um from them, which the tree stage now moves beside its
+       loads, 27.2 ps in a trial's own timing); release run 1.0 had 94.9
+       ps and 183 ps
    * - ``cde_top:electrical:*``
-     - Sign-off of release run 1.0: 137 pins over 320 ps of slew at SS,
-       worst 421.3 ps at place12758/A, and 48 at TT and FF
+     - On the ECO's database of record top-route-2e360d2: 13 pins over
+       320 ps of slew at SS, worst 361.4 ps at place13216/Y (a BUFx2
+       driving 309 um across a head), 1 at TT and FF; the ECO's repair
+       now keeps a 20% margin and moves its buffers off the heads, not
+       yet in a layout; release run 1.0 had 137 at SS
    * - ``cde_top:lvs:*``
      - Sign-off of release run 1.0: 3 shorts (VDD to _02018_, _02183_
        and _03335_, VSS to _00307_, _00675_ and _02562_, _04590_ to
@@ -638,23 +626,24 @@ the head remains. The table is generated from ``signoff/pending`` by
    * - ``eco_stage``
      - Flow/lib/eco.tcl runs through on the routed database of both
        levels, and both final stages take it; on the head of run
-       head-route-415003c it took setup from +0.2 to +10.1 ps and hold
-       from +1.0 to +6.4 ps in 31 minutes, and that head signs off; on
-       the top of record top-route-2e360d2 it ran through in 25 minutes
-       at 12 threads, with the second, longer legalization pass for
-       slew-repair buffers over u_head3 (DPL-0036 in the first), and
-       took setup from -73.5 to -9.0 ps (24 endpoints) and hold from
-       -37.0 to +6.7 ps in the flow's extracted timing, with 13 slew
-       misses left and 0 router markers; the top's ECO has not yet been
-       signed off in a full run
+       head-route-415003c and of the full run at b75110f it took setup
+       from +0.2 to +10.1 ps and hold from +1.0 to +6.4 ps, and that
+       head signs off; on the top of record top-route-2e360d2 it ran
+       through in 25 minutes at 12 threads and took setup from -73.5 to
+       -9.0 ps and func hold from -37.0 to +6.7 ps in the flow's
+       extracted timing, with 0 router markers; the shift pass
+       (ECO_MODE=shift) diverged in its detailed route in a trial at 3
+       threads and is left out of make signoff
    * - ``head_eco_markers``
      - In the full run at d43a41e the head's ECO route ended with 97
        router markers (83 metal spacing, 10 shorts, 4 end-of-line) after
-       a DRT-1231 retry, where release run 1.0's ended with none;
-       sign-off's routing, LVS and DRC still pass, but its DRC deck ran
-       on 55 of 272 windows, and the two runs part at the head's global
-       route with the same inputs at 12 threads (record
-       full-run-d43a41e)
+       a DRT-1231 retry, where release run 1.0's ended with none; the
+       two runs parted at the head's global route with the same inputs
+       at 12 threads (record full-run-d43a41e); in the full run at
+       b75110f the head repeated release run 1.0's figures at every
+       stage, with 0 markers after the same kind of retry, so the
+       markers follow the global route's nondeterminism, whose cause was
+       not traced
 
 Points for the PLL's owners
 ---------------------------

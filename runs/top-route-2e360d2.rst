@@ -181,6 +181,121 @@ the gated ones. ``output_valid``'s clock pin hangs with six others on a
 wire buffer whose net has 43 ps of wire delay, which gives its 131 ps of
 slew.
 
+Trials on the ECO's database
+----------------------------
+
+Three fixes were tried in scratch sessions at 3 threads on this layout.
+
+Port registers balanced on the extracted wires. Before its repair, the ECO
+moved the port registers of each leaf net that came more than 10 ps before
+the latest group (634.1 ps) onto delay buffers, and the forwarded clocks
+followed. In the flow's timing the port registers went from -63.7 / +59.1 ps
+around their mean to -17.2 / +3.7 ps, with 41, 38, 15, 15, 1 and 1 leaf nets
+delayed in six passes. The cost was on the paths into the delayed registers:
+hold repair then found 839 endpoints and inserted 561 buffers (258 of them on
+port nets, moved beside their port buffers), 2,382 cells changed and 1,703
+nets were rerouted, and the ECO's detailed route diverged (5,583, 401 and
+18,772 markers after its first three iterations). The trial was stopped, and
+the balance is not in the flow. The port registers' spread has to be removed
+where the trees are built.
+
+Where the estimate goes wrong was measured on the same database, with the
+clock wires estimated at one layer's RC against the extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics
+     - AR outputs
+     - read beats
+     - stream outputs
+     - all flops
+   * - estimate at M4
+     - 650
+     - 602
+     - 606
+     - 607
+   * - estimate at M5 (the tree stage's)
+     - 619
+     - 574
+     - 590
+     - 585
+   * - estimate at M7
+     - 544
+     - 507
+     - 549
+     - 530
+   * - extracted
+     - 631
+     - 583
+     - 541
+     - 586
+
+No single layer fits every branch. Along the path to ``m_axis_tdata[174]``
+the M5 estimate runs 23 ps late by the end of the trunk's second leg, 34 ps
+at ``clkbuf_0_clknet_south`` and 50 ps at the register, while the branches
+to the read port's registers come 9 ps early. The router put the trunk's
+first three legs (86, 86 and 208 um) and the south branch's 200 um net
+(``clknet_0_clknet_south``) on M4 and M5, so the layer alone does not explain
+the difference, and a balance on a uniform estimate leaves some tens of
+picoseconds between branches of 300 um.
+
+Register tree in shift mode balanced on the extracted wires. With the shift
+constraints, the register flops' mean arrival was 601.3 ps at SS against the
+core flops' 654.0 ps, and two delay buffers ahead of the test mux's core
+input brought it to 644.3 ps. Hold in shift mode then missed by 48.9 ps (301
+endpoints) instead of 64.8 ps (358), now in both directions: the core's
+response registers (``core_response_error``) failed, and ``background[63]``
+still missed by 40.1 ps at FF. The flops behind the register block's hold
+gate arrive 80 ps before the rest of the register tree, so a shift of the
+whole tree cannot serve both directions, and the trial was dropped.
+
+Hold repair on the shift constraints. A second ECO pass loads the shift
+constraints alone and repairs only hold. On this layout it found 428
+endpoints and fixed every one of them in the flow's timing (+8.0 ps at
+``u_bank1.u_mem/wd_in[18]``). The resizer reported 40 hold buffers, yet the
+pass added 706 cells, chains of ``BUFx2`` in the register band. Its detailed
+route then diverged at 3 threads (1,268, 116 and 16,959 markers after the
+first three iterations, 12,639 at 30% of the fourth) and was stopped. The
+port-register trial above diverged the same way at its third iteration, while
+the ECO of this record, at 12 threads with 316 changed cells, did not. The
+pass is in the flow (``ECO_MODE=shift``, ``make eco-top-shift``) but not in
+``make signoff``.
+
+Clock buffers beside their loads, wire buffers included. The tree stage
+moves each of the builder's buffers that stands more than 20 um from the
+centroid of its loads, but only those named ``clkbuf_*``. The buffer before
+``output_valid`` is a wire buffer of the builder's clock-net repair
+(``wire16785``), 77 to 80 um from its seven loads. With wire buffers included
+(``flow/lib/clock.tcl``), the tree stage was run again from this layout's
+placement at 2 threads, against a control run of the unchanged flow at 2
+threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (tree stage, placement parasitics)
+     - control
+     - wire buffers moved
+   * - ``wire16785``
+     - not moved
+     - moved 79.5 um to its 7 loads
+   * - slew at ``output_valid``'s clock pin, SS
+     - 111.4 ps
+     - 27.2 ps
+   * - hold buffers
+     - 4,292
+     - 4,989
+   * - setup after repair
+     - +7.8 ps
+     - +7.8 ps
+
+The 12-thread tree stage of this layout inserted 3,926 hold buffers and moved
+77 of them beside their port buffers, and both 2-thread runs moved 455 (411
+of them on ``m_axi_rdata``), so the stage depends on its thread count; the
+flow pins it at 12. The change is in the flow for its slew, at the cost of
+about 700 hold buffers, whose cause was not traced.
+
 What was not checked
 --------------------
 

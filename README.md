@@ -117,8 +117,10 @@ a stage is rebuilt when the content of its inputs changes. The routed
 database of each level goes through a scripted ECO stage (`flow/lib/eco.tcl`:
 repair on the extracted wires, legalization of the changed cells only, reroute
 of the touched nets) before its final stage. At the top a second pass on the
-shift constraints repairs hold between the register tree and the core tree.
-`make signoff` runs
+shift constraints, which repairs hold between the register tree and the core
+tree, is built by `make eco-top-shift` and taken by the final stage only with
+`TOP_FINAL_SOURCE=5_4_eco_shift`, because its detailed route diverged in a
+trial (record top-route-2e360d2). `make signoff` runs
 `signoff` in full on both levels and then the project's own checks of the
 targets that the command does not measure, each with its deliberate failure:
 
