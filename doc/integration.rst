@@ -640,8 +640,8 @@ the head remains. The table is generated from ``signoff/pending`` by
        a DRT-1231 retry, where release run 1.0's ended with none; the
        two runs parted at the head's global route with the same inputs
        at 12 threads (record full-run-d43a41e); in the full run at
-       b75110f the head repeated release run 1.0's figures at every
-       stage, with 0 markers after the same kind of retry, so the
+       b75110f the head repeated release run 1.0's stage and sign-off
+       figures, with 0 markers after the same kind of retry, so the
        markers follow the global route's nondeterminism, whose cause was
        not traced
 

@@ -820,8 +820,10 @@ passed a strap column on those layers, and 55 of the 63 router markers of
 release run 1.0 lay within 0.3 um of a strap column, which covers 21 % of the
 width. The stacks now have two cuts a layer (pads of 0.10 um on M3 and M5).
 With its single V5 cut unchanged, a stack's resistance about doubles if every
-cut has the same resistance. Neither its drop nor its routing has yet been
-measured in a full run.
+cut has the same resistance. On the layout of record top-route-2e360d2 the
+grid dropped 1.56 % on VDD and 1.36 % on VSS at sign-off, against 1.14 % and
+1.35 % with the full stacks in record top-route-1154c2c, and that layout's detailed route ended
+with 3 markers, where the layout with the full stacks had 85.
 
 Drops of the two levels add, so the 3 % limit on VDD and VSS is split. The top
 gets 2 % on each net, which also meets the 2 % limit on VDDA and VSSA, and a

@@ -276,3 +276,13 @@ routing markers.
      - 0
      - 3 routed, 0 after the ECO
      - 140,217 cells after the ECO (fill included, taps not), die 173,220 um2
+   * - `full-run-b75110f <full-run-b75110f.rst>`_
+     - both
+     - b75110f
+     - head signed off; top in its ECO's detailed route when recorded
+     - head +3.1; top -73.2 before the ECO (flow's timing)
+     - head 0.0; top -1,265.5 before the ECO (flow's timing)
+     - head +7.3; top -26.6 before the ECO (flow's timing)
+     - 0
+     - head 0; top 34 after detailed route
+     - top 140,004 cells routed (fill included)

@@ -185,7 +185,7 @@ corners, slack, clocks and the electrical rules:
    * - placement, macros, grid, parasitics, corners, power
      - pass
    * - IR drop
-     - VDD 1.35% (8.5 mV) against the top's 2%, so the pending row of the
+     - VDD 1.14%, VSS 1.35% (8.5 mV) against the top's 2%, so the pending row of the
        release's 13.99% has nothing left to cover and sign-off failed on it;
        the row is removed
    * - routing

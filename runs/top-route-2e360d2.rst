@@ -59,7 +59,9 @@ second call LVS and antennas::
             fail port_skew/func/SS/clk_core: 0.086991 ns (at most 0.044445), m_axis_tdata[174]$_DFF_P_/CLK at 0.4803, mean 0.5673; 282 of 873 port registers over
 
 Placement, macros, grid, parasitics, corners and power passed, and the drop
-passed the top's 2%, so the pending row of the release's drop was removed.
+passed the top's 2% (VDD 1.56% or 9.8 mV, VSS 1.36%, against 1.14% and
+1.35% with the full via stacks of record top-route-1154c2c), so the pending row of the release's drop
+was removed.
 The descriptor gate's path of the first layout is gone, and the worst setup
 path is now another clock gate's enable, from the center merge's
 ``east_valid`` to its skid gate (52 endpoints, TNS -657 ps). Hold missed by

@@ -14,37 +14,27 @@ Release 1.0 (tag `release-1.0`) was built and checked from commit c8cba32 by
 one `make signoff` from an empty `build/` (record release-1.0, release notes
 in `doc/release-1.0.rst`).
 The design is **not signed off**: the head partition is, and the top level is
-not. The head gives SIGNOFF PASS, with setup +3.1 ps, hold +7.3 ps and a
-port-register skew of 22.9 ps. The top gives SIGNOFF OPEN. Its global route
-has no overflow, and its detailed route ends with 63 markers and 3 shorts in
-LVS. It misses setup by 49.8 ps inside and by 175.4 ps on the `m_axi_rready`
-output, hold by 23.5 ps at FF and by 293.1 ps in shift mode, the port-register
-skew (94.9 ps), the clock-pin slew, the signal slew, and the IR drop by far
-(VDD 13.99% against the top's 2%). Flat, the clock skew is 163.8 ps against
-100 ps and the insertion 666.7 ps against 595 ps at SS. The PLL keep-out and
-every other layout target pass. `signoff/pending` lists every open item with
-its figure and reason, and `runs/` has the records. Since the release, the
-top is built with a new power grid (1.31% of VDD drop on the release's
-database, record top-grid-analysis) and with its register tree balanced in
-shift mode (record top-clock-forwarded). The first full run with them
-(commit d43a41e) signed off the head again and stopped in the top's global
-route, where the repair chased hold misses on the stream outputs that were not
-real (record full-run-d43a41e). Their cause was the flow's timing of the
-forwarded clocks with two corners loaded, and the flow now times those ports
-against the forwarded clock pins there and balances the forwarded clocks to
-their port registers (record top-forwarded-corners). The read ingress now
-takes `m_axi_rready` from a flop (design review R16), which passes the bench
-and, with the new flow, global route, where `m_axi_rready` no longer fails
-(record top-read-ingress). The top's global route at 12 threads stopped in
-its repair on routes restored short of legalized pins, and the hold buffers of
-port nets were carried up to 229 um from their ports; both are mended, and the
-top of the checkout now passes global route at 12 threads with no overflow
-and one endpoint at -30.8 ps in the flow's timing (record top-route-1154c2c),
-a path that the register block's rewritten gate enables remove. Its detailed
-route converges slowly (357 markers after 15 of 20 iterations), and 55 of the
-release route's 63 markers lay at the via stacks under the M7 straps, which
-now have two cuts a layer. No layout with all of these has been routed yet,
-and every sign-off figure on this page is still the release run's.
+not. The head gives SIGNOFF PASS, in release run 1.0 and again in the full
+run at b75110f, which repeated its figures (setup +3.1 ps, hold +7.3 ps,
+port-register skew 22.9 ps at release). The last complete sign-off of the top
+is release run 1.0's (SIGNOFF OPEN), and the table below gives its figures
+with the later ones beside them.
+
+Since the release the top has a new power grid, with two-cut via stacks under
+its M7 straps, a register tree balanced in shift mode, forwarded clocks
+balanced to their port registers, a read ingress that takes `m_axi_rready`
+from a flop, and register-block gate enables without the unsensitizable path
+from the heads' busy flags. A layout of the checkout at commit 2e360d2 routed
+to 3 markers in 63 minutes, and after the scripted ECO a partial sign-off
+(routing, slack, clocks, electrical) found no router marker, setup -9.0 ps,
+func hold passing, hold in shift mode -64.8 ps, port-register skew 86.0 ps,
+7 clock pins over the slew limit and 13 signal pins (record
+top-route-2e360d2). Its IR drop passes (VDD 1.56%, VSS 1.36%).
+The full run at b75110f signed off the head, and its top ended detailed route
+with 34 markers; its ECO was still in its detailed route, with 18,870 markers
+after the first iteration, when this page was written (record
+full-run-b75110f). `signoff/pending` lists every open item with its figure
+and reason, and `runs/` has the records.
 
 **RTL freeze.** The RTL was frozen at its content of commit 1e10ee4, with the
 top outline fixed at 419.04 x 413.37 um (now a locked limit). Four changes were
@@ -72,10 +62,10 @@ touches an SRAM is an estimate.
 | IR drop, head | 1% (its share of 3%) | 0.55% | release run 1.0 |
 | routing and DRC, head | no markers, no DRC class beyond a stock block's | 0 router markers, DRC passes | release run 1.0 |
 | global route, top | no overflow | 0 overflowing edges (24,214 in the first pass) | runs top-route-cf6f4bf, release run 1.0 |
-| routing, LVS and DRC, top | no markers, LVS clean, no DRC class beyond a stock block's | 63 markers, 3 LVS shorts at them (230,773 and 253 in the first pass), DRC passes | release run 1.0 |
-| port-register skew, top | 44.4 ps | 94.9 ps, the output stage's free flops | release run 1.0 |
+| routing, LVS and DRC, top | no markers, LVS clean, no DRC class beyond a stock block's | 63 markers, 3 LVS shorts at them (230,773 and 253 in the first pass), DRC passes; 0 markers after the ECO of record top-route-2e360d2 (3 and 2 LVS shorts before it) | release run 1.0, record top-route-2e360d2 (partial sign-off) |
+| port-register skew, top | 44.4 ps | 94.9 ps, the output stage's free flops; 86.0 ps, its gated port registers early | release run 1.0, record top-route-2e360d2 (partial sign-off) |
 | setup, top (global route) | 0 ps | -311.0 ps (`m_axi_rready`), TNS -461.1 ps, flow's estimate after repair | release run 1.0 |
-| setup and hold, top, signed off | 0 ps | setup -49.8 ps (func SS), -175.4 ps on the `m_axi_rready` output; hold -23.5 ps (func FF), -293.1 ps (shift SS); first pass -484.7 and -132.3 ps | release run 1.0, run top-route-first-pass |
+| setup and hold, top, signed off | 0 ps | setup -49.8 ps (func SS), -175.4 ps on the `m_axi_rready` output; hold -23.5 ps (func FF), -293.1 ps (shift SS); first pass -484.7 and -132.3 ps. After the ECO of record top-route-2e360d2: setup -9.0 ps, func hold passes, shift hold -64.8 ps (FF) | release run 1.0, run top-route-first-pass, record top-route-2e360d2 (partial sign-off) |
 | setup and hold, flat | 0 ps | setup -200.8 ps (func SS), hold -23.5 ps (func FF), -311.1 ps (shift SS); first pass -490.1 and -132.3 ps | `make flat-timing`, release run 1.0 |
 | sustained workload | at least 7,800 pixels per 1,000 cycles | 8,000 | bench `+test=workload` |
 | one head alone | 97.5% of its 4,000 | 4,000 | bench `+test=one_head` |
@@ -89,7 +79,7 @@ touches an SRAM is an estimate.
 | clock insertion, flat | at most 595 ps | 666.7 ps at SS, 537.9 ps at TT, 468.9 ps at FF (851.1 ps in the first pass); head alone 192.0 ps | `make flat-timing`, release run 1.0 |
 | clock skew, flat | at most 100 ps | 163.8 ps at SS, 131.4 ps at TT, 122.8 ps at FF (374.5 ps in the first pass); head alone 36.0 ps | `make flat-timing`, release run 1.0 |
 | clock slew | 80 ps in the SDCs | 25 pins over at SS, worst 192.7 ps at `m_axis_aclk` (243 pins, worst 287 ps, in the first pass) | `make flat-timing`, release run 1.0 |
-| IR drop, top | 2% | VDD 13.99%, VSS 15.04%, worst in the heads; VDDA and VSSA pass | release run 1.0 |
+| IR drop, top | 2% | VDD 1.56% and VSS 1.36% with the new grid and two-cut stacks, 1.14% and 1.35% with full stacks (release run 1.0: 13.99% and 15.04%); VDDA and VSSA pass | records top-route-2e360d2 and top-route-1154c2c (partial sign-off), release run 1.0 |
 | PLL keep-out | no cells, no other wires | passes in full: no cell in the ring, each of the 14 PLL nets straight across it | `make check-layout`, release run 1.0 |
 | scan shift, reset X | every chain, no unknown control output | 20 chains pass; 17 of 17 items pass (first pass) | `make scan-shift-sim reset-x-sim` |
 | mutants | 26 of 30, 14 of 20 in control | head 28 of 30, 19 of 20; top 29 of 30, 18 of 20 | `signoff --only mutants` |
