@@ -633,7 +633,11 @@ the head remains. The table is generated from ``signoff/pending`` by
        -9.0 ps and func hold from -37.0 to +6.7 ps in the flow's
        extracted timing, with 0 router markers; the shift pass
        (ECO_MODE=shift) diverged in its detailed route in a trial at 3
-       threads and is left out of make signoff
+       threads and is left out of make signoff; every top ECO route that
+       stopped on a pin without access (DRT-1231) and routed again in
+       the same session started far off (5,583 to 18,870 markers) and
+       two of them diverged, so the retry must move to a session of its
+       own (record full-run-b75110f)
    * - ``head_eco_markers``
      - In the full run at d43a41e the head's ECO route ended with 97
        router markers (83 metal spacing, 10 shorts, 4 end-of-line) after

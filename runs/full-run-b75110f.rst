@@ -82,6 +82,14 @@ covers 22.5% of the width, so the via stacks are no longer the main cause.
 The markers are 12 end-of-line keep-outs, 10 metal spacings, 6 end-of-line
 spacings and 6 shorts, on M2 (16), M4 (8), M6 (5) and M1, M3, M5.
 
+That square is where the 2.84 um channel between ``u_head2`` (x up to
+151.85 um) and ``u_bank4`` (from x = 154.69 um) opens into the south band at
+y = 60 um, and where the register band's fence (x up to 154.69 um) meets the
+center merge's. The channel carries ``u_head2``'s read-edge wires, 48 of the
+head's pins lie within 12 um of the corner, and both fences pack their cells
+up to the shared boundary below the channel's mouth. A placement keep-out or
+a density limit under the mouth of that channel is the next thing to try.
+
 The ECO (``flow/lib/eco.tcl`` of commit b75110f, func pass only) started
 from the routed database at 22:44. In the flow's extracted timing the routed
 top stood at setup -73.2 ps (81 endpoints, TNS -1,265.5 ps), hold -26.6 ps
@@ -103,7 +111,35 @@ What was not reached
 
 The top's final stage, its sign-off, the flat timing and the project's own
 checks of the layout did not run in this session, so this run gives no top
-sign-off figure. The ECO's detailed route started with many more markers than
-the ECO of record top-route-2e360d2 (3,686 after its first iteration), as did
-the two ECO trials of that record, which diverged.
+sign-off figure.
+
+The ECO's detailed route started with many more markers than the ECO of
+record top-route-2e360d2 (3,686 after its first iteration), as did the two
+ECO trials of that record, which diverged. Of the top's ECO routes so far,
+exactly those that stopped once on a pin without access and ran the router a
+second time in the same session went wrong:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO route
+     - DRT-1231 retry
+     - markers after the first iterations
+   * - record top-route-2e360d2, func pass, 12 threads
+     - no
+     - 3,686, 227, 134, ... 0
+   * - trial with the port-register balance, 3 threads
+     - yes
+     - 5,583, 401, 18,772
+   * - trial of the shift pass, 3 threads
+     - yes
+     - 1,268, 116, 16,959
+   * - this run, func pass, 12 threads
+     - yes
+     - 18,870, ...
+
+The head's ECO of this run also retried and ended with 0 markers, so the
+retry does not always fail, but a second ``detailed_route`` in a session
+whose first one stopped is the likeliest cause. The retry should run in a
+session of its own, on a saved database, as the extraction already does.
 
