@@ -169,11 +169,13 @@ drives them. In the flow's timing on the ECO's extracted parasitics (SS):
      - 541.4 (510.5 to 545.1)
 
 The output stage's gated registers are early because the trees were
-balanced on estimates that value its long clock wires high. The placement
-estimate puts ``m_axis_tdata[174]``'s clock pin at 638.1 ps and the
-extracted parasitics at 510.5 ps, and most of the difference lies on the
-170 um from the south root to the output stage: 103 ps against 61 ps from
-``clkbuf_south`` to ``clkbuf_1_1_0_clknet_south``. At global route the
+balanced on estimates that value its long clock wires high. With the
+platform's clock-wire resistance the placement estimate puts
+``m_axis_tdata[174]``'s clock pin at 638.1 ps and the extracted parasitics at
+510.5 ps, and much of the difference lies on the 170 um from the south root
+to the output stage: 103 ps against 61 ps from ``clkbuf_south`` to
+``clkbuf_1_1_0_clknet_south``. The tree stage estimates its clock wires at
+M5 instead, which is closer but still off by branch (table below). At global route the
 forwarded-clock balance still put these registers at 618.7 ps, 20 ps after
 the north ones. The tree builder's own latency balance also put 100 ps of
 delay buffers ahead of the free flops of the south root
