@@ -98,7 +98,10 @@ buffers on 66 nets for slew and 62 hold buffers (278 endpoints), 488 cells
 changed, and 15 repair buffers over ``u_head3`` needed the legalizer's longer
 pass. 616 nets were rerouted. The detailed router stopped once on a pin
 without access (DRT-1231 at ``background[36]``'s scan enable), the stage
-unrouted that net, and the second route ECO_ITERATIONS
+unrouted that net, and the second route gave 18,870, 5,139, 4,464, 1,504,
+956, 776, 752, 661, 630 and 587 markers after its first ten iterations (at
+23:49). It was converging, as slowly as the detailed route before it, when
+this record was written, and the session's end stopped it.
 
 .. image:: images/top-route-b75110f.png
    :width: 600
@@ -136,7 +139,7 @@ second time in the same session went wrong:
      - 1,268, 116, 16,959
    * - this run, func pass, 12 threads
      - yes
-     - 18,870, ...
+     - 18,870, 5,139, 4,464, 1,504, ... 587 after ten
 
 The head's ECO of this run also retried and ended with 0 markers, so the
 retry does not always fail, but a second ``detailed_route`` in a session

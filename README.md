@@ -31,9 +31,8 @@ func hold passing, hold in shift mode -64.8 ps, port-register skew 86.0 ps,
 7 clock pins over the slew limit and 13 signal pins (record
 top-route-2e360d2). Its IR drop passes (VDD 1.56%, VSS 1.36%).
 The full run at b75110f signed off the head, and its top ended detailed route
-with 34 markers; its ECO was still in its detailed route, with 18,870 markers
-after the first iteration, when this page was written (record
-full-run-b75110f). `signoff/pending` lists every open item with its figure
+with 34 markers; its ECO was still in its detailed route, at 587 markers
+after ten iterations, when this page was written (record full-run-b75110f). `signoff/pending` lists every open item with its figure
 and reason, and `runs/` has the records.
 
 **RTL freeze.** The RTL was frozen at its content of commit 1e10ee4, with the
