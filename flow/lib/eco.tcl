@@ -300,29 +300,36 @@ puts "eco: $rerouted nets to reroute"
 # place, so the detailed router is left to resolve what remains.
 global_route -end_incremental -allow_congestion
 
-# Detailed route, fill and supplies
-if {![info exists detail_route_iterations]} {
-  set detail_route_iterations 64
-}
-
-# The router can stop as it starts on a pin that it finds no access to
-# (DRT-1231), on a net that the ECO did not touch but whose routed pin a new
-# neighbour crowds. The head of commit cd8ddc7 stopped so on a scan flop's SE
-# pin. Such a net loses its wires and is routed again with the others.
+# Detailed route, fill and supplies, in a session of their own
+# flow/lib/eco_route.tcl routes the saved database in a new session. The router
+# can stop as it starts on a pin that it finds no access to (DRT-1231), on a
+# net that the ECO did not touch but whose routed pin a new neighbour crowds.
+# The head of commit cd8ddc7 stopped so on a scan flop's SE pin. Such a net
+# loses its wires here, where the incremental global route still stands, and
+# the database goes to a new routing session again.
+set unrouted_db $::env(BUILD_DIR)/${eco_stage}_unrouted.odb
+set access_pins $::env(BUILD_DIR)/${eco_stage}_access_pins.txt
 for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc [report_file $eco_stage drc] \
-    -droute_end_iter $detail_route_iterations -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
+  write_db $unrouted_db
+  set status 0
+  if {[catch {exec env ECO_ROUTE_SOURCE=$unrouted_db ECO_STAGE=$eco_stage ECO_ACCESS_PINS=$access_pins \
+      openroad -no_init -exit -threads $::env(NUM_THREADS) [file dirname [info script]]/eco_route.tcl \
+      >@ stdout 2>@ stderr} message options]} {
+    set code [dict get $options -errorcode]
+    if {[lindex $code 0] ne "CHILDSTATUS"} {
+      error "eco route: $message"
+    }
+    set status [lindex $code 2]
+  }
+  if {$status == 0} {
     break
   }
-  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  if {$attempt >= 3 || [llength $pins] == 0} {
-    error $message
+  if {$status != 3 || $attempt >= 3 || ![file exists $access_pins]} {
+    error "eco route: the routing session ended with status $status (attempt $attempt)"
   }
+  set pins [split [string trim [exec cat $access_pins]] \n]
   global_route -start_incremental
-  foreach {line pin} $pins {
+  foreach pin $pins {
     set separator [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
     set net [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
@@ -333,12 +340,7 @@ for {set attempt 1} {1} {incr attempt} {
   }
   global_route -end_incremental -allow_congestion
 }
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-report_cells $eco_stage
-save_stage $eco_stage
+file delete -force $unrouted_db
 
 read_routed_parasitics [stage_path $eco_stage]
 report_figures $eco_stage [count_markers [report_file $eco_stage drc]]
