@@ -148,12 +148,15 @@ if {$eco_mode eq "func"} {
 
   # Electrical repair
   # Slew and capacitance are repaired with the case analysis lifted, so that
-  # the enable's tree is repaired too. The new nets are estimated from their
-  # placement, which came short of their routes: on the top of record
-  # top-route-2e360d2, 13 pins were still over the slew limit after the ECO,
-  # so the repair keeps a margin, as at global route.
+  # the enable's tree is repaired too. It keeps no margin: with 20% on slew
+  # and capacitance, the repair of the full run's top at commit b75110f found
+  # 411 violations in place of 114 and inserted 371 buffers, 288 of them over
+  # the heads and strips. Moved beside them, into the bank channels, their
+  # nets took global routes across half the die (the input of wire23900 ran
+  # from x = 227 to 417 um for a driver 60 um away), and setup ended at
+  # -1,768 ps with 64 slew violations (record eco-route-1548ac6).
   unset_case_analysis [get_ports scan_enable]
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design
   set_case_analysis 0 [get_ports scan_enable]
 
   # Setup
