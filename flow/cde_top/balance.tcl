@@ -177,7 +177,10 @@ proc forwarded_delays {clock} {
   }
 }
 
-proc balance_forwarded_clocks {tolerance parasitics} {
+# A caller on a routed database passes removal 0: the incremental global
+# router cannot merge a removed buffer's nets (GRT-0013), so delay buffers
+# are only added there.
+proc balance_forwarded_clocks {tolerance refresh {removal 1}} {
   set block [ord::get_db_block]
   foreach clock $::forwarded_clocks {
     set ports [lsearch -all -inline -not -exact [get_ports [string range $clock 0 end-4]*] [get_ports $clock]]
@@ -202,17 +205,160 @@ proc balance_forwarded_clocks {tolerance parasitics} {
         # legalization.
         insert_buffer -buffer_cell $::delay_buffer -load_pins [list [$port_buffer getName]/A] \
           -buffer_name clkbuf_delay_${clock}_ -net_name clknet_delay_${clock}_
-      } elseif {$arrival > $target + $tolerance && [llength $delays] && $direction <= 0} {
+      } elseif {$removal && $arrival > $target + $tolerance && [llength $delays] && $direction <= 0} {
         set direction -1
         remove_buffers [[lindex $delays 0] getName]
       } else {
         break
       }
-      estimate_parasitics $parasitics
+      {*}$refresh
     }
     if {$arrival > $target + $tolerance && $direction <= 0} {
-      puts [format "forwarded clock %s is %.1f ps after its port registers, with no delay buffer left to take out" \
+      puts [format "forwarded clock %s is %.1f ps after its port registers, with no delay buffer that may be taken out" \
         $clock [expr {$arrival - $target}]]
     }
   }
+}
+
+# Port registers by clock gate
+# The gate that clocks a flop, through the buffers of its branch, or "" for a
+# flop on a free leaf.
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set driver_inst [$driver getInst]
+    if {[string match ICG* [[$driver_inst getMaster] getName]]} {
+      return [$driver_inst getName]
+    }
+    set input [$driver_inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc port_register_groups {} {
+  set groups [dict create]
+  foreach clock $::forwarded_clocks {
+    set ports [lsearch -all -inline -not -exact [get_ports [string range $clock 0 end-4]*] [get_ports $clock]]
+    foreach pin [port_registers $ports] {
+      dict lappend groups [clock_gate_of [sta::sta_to_db_inst [get_cells -of_objects $pin]]] $pin
+    }
+  }
+  return $groups
+}
+
+proc report_port_register_groups {groups label} {
+  set all {}
+  dict for {gate pins} $groups {
+    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+    lappend all {*}$arrivals
+    puts [format "port registers %s: %-34s %4d at %.1f ps (%.1f to %.1f)" $label [expr {$gate eq "" ? "(free leaves)" : $gate}] \
+      [llength $arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  puts [format "port registers %s: all %d at %.1f ps, earliest %+.1f ps, latest %+.1f ps from the mean" $label \
+    [llength $all] $mean [expr {[tcl::mathfunc::min {*}$all] - $mean}] [expr {[tcl::mathfunc::max {*}$all] - $mean}]]
+}
+
+# Port registers off their group's leaves
+# The tree builder hangs a few flops on a branch buffer ahead of the leaves:
+# in the full run at commit b75110f, m_axis_tdata[229]'s register was clocked
+# from such a buffer at 503.6 ps, while the other 280 registers behind the same
+# gate were reached at 531.5 to 536.5 ps. A port register further than the
+# tolerance from its group's mean moves to the nearest clock net of its group
+# whose port registers stand within the tolerance of that mean, if that net's
+# driver is within rehang_reach um. Flops on free leaves stay where they are.
+# The pins are moved in the database, so this runs in the tree stage, on
+# placement parasitics: at global route, the estimator then stopped on the
+# moved pins' nets (EST-0104).
+proc rehang_port_registers {groups tolerance} {
+  set block [ord::get_db_block]
+  set moved 0
+  set reach [expr {$::rehang_reach * [$block getDbUnitsPerMicron]}]
+  dict for {gate pins} $groups {
+    if {$gate eq ""} {
+      continue
+    }
+    set mean [mean_arrival $pins]
+    set net_pins [dict create]
+    foreach pin $pins {
+      dict lappend net_pins [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    set good_nets {}
+    dict for {net members} $net_pins {
+      if {abs([mean_arrival $members] - $mean) <= $tolerance} {
+        lappend good_nets [$block findNet $net]
+      }
+    }
+    foreach pin $pins {
+      set arrival [get_property $pin arrival_max_rise]
+      if {abs($arrival - $mean) <= $tolerance || [llength $good_nets] == 0} {
+        continue
+      }
+      set flop [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set clock_term [$flop findITerm CLK]
+      lassign [$flop getLocation] x y
+      set nearest ""
+      foreach net $good_nets {
+        lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+          set nearest $net
+          set nearest_distance $distance
+        }
+      }
+      if {$nearest eq [$clock_term getNet] || $nearest_distance > $reach} {
+        continue
+      }
+      puts [format "port registers: %s at %.1f ps (group %.1f ps) moves from %s to %s" [get_full_name $pin] \
+        $arrival $mean [[$clock_term getNet] getName] [$nearest getName]]
+      $clock_term disconnect
+      $clock_term connect $nearest
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# Port-register balance on the global router's parasitics
+# Sign-off wants every port register within 44.4 ps of their mean. In the full
+# run at commit b75110f the output stage's 281 port registers, behind one
+# clock gate at the south-east corner, were reached at 534.1 ps on the
+# extracted wires, and the read merge's 586 behind three gates at 622.9 to
+# 629.2 ps, because the tree stage's estimate valued the south root's long
+# branch east 50 ps late and balanced it early. A gate whose port registers
+# stand more than the tolerance before the mean of all port registers gets
+# delay buffers ahead of its clock pin, one a step, until none does. refresh
+# is the command that brings the parasitics up to date after a change.
+proc balance_port_registers {tolerance refresh} {
+  set groups [port_register_groups]
+  set all [concat {*}[dict values $groups]]
+  report_port_register_groups $groups before
+  for {set step 0} {$step < $::max_clock_delays} {incr step} {
+    set mean [mean_arrival $all]
+    set changed 0
+    dict for {gate pins} $groups {
+      if {$gate eq "" || [mean_arrival $pins] >= $mean - $tolerance} {
+        continue
+      }
+      regsub -all {[^A-Za-z0-9]} $gate _ tag
+      insert_buffer -buffer_cell $::delay_buffer -load_pins [list $gate/CLK] \
+        -buffer_name clkbuf_delay_port_${tag}_ -net_name clknet_delay_port_${tag}_
+      puts [format "port registers: delay ahead of %s (%.1f ps against a mean of %.1f ps)" $gate [mean_arrival $pins] $mean]
+      set changed 1
+    }
+    if {!$changed} {
+      break
+    }
+    {*}$refresh
+  }
+  report_port_register_groups $groups after
 }

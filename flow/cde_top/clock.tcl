@@ -320,9 +320,14 @@ set_case_analysis 0 [get_ports test_mode]
 legalize
 estimate_parasitics -placement
 
+# Port registers off their group's leaves
+if {[rehang_port_registers [port_register_groups] $balance_tolerance]} {
+  estimate_parasitics -placement
+}
+
 # Forwarded clocks at their port registers' mean, again on the router's
 # parasitics after global route
-balance_forwarded_clocks $balance_tolerance -placement
+balance_forwarded_clocks $balance_tolerance {estimate_parasitics -placement}
 legalize
 estimate_parasitics -placement
 
@@ -337,7 +342,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # are allowed here because each takes the place of two or three full buffers.
 unset_dont_use $hold_buffers
 unset_case_analysis [get_ports scan_enable]
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+repair_hold -hold_margin $hold_margin -setup_margin 0
 set_case_analysis 0 [get_ports scan_enable]
 set_dont_use $hold_buffers
 place_port_hold_buffers

@@ -267,6 +267,46 @@ foreach row [$block getRows] {
     odb::dbRow_create $block $name $site $x_start $y $orient HORIZONTAL $sites $site_dbu
   }
 }
+# Keep-out under the channel mouths: each row that crosses a window loses the
+# window's sites, as the PLL ring's rows do.
+proc cut_row_window {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set site_dbu [microns_to_dbu $::site_width]
+  set x0_dbu [microns_to_dbu $x0]
+  set x1_dbu [microns_to_dbu $x1]
+  set removed 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= [microns_to_dbu $y0] || [$box yMin] >= [microns_to_dbu $y1] ||
+        [$box xMax] <= $x0_dbu || [$box xMin] >= $x1_dbu} {
+      continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set row_x0 [$box xMin]
+    set row_x1 [$box xMax]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    incr removed
+    set left_sites [expr {($x0_dbu - $row_x0) / $site_dbu}]
+    if {$left_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $row_x0 $y $orient HORIZONTAL $left_sites $site_dbu
+    }
+    set right_x0 [expr {$row_x0 + int(ceil(double($x1_dbu - $row_x0) / $site_dbu)) * $site_dbu}]
+    set right_sites [expr {($row_x1 - $right_x0) / $site_dbu}]
+    if {$right_sites > 0} {
+      odb::dbRow_create $block ${name}_e $site $right_x0 $y $orient HORIZONTAL $right_sites $site_dbu
+    }
+  }
+  return $removed
+}
+foreach {x0 x1} [list [expr {$spine_x0 - $head_gap}] $spine_x0 $spine_x1 [expr {$spine_x1 + $head_gap}]] {
+  set window [list [expr {$x0 - $mouth_keepout_reach}] [expr {$south_band - $mouth_keepout_depth}] \
+    [expr {$x1 + $mouth_keepout_reach}] $south_band]
+  set removed [cut_row_window {*}$window]
+  puts [format "channel mouth keep-out (%.3f, %.3f) to (%.3f, %.3f): %d rows cut" {*}$window $removed]
+}
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
 
 # Placement regions

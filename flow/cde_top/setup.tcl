@@ -57,6 +57,18 @@ set bank_channel 14.0
 set head_gap 2.84
 set macro_halo 2.0
 
+# Keep-out under the mouths of the head-to-strip channels
+# Each lower head's inner edge sends about 130 nets down its channel into the
+# south band (141 from u_head2, 124 from u_head3, in the placement of the full
+# run at commit b75110f), where the register band and the center merge packed
+# their cells up to the channel's mouth. Every detailed route of the top so far
+# left its last markers there (record full-run-b75110f). The rows under each
+# mouth are removed for mouth_keepout_depth um below the band's top and
+# mouth_keepout_reach um beside the channel on either side, so the wires fan
+# out over free rows.
+set mouth_keepout_depth 10.0
+set mouth_keepout_reach 6.0
+
 # Orientations, upper row first
 # The upper row is flipped about x, so all eight SRAM clock pins face the
 # stream band at the center of the cross.
@@ -183,6 +195,8 @@ set head_buffer BUFx16f_ASAP7_75t_SL
 set delay_buffer BUFx4_ASAP7_75t_SL
 set max_clock_delays 30
 set balance_tolerance 10.0
+set rehang_reach 40.0
+set eco_balance_tolerance 20.0
 
 # Repair
 set setup_margin 10
@@ -190,6 +204,9 @@ set hold_margin 8
 set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # The hold buffers of port nets stand beside their ports (place_port_hold_buffers).
 set port_hold_buffers_at_port 1
+# The resizer keeps its whole buffer list while it repairs hold, so that it
+# can take the HB delay cells (repair_hold).
+set hold_cells_unpruned 1
 
 # Global route
 # Wires cross the spine over the SRAMs on M5 to M7, and the pair streams cross

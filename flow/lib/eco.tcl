@@ -4,6 +4,10 @@ source [file dirname [info script]]/reports.tcl
 source [file dirname [info script]]/database.tcl
 source [file dirname [info script]]/placement.tcl
 source [file dirname [info script]]/../$::env(LEVEL)/setup.tcl
+set balance_script [file dirname [info script]]/../$::env(LEVEL)/balance.tcl
+if {[file exists $balance_script]} {
+  source $balance_script
+}
 
 # Passes
 # The func pass repairs slew, setup and hold on the routed database. The shift
@@ -131,10 +135,13 @@ global_route -start_incremental
 # every other net keeps its extracted parasitics. Buffers are never removed,
 # because the incremental global router cannot merge a new net into an old
 # one (GRT-0013).
-estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner [string tolower $corner] $spef_file
+proc eco_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner $::corners {
+    read_spef -corner [string tolower $corner] $::spef_file
+  }
 }
+eco_parasitics
 
 if {$eco_mode eq "func"} {
   # Port buffer of scan_enable
@@ -188,13 +195,25 @@ if {$eco_mode eq "func"} {
   }
 }
 
+# Port registers and forwarded clocks on the extracted wires
+# A level with a clock balance of its own balances its port registers' clock
+# gates and its forwarded clocks again, as at global route. The global
+# router's parasitics put the output stage's port registers of the full run at
+# commit b75110f 52 ps before the read merge's, and the extracted wires 90 ps,
+# so a remainder is left for this pass, with a wider tolerance than the global
+# route's so that a group within sign-off's limit stays as it is.
+if {$eco_mode eq "func" && [info procs balance_port_registers] ne ""} {
+  balance_port_registers $eco_balance_tolerance eco_parasitics
+  balance_forwarded_clocks $eco_balance_tolerance eco_parasitics 0
+}
+
 # Hold at both corners, with scan_enable free so that shift mode's paths to
 # the SE pins get their buffers too
 unset_dont_use $hold_buffers
 if {$eco_mode eq "func"} {
   unset_case_analysis [get_ports scan_enable]
 }
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+repair_hold -hold_margin $hold_margin -setup_margin 0
 if {$eco_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_enable]
 }

@@ -32,15 +32,21 @@ estimate_parasitics -global_routing
 report_timing_summary 5_1_global_route
 
 # A level with a clock balance of its own balances again on the global
-# router's parasitics, in an incremental route of its own, before the repair.
-# The forwarded clocks follow their port registers.
+# router's parasitics, in an incremental route of its own, before the repair:
+# the clock roots against each other, the port registers' clock gates against
+# the mean of all port registers, and the forwarded clocks after their port
+# registers.
 if {[info procs rebalance_clock_roots] ne ""} {
   global_route -start_incremental
   rebalance_clock_roots $balance_tolerance
   # The resizer's buffer insertion below crashed in legalization (a signal 8
   # in the detailed placer) unless the placer had run in the session.
   legalize
-  balance_forwarded_clocks $balance_tolerance -global_routing
+  if {[info procs balance_port_registers] ne ""} {
+    balance_port_registers $balance_tolerance {estimate_parasitics -global_routing}
+    legalize
+  }
+  balance_forwarded_clocks $balance_tolerance {estimate_parasitics -global_routing}
   global_route -end_incremental
   estimate_parasitics -global_routing
   report_timing_summary 5_1_global_route_balanced
@@ -83,7 +89,7 @@ if {![info exists global_route_repair] || $global_route_repair} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}[expr {$guarded ? "-skip_buffer_removal" : ""}]
   unset_dont_use $hold_buffers
   unset_case_analysis [get_ports scan_enable]
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  repair_hold -hold_margin $hold_margin -setup_margin 0
   repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 [get_ports scan_enable]
   set_dont_use $hold_buffers

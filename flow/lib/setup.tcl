@@ -82,6 +82,28 @@ proc load_stage {db sdc} {
   set_dont_use $::dont_use_cells
 }
 
+# Hold repair
+# The resizer prunes its buffer list to the cells with the best drive for
+# their area, and the HB delay cells never made it onto the list: every hold
+# buffer of the top in the full run at commit b75110f was a BUFx2 (5,979 of
+# them). A level that sets hold_cells_unpruned keeps the whole list while it
+# repairs hold. On the ECO database of record top-route-2e360d2, the shift pass
+# then mended the same endpoints with 375 HB4xp67 cells in place of 706 BUFx2,
+# and the top of record top-route-keepout had 2,253 hold cells after global
+# route (2,251 of them HB4xp67) where the full run had 5,979.
+# The list is pruned again afterwards: with the whole list, the setup repair of
+# the top's tree stage stopped on a signal 11 (in setupMoveSequence).
+proc repair_hold {args} {
+  set unpruned [expr {[info exists ::hold_cells_unpruned] && $::hold_cells_unpruned}]
+  if {$unpruned} {
+    set_opt_config -disable_buffer_pruning true
+  }
+  repair_timing -hold {*}$args
+  if {$unpruned} {
+    set_opt_config -disable_buffer_pruning false
+  }
+}
+
 proc level_sdc {} {
   if {[info exists ::env(SDC_FILE)] && $::env(SDC_FILE) ne ""} {
     return $::env(SDC_FILE)
