@@ -89,7 +89,7 @@ proc load_stage {db sdc} {
 # them). A level that sets hold_cells_unpruned keeps the whole list while it
 # repairs hold. On the ECO database of record top-route-2e360d2, the shift pass
 # then mended the same endpoints with 375 HB4xp67 cells in place of 706 BUFx2,
-# and the top of record top-route-keepout had 2,253 hold cells after global
+# and the top of record top-route-d1f94b3 had 2,253 hold cells after global
 # route (2,251 of them HB4xp67) where the full run had 5,979.
 # The list is pruned again afterwards: with the whole list, the setup repair of
 # the top's tree stage stopped on a signal 11 (in setupMoveSequence).
