@@ -672,6 +672,14 @@ stream runs down the spine and east along the south band. Its 285 ``m_axis``
 pins take the east end of the south band at about 0.2 um pitch (four M4
 tracks), which uses 55 of its 60 um.
 
+Each lower head's inner edge faces its strips across a 2.84 um channel that
+carries only the head's read-edge wires; 124 to 141 of them run down the
+channel into the south band. The rows under each channel's mouth are removed,
+10 um deep and 6 um beside the channel on either side, so that those wires fan
+out over free rows: every detailed route of the top up to the full run at
+b75110f left its last markers there, where the register band and the center
+merge had packed their cells up to the mouth.
+
 The south band is 60 um high because the PLL and its ring need 60 um. The read
 merge with its AR and R ingress registers (372 flops at synthesis) fits in the
 8 um north band that remains.
@@ -763,6 +771,19 @@ therefore go ahead of each copy until the port is within 10 ps of its port
 registers' mean arrival, on placement parasitics after the tree and again on
 the global router's. At global route this took ``m_axi_rready`` from -123.5
 to -53.0 ps in the flow's own timing (record top-forwarded-corners).
+
+The port registers of the forwarded clocks stand behind four clock gates (the
+output stage's and the read merge's three) and on two free leaves, and
+sign-off wants each within 44.4 ps of their mean. The tree stage moves a port
+register that the builder hung on a branch buffer ahead of its group's leaves
+onto the nearest leaf of its group. At global route, on the router's
+parasitics, and again in the ECO, on the extracted wires, a gate whose port
+registers stand more than the tolerance (10 ps, 20 ps in the ECO) before the
+mean of all port registers gets delay buffers ahead of its clock pin. The
+output stage's group lies at the end of the south root's long branch east,
+which the placement estimate values late and the extracted wires early: in the
+full run at b75110f it came 90 ps before the read merge's on the extracted
+wires, and 52 ps before it at global route.
 
 In shift mode the register tree runs on the core clock through the test-mode
 mux at its root. The mux's core input is taken off before the tree is built,

@@ -286,3 +286,14 @@ routing markers.
      - 0
      - head 0; top 34 after detailed route
      - top 140,004 cells routed (fill included)
+   * - `eco-route-1548ac6 <eco-route-1548ac6.rst>`_
+     - both
+     - 1548ac6, the routed databases of run full-run-b75110f
+     - ECO with its detailed route in a session of its own
+     - head +13.2; top -1,768.1 with the 20% slew margin (taken out), see
+       record (flow's timing)
+     - see record
+     - head +7.4; top +4.7 (flow's timing)
+     - 0
+     - head 0, top 0 after the ECO
+     - not measured

@@ -1,4 +1,5 @@
 # Layout picture of a stage for the run record: klayout -zz -r layout_image.py -rd layout=... -rd lefs=... -rd png=...
+# An optional -rd box=x0,y0,x1,y1 (um) shows that window in place of the whole layout.
 import pya
 
 options = pya.LoadLayoutOptions()
@@ -17,4 +18,11 @@ cell_view = view.load_layout(layout, options, True)
 view.max_hier()
 view.add_missing_layers()
 view.zoom_fit()
+try:
+    window = box
+except NameError:
+    window = ""
+if window:
+    x0, y0, x1, y1 = (float(value) for value in window.split(","))
+    view.zoom_box(pya.DBox(x0, y0, x1, y1))
 view.save_image(png, int(width), int(height))

@@ -105,7 +105,8 @@ on four threads.
 a stage is rebuilt when the content of its inputs changes. The routed
 database of each level goes through a scripted ECO stage (`flow/lib/eco.tcl`:
 repair on the extracted wires, legalization of the changed cells only, reroute
-of the touched nets) before its final stage. At the top a second pass on the
+of the touched nets in an OpenROAD session of its own, `flow/lib/eco_route.tcl`)
+before its final stage. At the top a second pass on the
 shift constraints, which repairs hold between the register tree and the core
 tree, is built by `make eco-top-shift` and taken by the final stage only with
 `TOP_FINAL_SOURCE=5_4_eco_shift`, because its detailed route diverged in a
