@@ -517,58 +517,38 @@ the head remains. The table is generated from ``signoff/pending`` by
 
    * - item
      - figure, cause and run
-   * - ``cde_top:routing:*``
-     - The global route has no overflow since the stream merges follow
-       the data flow (runs top-route-cf6f4bf and release run 1.0; 24,214
-       in run top-route-first-pass); the detailed route of release run
-       1.0 ended at its limit of 20 iterations with 63 markers, 42 of
-       them shorts and spacings against VDD or VSS on M2 and M3, in the
-       register band, the stream band beside the spine and the read
-       ingress; the stop of the flow's global route in its repair at 12
-       threads (GRT-0116 in the full run at d43a41e, then RSZ-0074 after
-       GRT-0304) came from routes restored short of legalized pins and
-       is mended: the top of record top-route-1154c2c passes global
-       route at 12 threads with no overflow, and its detailed route had
-       357 markers after 15 of 20 iterations; 55 of release run 1.0's 63
-       markers lay at the M7 straps' via stacks, whose arrays now have
-       two cuts a layer (not yet in a layout that has been routed)
    * - ``cde_top:slack:*``
-     - The layout of record top-route-2e360d2 (gate enables of commit
-       4274f29) ended its detailed route at setup -73.5 ps at SS
-       (east_valid to the center merge's skid-gate enable, 52 endpoints)
-       and hold -37.0 ps at FF in func; its ECO took setup to -9.0 ps
-       (24 endpoints, lookup ingress to bank 7's signature register) and
-       func hold to passing, and left hold in shift mode at -64.8 ps at
-       FF (279 endpoints, the register block's held write data to the
-       core's background and commit registers, which the func
-       constraints take for crossings) and -15.7 ps at the m_axis_tdata
-       outputs in shift; the ECO's shift pass repairs the first in the
-       flow's timing, but its detailed route diverged in a trial and it
-       is not yet in make signoff; release run 1.0's figures were setup
+     - On the ECO's database of record top-route-d1f94b3 (commit
+       d1f94b3, scratch build): setup -26.4 ps at SS in func (16
+       endpoints, the register CDC's access_valid to a background clock
+       gate's enable), func hold passes at every corner, and hold in
+       shift mode misses by -108.5 ps at FF, -96.5 ps at TT and -79.9 ps
+       at SS (429 endpoints at FF, the register block's held write data
+       access_wdata to the core's commit and background registers, which
+       the func constraints take for crossings, so the func ECO does not
+       repair them); the ECO's shift pass (ECO_MODE=shift, make
+       eco-top-shift) repairs them in the flow's timing but is not yet
+       in make signoff; the ECO database of record top-route-2e360d2 had
+       setup -9.0 ps and shift hold -64.8 ps, release run 1.0 setup
        -49.8 ps, hold -23.5 ps in func and -293.1 ps in shift
    * - ``cde_top:clocks:*``
-     - On the ECO's database of record top-route-2e360d2: port-register
-       skew 86.0 ps at SS against 44.4 ps (282 of 873, the output
-       stage's gated registers early, m_axis_tdata[174] at 477.9 ps
-       against a mean of 563.9 ps; the trees are balanced on estimates
-       that put that branch 50 ps late and the read port's 9 ps early,
-       and a balance on the extracted wires in the ECO cost 561 hold
-       buffers and a diverging route), clock-pin slew 128.6 ps at TT
-       against 60 ps on 7 pins (output_valid and six more on a wire
-       buffer 77 um from them, which the tree stage now moves beside its
-       loads, 27.2 ps in a trial's own timing); release run 1.0 had 94.9
-       ps and 183 ps
+     - On the ECO's database of record top-route-d1f94b3: port-register
+       skew 72.7 ps at SS against 44.4 ps (16 of 872 registers on port
+       paths, the latest epoch_swap[2] at 620.0 ps against a mean of
+       547.3 ps, which scan_in[17] reaches at its scan input; the flow
+       balances by clock gate only the 867 registers at the forwarded
+       clocks' ports, whose spread the ECO took from -64.4/+71.9 to
+       -23.8/+53.4 ps), clock-pin slew 66.8 ps at TT against 60 ps on 2
+       pins (g_bank[7].u_channel.command_done); the ECO database of
+       record top-route-2e360d2 had 86.0 ps (282 registers) and 128.6 ps
+       on 7 pins, release run 1.0 94.9 ps and 183 ps
    * - ``cde_top:electrical:*``
-     - On the ECO's database of record top-route-2e360d2: 13 pins over
-       320 ps of slew at SS, worst 361.4 ps at place13216/Y (a BUFx2
-       driving 309 um across a head), 1 at TT and FF; the ECO's repair
-       now keeps a 20% margin and moves its buffers off the heads, not
-       yet in a layout; release run 1.0 had 137 at SS
-   * - ``cde_top:lvs:*``
-     - Sign-off of release run 1.0: 3 shorts (VDD to _02018_, _02183_
-       and _03335_, VSS to _00307_, _00675_ and _02562_, _04590_ to
-       _10745_), at the detailed route's markers against the supply
-       straps; 253 shorts on the first-pass layout
+     - On the ECO's database of record top-route-d1f94b3: 6 pins over
+       320 ps of slew at SS, worst 369.1 ps at place16712/A, 8 at FF and
+       1 at TT; the ECO's slew repair runs without margin, since a 20%
+       margin put 288 buffers over the macros and setup at -1,768 ps
+       (record eco-route-1548ac6); the ECO database of record
+       top-route-2e360d2 had 13 pins at SS, release run 1.0 137
    * - ``cde_top:record:run``
      - Runs/signoff.csv is written by the first run that signs off
    * - ``insertion_delay``
@@ -625,19 +605,17 @@ the head remains. The table is generated from ``signoff/pending`` by
        exclusive regions there left the crossbar no free rows
    * - ``eco_stage``
      - Flow/lib/eco.tcl runs through on the routed database of both
-       levels, and both final stages take it; on the head of run
-       head-route-415003c and of the full run at b75110f it took setup
-       from +0.2 to +10.1 ps and hold from +1.0 to +6.4 ps, and that
-       head signs off; on the top of record top-route-2e360d2 it ran
-       through in 25 minutes at 12 threads and took setup from -73.5 to
-       -9.0 ps and func hold from -37.0 to +6.7 ps in the flow's
-       extracted timing, with 0 router markers; the shift pass
-       (ECO_MODE=shift) diverged in its detailed route in a trial at 3
-       threads and is left out of make signoff; every top ECO route that
-       stopped on a pin without access (DRT-1231) and routed again in
-       the same session started far off (5,583 to 18,870 markers) and
-       two of them diverged, so the retry must move to a session of its
-       own (record full-run-b75110f)
+       levels, and both final stages take it; its detailed route runs in
+       an OpenROAD session of its own (flow/lib/eco_route.tcl), and
+       after a stop on a pin without access (DRT-1231) in a new one: on
+       the full run's databases at b75110f that took the top's ECO route
+       to 0 markers in 37 minutes where the in-session retry stood at
+       587 after ten iterations, and the head's to 0 (record
+       eco-route-1548ac6); on the top of record top-route-d1f94b3 it
+       took setup from -88.6 to -26.4 ps, hold from -38.5 to +0.2 ps and
+       104 slew violations to 13 in the flow's timing, with 0 markers,
+       and sign-off's routing and LVS pass on it; the shift pass
+       (ECO_MODE=shift) is not yet in make signoff
    * - ``head_eco_markers``
      - In the full run at d43a41e the head's ECO route ended with 97
        router markers (83 metal spacing, 10 shorts, 4 end-of-line) after

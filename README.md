@@ -24,15 +24,19 @@ Since the release the top has a new power grid, with two-cut via stacks under
 its M7 straps, a register tree balanced in shift mode, forwarded clocks
 balanced to their port registers, a read ingress that takes `m_axi_rready`
 from a flop, and register-block gate enables without the unsensitizable path
-from the heads' busy flags. A layout of the checkout at commit 2e360d2 routed
-to 3 markers in 63 minutes, and after the scripted ECO a partial sign-off
-(routing, slack, clocks, electrical) found no router marker, setup -9.0 ps,
-func hold passing, hold in shift mode -64.8 ps, port-register skew 86.0 ps,
-7 clock pins over the slew limit and 13 signal pins (record
-top-route-2e360d2). Its IR drop passes (VDD 1.56%, VSS 1.36%).
-The full run at b75110f signed off the head, and its top ended detailed route
-with 34 markers; its ECO was still in its detailed route, at 587 markers
-after ten iterations, when this page was written (record full-run-b75110f). `signoff/pending` lists every open item with its figure
+from the heads' busy flags. Since the full run at b75110f (record
+full-run-b75110f, whose top ended detailed route with 34 markers) the flow
+removes the rows under the mouths of the head-to-strip channels, balances the
+port registers by clock gate at global route and on the extracted wires in
+the ECO, repairs hold with the HB delay cells (2,253 hold cells in place of
+5,979), and routes the ECO in an OpenROAD session of its own, which took the
+full run's top ECO to 0 markers (record eco-route-1548ac6). A top built with
+that flow in a scratch build (record top-route-d1f94b3) ended detailed route
+with 1 marker and its ECO with none, and its partial sign-off passed routing,
+LVS, IR drop (VDD 1.32%, VSS 1.71%), grid, power, placement and macros, and
+left setup -26.4 ps, hold in shift mode -108.5 ps (FF), port-register skew
+72.7 ps, 2 clock pins over the slew limit at TT and 6 signal pins at SS.
+`signoff/pending` lists every open item with its figure
 and reason, and `runs/` has the records.
 
 **RTL freeze.** The RTL was frozen at its content of commit 1e10ee4, with the
@@ -61,10 +65,10 @@ touches an SRAM is an estimate.
 | IR drop, head | 1% (its share of 3%) | 0.55% | release run 1.0 |
 | routing and DRC, head | no markers, no DRC class beyond a stock block's | 0 router markers, DRC passes | release run 1.0 |
 | global route, top | no overflow | 0 overflowing edges (24,214 in the first pass) | runs top-route-cf6f4bf, release run 1.0 |
-| routing, LVS and DRC, top | no markers, LVS clean, no DRC class beyond a stock block's | 63 markers, 3 LVS shorts at them (230,773 and 253 in the first pass), DRC passes; 0 markers after the ECO of record top-route-2e360d2 (3 and 2 LVS shorts before it) | release run 1.0, record top-route-2e360d2 (partial sign-off) |
-| port-register skew, top | 44.4 ps | 94.9 ps, the output stage's free flops; 86.0 ps, its gated port registers early | release run 1.0, record top-route-2e360d2 (partial sign-off) |
+| routing, LVS and DRC, top | no markers, LVS clean, no DRC class beyond a stock block's | 63 markers, 3 LVS shorts at them (230,773 and 253 in the first pass), DRC passes; routing and LVS pass after the ECO of record top-route-d1f94b3 (1 marker before it), DRC not run there | release run 1.0, record top-route-d1f94b3 (partial sign-off) |
+| port-register skew, top | 44.4 ps | 94.9 ps, the output stage's free flops; 72.7 ps, 16 of 872 over, the latest a scan chain's first flop | release run 1.0, record top-route-d1f94b3 (partial sign-off) |
 | setup, top (global route) | 0 ps | -311.0 ps (`m_axi_rready`), TNS -461.1 ps, flow's estimate after repair | release run 1.0 |
-| setup and hold, top, signed off | 0 ps | setup -49.8 ps (func SS), -175.4 ps on the `m_axi_rready` output; hold -23.5 ps (func FF), -293.1 ps (shift SS); first pass -484.7 and -132.3 ps. After the ECO of record top-route-2e360d2: setup -9.0 ps, func hold passes, shift hold -64.8 ps (FF) | release run 1.0, run top-route-first-pass, record top-route-2e360d2 (partial sign-off) |
+| setup and hold, top, signed off | 0 ps | setup -49.8 ps (func SS), -175.4 ps on the `m_axi_rready` output; hold -23.5 ps (func FF), -293.1 ps (shift SS); first pass -484.7 and -132.3 ps. After the ECO of record top-route-d1f94b3: setup -26.4 ps, func hold passes, shift hold -108.5 ps (FF) | release run 1.0, run top-route-first-pass, record top-route-d1f94b3 (partial sign-off) |
 | setup and hold, flat | 0 ps | setup -200.8 ps (func SS), hold -23.5 ps (func FF), -311.1 ps (shift SS); first pass -490.1 and -132.3 ps | `make flat-timing`, release run 1.0 |
 | sustained workload | at least 7,800 pixels per 1,000 cycles | 8,000 | bench `+test=workload` |
 | one head alone | 97.5% of its 4,000 | 4,000 | bench `+test=one_head` |
@@ -78,7 +82,7 @@ touches an SRAM is an estimate.
 | clock insertion, flat | at most 595 ps | 666.7 ps at SS, 537.9 ps at TT, 468.9 ps at FF (851.1 ps in the first pass); head alone 192.0 ps | `make flat-timing`, release run 1.0 |
 | clock skew, flat | at most 100 ps | 163.8 ps at SS, 131.4 ps at TT, 122.8 ps at FF (374.5 ps in the first pass); head alone 36.0 ps | `make flat-timing`, release run 1.0 |
 | clock slew | 80 ps in the SDCs | 25 pins over at SS, worst 192.7 ps at `m_axis_aclk` (243 pins, worst 287 ps, in the first pass) | `make flat-timing`, release run 1.0 |
-| IR drop, top | 2% | VDD 1.56% and VSS 1.36% with the new grid and two-cut stacks, 1.14% and 1.35% with full stacks (release run 1.0: 13.99% and 15.04%); VDDA and VSSA pass | records top-route-2e360d2 and top-route-1154c2c (partial sign-off), release run 1.0 |
+| IR drop, top | 2% | VDD 1.32% and VSS 1.71% (VDD 1.56% and VSS 1.36% on the layout of record top-route-2e360d2, 1.14% and 1.35% with full stacks; release run 1.0: 13.99% and 15.04%); VDDA and VSSA pass | records top-route-d1f94b3, top-route-2e360d2 and top-route-1154c2c (partial sign-off), release run 1.0 |
 | PLL keep-out | no cells, no other wires | passes in full: no cell in the ring, each of the 14 PLL nets straight across it | `make check-layout`, release run 1.0 |
 | scan shift, reset X | every chain, no unknown control output | 20 chains pass; 17 of 17 items pass (first pass) | `make scan-shift-sim reset-x-sim` |
 | mutants | 26 of 30, 14 of 20 in control | head 28 of 30, 19 of 20; top 29 of 30, 18 of 20 | `signoff --only mutants` |
