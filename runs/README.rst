@@ -297,3 +297,15 @@ routing markers.
      - 0
      - head 0, top 0 after the ECO
      - not measured
+   * - `top-route-d1f94b3 <top-route-d1f94b3.rst>`_
+     - ``cde_top``
+     - d1f94b3, the head of run full-run-b75110f
+     - sign-off (partial) of the ECO's database: routing, LVS and IR drop
+       pass
+     - -88.6 routed (flow's timing), -26.4 after the ECO
+     - -1,901.6 routed (flow's timing), -160.8 after the ECO
+     - func passes after the ECO; -108.5 in shift (FF)
+     - 0
+     - 1 routed, 0 after the ECO
+     - 136,525 cells after the ECO (fill included, taps not), 25,696 after
+       the tree
