@@ -98,7 +98,11 @@ on the top of record top-route-2e360d2 the register block's held write data
 (``access_wdata``) reached the core's background and commit registers 64.8 ps
 too early at FF. The top's ECO therefore has a second pass that loads the
 shift constraints alone and repairs only hold. It is not yet in ``make
-signoff``, because its detailed route diverged in a trial.
+signoff``: on the top of record top-route-d1f94b3 it took hold in shift mode
+from -108.5 to -15.2 ps and routed clean, but the same paths are crossings in
+func mode, bounded by a maximum delay that the shift constraints do not
+carry, and its hold cells broke those bounds (setup -173.8 ps at SS on 117
+endpoints).
 
 Mode settings
 -------------

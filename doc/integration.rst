@@ -527,7 +527,9 @@ the head remains. The table is generated from ``signoff/pending`` by
        access_wdata to the core's commit and background registers, which
        the func constraints take for crossings, so the func ECO does not
        repair them); the ECO's shift pass (ECO_MODE=shift, make
-       eco-top-shift) repairs them in the flow's timing but is not yet
+       eco-top-shift) took them to -15.2 ps in sign-off on that top and
+       routed clean, but its hold cells broke the func crossings'
+       maximum delays (setup -173.8 ps on 117 endpoints), so it is not
        in make signoff; the ECO database of record top-route-2e360d2 had
        setup -9.0 ps and shift hold -64.8 ps, release run 1.0 setup
        -49.8 ps, hold -23.5 ps in func and -293.1 ps in shift
@@ -615,7 +617,9 @@ the head remains. The table is generated from ``signoff/pending`` by
        took setup from -88.6 to -26.4 ps, hold from -38.5 to +0.2 ps and
        104 slew violations to 13 in the flow's timing, with 0 markers,
        and sign-off's routing and LVS pass on it; the shift pass
-       (ECO_MODE=shift) is not yet in make signoff
+       (ECO_MODE=shift) routed clean on that top in its own session but
+       breaks the func crossings' maximum delays, and is not in make
+       signoff
    * - ``head_eco_markers``
      - In the full run at d43a41e the head's ECO route ended with 97
        router markers (83 metal spacing, 10 shorts, 4 end-of-line) after

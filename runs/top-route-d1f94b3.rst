@@ -220,3 +220,34 @@ here, and the latest of them, ``epoch_swap[2]`` at 620.0 ps against a mean of
 timed in func mode too. The flow's balance covers only the 867 registers at
 the ports of the two forwarded clocks. Giving the balance sign-off's set of
 registers is the next step for this item.
+
+ECO shift pass
+--------------
+
+``ECO_MODE=shift`` (``make eco-top-shift``) on the ECO's database, at 6
+threads, 49 minutes: with the shift constraints alone it found hold at
+-108.5 ps at FF (300 endpoints in the flow's timing), repaired 362 endpoints
+with 284 HB4xp67 cells (211 insertions, 68 of them moved beside their port
+buffers), and rerouted 52 nets. Its route, in a session of its own, went
+1,432, 69, 57, 2, 2, 0 markers in 42 minutes (peak 19.0 GB), where the trial
+of record top-route-2e360d2 (BUFx2 cells, one session) diverged. In the
+flow's timing hold then passed (+0.7 ps) with setup in shift mode at
++402.9 ps.
+
+Sign-off of the final stage on that database (``FINAL_SOURCE=5_4_eco_shift``,
+``--only routing,slack,clocks,electrical``)::
+
+    fail setup/func/SS: -0.17379 ns (at least 0), access_address[9]$_DFF_P_/QN to u_reg_cdc.core_rdata[4]$_DFF_P_/D; 117 of 11347 endpoints miss, by 9.575 ns in all
+    fail hold/func/FF: -0.009982 ns (at least 0), scan_in[17] to epoch_swap[2]$_DFF_P_/SI; 1 of 11159 endpoints miss, by 0.009982 ns in all
+    fail hold/shift/FF: -0.015171 ns (at least 0), scan_in[17] to epoch_swap[2]$_DFF_P_/SI; 19 of 16038 endpoints miss, by 0.1594 ns in all
+
+Hold in shift mode went from -108.5 to -15.2 ps (19 endpoints, all behind
+``scan_in[17]``), and routing still passes (its pending row was still in the
+scratch checkout, hence the request to remove it), but setup in func went
+from -26.4 to -173.8 ps on 117 endpoints: the paths between the register
+block and the core that miss hold in shift mode are crossings in func mode,
+bounded there by a maximum delay, and the hold cells that the shift pass put
+on them, in a session that loads only the shift constraints, break those
+bounds. The shift pass therefore stays out of ``make signoff``. A pass that
+sees both, for example the shift constraints plus the func crossings'
+maximum delays loaded for the repair alone, is the next attempt.
