@@ -1,5 +1,5 @@
 ECO route in a session of its own (commit 1548ac6)
-=================================================
+==================================================
 
 The routed databases of the full run at b75110f (record full-run-b75110f),
 head and top, went through ``flow/lib/eco.tcl`` again in a scratch build,

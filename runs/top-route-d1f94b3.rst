@@ -1,5 +1,5 @@
 Top: channel-mouth keep-out, port-register balance and HB hold cells (commit d1f94b3)
-====================================================================================
+=====================================================================================
 
 This top takes the flow of commit d1f94b3: the rows under the mouths of the
 head-to-strip channels removed, port registers moved off branch buffers in
