@@ -252,7 +252,7 @@ route-top: $(TOP)/5_route.odb
 final-top: $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/reports/6_final.png
 
 $(eval $(call content_stamp,top_cts,$(TOP_SDC) $(TOP_FLOW) $(TOP_VIEWS) $(FLOW_CLOCK) flow/cde_top/clock.tcl flow/cde_top/balance.tcl,$(TOP_SDC) $(OPENROAD_VERSION)))
-$(eval $(call content_stamp,top_global_route,$(TOP_SDC) $(TOP_FLOW) $(TOP_VIEWS) flow/lib/placement.tcl flow/lib/global_route.tcl flow/cde_top/balance.tcl,$(TOP_SDC) $(OPENROAD_VERSION)))
+$(eval $(call content_stamp,top_global_route,$(TOP_SDC) $(TOP_FLOW) $(TOP_VIEWS) flow/lib/placement.tcl flow/lib/global_route.tcl flow/cde_top/balance.tcl flow/scan.tcl,$(TOP_SDC) $(OPENROAD_VERSION)))
 $(eval $(call content_stamp,top_route,$(TOP_SDC) $(TOP_FLOW) $(TOP_VIEWS) flow/lib/detail_route.tcl,$(TOP_SDC) $(OPENROAD_VERSION)))
 $(eval $(call content_stamp,top_final,$(TOP_SDC) $(TOP_FLOW) $(TOP_VIEWS) flow/lib/final.tcl,$(TOP_SDC) $(OPENROAD_VERSION)))
 
@@ -280,8 +280,8 @@ TOP_SHIFT_SDC := flow/cde_top/shift.sdc
 eco-top: $(TOP)/5_3_eco.odb
 eco-top-shift: $(TOP)/5_4_eco_shift.odb
 
-$(eval $(call content_stamp,top_eco,$(TOP_SDC) $(TOP_FLOW) flow/lib/placement.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl flow/cde_top/balance.tcl,$(TOP_SDC) $(OPENROAD_VERSION)))
-$(eval $(call content_stamp,top_eco_shift,$(TOP_SHIFT_SDC) $(TOP_FLOW) flow/lib/placement.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl flow/cde_top/balance.tcl,$(TOP_SHIFT_SDC) $(OPENROAD_VERSION)))
+$(eval $(call content_stamp,top_eco,$(TOP_SDC) $(TOP_FLOW) flow/lib/placement.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl flow/cde_top/balance.tcl flow/scan.tcl,$(TOP_SDC) $(OPENROAD_VERSION)))
+$(eval $(call content_stamp,top_eco_shift,$(TOP_SHIFT_SDC) $(TOP_FLOW) flow/lib/placement.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl flow/cde_top/balance.tcl flow/scan.tcl,$(TOP_SHIFT_SDC) $(OPENROAD_VERSION)))
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_route.odb $(STAMPS)/top_eco.sha256
 	$(call run,$(TOP)/logs/5_3_eco.log,LEVEL=cde_top BUILD_DIR=$(TOP) HEAD_DIR=$(HEAD) SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/lib/eco.tcl)

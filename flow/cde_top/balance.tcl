@@ -58,7 +58,7 @@ proc root_clock_pins {} {
     dict set found $root {}
   }
   foreach pin [all_registers -clock clk_core -clock_pins] {
-    if {[get_property $pin lib_pin_name] ne "CLK"} {
+    if {[string first / [get_full_name $pin]] < 0 || [get_property $pin lib_pin_name] ne "CLK"} {
       continue
     }
     set root [tree_root [sta::sta_to_db_inst [get_cells -of_objects $pin]]]
@@ -149,6 +149,11 @@ proc rebalance_clock_roots {tolerance} {
 proc port_registers {ports} {
   set found {}
   foreach pin [concat [get_fanin -to $ports -startpoints_only -flat] [get_fanout -from $ports -endpoints_only -flat]] {
+    # A path from port to port (a scan chain through a head, a test control)
+    # ends at a port, whose name has no instance part.
+    if {[string first / [get_full_name $pin]] < 0} {
+      continue
+    }
     set cell [get_cells -of_objects $pin]
     set master [[sta::sta_to_db_inst $cell] getMaster]
     if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
@@ -243,12 +248,26 @@ proc clock_gate_of {inst} {
   return ""
 }
 
+# The port registers are those of sign-off's port-register skew: every core
+# tree register on a path from or to a port, the clocks, the asynchronous
+# resets and the test controls that the SDC holds aside. Besides the 867
+# registers of the forwarded clocks' ports, these are the scan chains' first
+# and last flops (872 at sign-off of record top-route-d1f94b3, where the latest
+# port register was the first flop of scan chain 17). The register tree's
+# registers are balanced with their own clock and are left out.
 proc port_register_groups {} {
   set groups [dict create]
-  foreach clock $::forwarded_clocks {
-    set ports [lsearch -all -inline -not -exact [get_ports [string range $clock 0 end-4]*] [get_ports $clock]]
-    foreach pin [port_registers $ports] {
-      dict lappend groups [clock_gate_of [sta::sta_to_db_inst [get_cells -of_objects $pin]]] $pin
+  set aside [concat $::forwarded_clocks $::port_register_aside]
+  set ports {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    if {[get_full_name $port] ni $aside} {
+      lappend ports $port
+    }
+  }
+  foreach pin [port_registers $ports] {
+    set flop [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[tree_root $flop] ne ""} {
+      dict lappend groups [clock_gate_of $flop] $pin
     }
   }
   return $groups
@@ -273,34 +292,125 @@ proc report_port_register_groups {groups label} {
 # in the full run at commit b75110f, m_axis_tdata[229]'s register was clocked
 # from such a buffer at 503.6 ps, while the other 280 registers behind the same
 # gate were reached at 531.5 to 536.5 ps. A port register further than the
-# tolerance from its group's mean moves to the nearest clock net of its group
-# whose port registers stand within the tolerance of that mean, if that net's
-# driver is within rehang_reach um. Flops on free leaves stay where they are.
-# The pins are moved in the database, so this runs in the tree stage, on
-# placement parasitics: at global route, the estimator then stopped on the
-# moved pins' nets (EST-0104).
-proc rehang_port_registers {groups tolerance} {
-  set block [ord::get_db_block]
-  set moved 0
-  set reach [expr {$::rehang_reach * [$block getDbUnitsPerMicron]}]
-  dict for {gate pins} $groups {
-    if {$gate eq ""} {
+# tolerance from its target moves to the nearest clock net behind the same
+# gate (or, on a free leaf, to the nearest free leaf) whose flops stand within
+# the tolerance of that target, if that net's driver is within rehang_reach um.
+# The target is the group's mean where the port registers are most of their
+# gate's flops, since that gate's clock is balanced as a whole (below). A port
+# register on a free leaf, or one of a few behind a gate that clocks mostly
+# other flops, is held to the mean of all port registers: the first flops of
+# scan chains 16 to 18 are such, and the first of chain 17 sat 72.7 ps after
+# that mean at sign-off of record top-route-d1f94b3.
+# A moved pin's net changes in the database, so this runs in the tree stage,
+# on placement parasitics (at global route, the estimator stopped on such nets,
+# EST-0104), and in the ECO, where the moved pins' nets are routed again.
+
+# Clock nets of the core tree's flops by the gate that clocks them ("" for
+# the free leaves): gate -> net -> clock pins
+proc leaf_nets_by_gate {} {
+  set leaves [dict create]
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    if {[string first / [get_full_name $pin]] < 0 || [get_property $pin lib_pin_name] ne "CLK"} {
       continue
     }
-    set mean [mean_arrival $pins]
-    set net_pins [dict create]
-    foreach pin $pins {
-      dict lappend net_pins [get_full_name [get_nets -of_objects $pin]] $pin
+    set flop [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[string match ICG* [[$flop getMaster] getName]] || [$flop findITerm CLK] eq "NULL"
+        || [tree_root $flop] eq ""} {
+      continue
+    }
+    dict update leaves [clock_gate_of $flop] nets {
+      dict lappend nets [[[$flop findITerm CLK] getNet] getName] $pin
+    }
+  }
+  return $leaves
+}
+
+# A gate whose flops are mostly port registers
+proc port_gate {gate pins leaves} {
+  if {$gate eq "" || ![dict exists $leaves $gate]} {
+    return 0
+  }
+  set flops [llength [concat {*}[dict values [dict get $leaves $gate]]]]
+  return [expr {2 * [llength $pins] >= $flops}]
+}
+
+# Nets up to depth buffers before the given clock nets, through buffers only
+proc upstream_nets {net_names depth} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set level [lmap name $net_names {$block findNet $name}]
+  for {set step 0} {$step < $depth} {incr step} {
+    set next {}
+    foreach net $level {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set up [$input getNet]
+      if {![dict exists $found [$up getName]]} {
+        dict set found [$up getName] $up
+        lappend next $up
+      }
+    }
+    set level $next
+  }
+  return [dict values $found]
+}
+
+# Distance from (x, y) to the nearest cell on a net, in database units
+proc net_distance {net x y} {
+  set nearest ""
+  foreach term [$net getITerms] {
+    lassign [[$term getInst] getLocation] term_x term_y
+    set distance [expr {abs($term_x - $x) + abs($term_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  return $nearest
+}
+
+proc rehang_port_registers {groups tolerance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  set reach [expr {$::rehang_reach * $dbu}]
+  set all_mean [mean_arrival [concat {*}[dict values $groups]]]
+  set leaves [leaf_nets_by_gate]
+  dict for {gate pins} $groups {
+    if {[port_gate $gate $pins $leaves]} {
+      set target [mean_arrival $pins]
+    } else {
+      set target $all_mean
     }
     set good_nets {}
-    dict for {net members} $net_pins {
-      if {abs([mean_arrival $members] - $mean) <= $tolerance} {
-        lappend good_nets [$block findNet $net]
+    if {[dict exists $leaves $gate]} {
+      dict for {net members} [dict get $leaves $gate] {
+        if {abs([mean_arrival $members] - $target) <= $tolerance} {
+          lappend good_nets [$block findNet $net]
+        }
+      }
+      # Held to the mean of all, a port register may also hang on a net up
+      # its gate's branches, a few buffers before the leaves: the 19 on free
+      # leaves of the tree stage of record top-route-d1f94b3 stood 50 ps after
+      # that mean, and no free leaf within 170 um was nearer to it.
+      if {![port_gate $gate $pins $leaves]} {
+        foreach net [upstream_nets [dict keys [dict get $leaves $gate]] 3] {
+          set driver [$net getFirstOutput]
+          set output [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+          if {abs([get_property $output arrival_max_rise] - $target) <= $tolerance} {
+            lappend good_nets $net
+          }
+        }
       }
     }
     foreach pin $pins {
       set arrival [get_property $pin arrival_max_rise]
-      if {abs($arrival - $mean) <= $tolerance || [llength $good_nets] == 0} {
+      if {abs($arrival - $target) <= $tolerance} {
         continue
       }
       set flop [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -308,18 +418,20 @@ proc rehang_port_registers {groups tolerance} {
       lassign [$flop getLocation] x y
       set nearest ""
       foreach net $good_nets {
-        lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        set distance [net_distance $net $x $y]
         if {$nearest eq "" || $distance < $nearest_distance} {
           set nearest $net
           set nearest_distance $distance
         }
       }
-      if {$nearest eq [$clock_term getNet] || $nearest_distance > $reach} {
+      if {$nearest eq "" || $nearest eq [$clock_term getNet] || $nearest_distance > $reach} {
+        puts [format "port registers: %s at %.1f ps (target %.1f ps) stays: %s" [get_full_name $pin] $arrival $target \
+          [expr {$nearest eq "" ? "no leaf of its gate within the tolerance" :
+            [format "the nearest such leaf is %.1f um away" [expr {$nearest_distance / double($dbu)}]]}]]
         continue
       }
-      puts [format "port registers: %s at %.1f ps (group %.1f ps) moves from %s to %s" [get_full_name $pin] \
-        $arrival $mean [[$clock_term getNet] getName] [$nearest getName]]
+      puts [format "port registers: %s at %.1f ps (target %.1f ps) moves from %s to %s" [get_full_name $pin] \
+        $arrival $target [[$clock_term getNet] getName] [$nearest getName]]
       $clock_term disconnect
       $clock_term connect $nearest
       incr moved
@@ -335,18 +447,22 @@ proc rehang_port_registers {groups tolerance} {
 # extracted wires, and the read merge's 586 behind three gates at 622.9 to
 # 629.2 ps, because the tree stage's estimate valued the south root's long
 # branch east 50 ps late and balanced it early. A gate whose port registers
-# stand more than the tolerance before the mean of all port registers gets
-# delay buffers ahead of its clock pin, one a step, until none does. refresh
-# is the command that brings the parasitics up to date after a change.
-proc balance_port_registers {tolerance refresh} {
+# are most of its flops and stand more than the tolerance before the mean of
+# all port registers gets delay buffers ahead of its clock pin, one a step,
+# until none does. A gate that clocks mostly other flops keeps its clock. refresh
+# is the command that brings the parasitics up to date after a change. With
+# rehang set (in the ECO), port registers that are still off their target
+# move to another leaf afterwards, as in the tree stage.
+proc balance_port_registers {tolerance refresh {rehang 0}} {
   set groups [port_register_groups]
   set all [concat {*}[dict values $groups]]
+  set leaves [leaf_nets_by_gate]
   report_port_register_groups $groups before
   for {set step 0} {$step < $::max_clock_delays} {incr step} {
     set mean [mean_arrival $all]
     set changed 0
     dict for {gate pins} $groups {
-      if {$gate eq "" || [mean_arrival $pins] >= $mean - $tolerance} {
+      if {![port_gate $gate $pins $leaves] || [mean_arrival $pins] >= $mean - $tolerance} {
         continue
       }
       regsub -all {[^A-Za-z0-9]} $gate _ tag
@@ -360,5 +476,103 @@ proc balance_port_registers {tolerance refresh} {
     }
     {*}$refresh
   }
+  if {$rehang && [rehang_port_registers $groups $tolerance]} {
+    {*}$refresh
+    set groups [port_register_groups]
+  }
   report_port_register_groups $groups after
+}
+
+# Register tree in shift mode, on the extracted wires
+# In shift mode the register tree runs on the test clock through the core
+# input of its clock mux, behind the delay buffers that the tree stage put
+# ahead of that input on placement estimates. On the extracted wires of record
+# top-route-d1f94b3 the register flops were clocked at 505 ps at SS and the
+# core flops that they feed at up to 721 ps, and hold in shift mode missed by
+# 108.5 ps at FF on 429 endpoints. The shift pass adds delay buffers ahead of
+# the mux's input until the register flops' mean arrival is within the
+# tolerance of their partners' (the core flops that their paths start or end
+# at), one direction a call.
+source [file dirname [info script]]/../scan.tcl
+
+# The register tree's flops, the core tree's flops that their paths start or
+# end at (the partners), and every cell at the core side of those paths (the
+# partners and the heads), as clock pins and cells. The trace follows every
+# arc: with the timing arcs only, the access registers' fanout stopped short
+# of the commit and tile registers.
+proc crossing_flops {} {
+  set register_pins {}
+  set core_flops [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[string first / [get_full_name $pin]] < 0 || [get_property $pin lib_pin_name] ne "CLK"} {
+      continue
+    }
+    set flop [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$flop in {"" NULL} || [string match ICG* [[$flop getMaster] getName]] || [[$flop getMaster] isBlock]} {
+      continue
+    }
+    if {[tree_root $flop] ne ""} {
+      dict set core_flops [get_full_name [get_cells -of_objects $pin]] $pin
+    } elseif {[clock_root $flop] eq $::register_clock_root} {
+      lappend register_pins $pin
+    }
+  }
+  set registers [get_cells -of_objects $register_pins]
+  set register_names [lmap cell $registers {get_full_name $cell}]
+  set partners [dict create]
+  set core_cells [dict create]
+  set ends [concat \
+    [get_fanout -from [get_pins -of_objects $registers -filter "direction == output"] -endpoints_only -flat -trace_arcs all] \
+    [get_fanin -to [get_pins -of_objects $registers -filter "direction == input"] -startpoints_only -flat -trace_arcs all]]
+  foreach pin $ends {
+    if {[string first / [get_full_name $pin]] < 0} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {$name in $register_names} {
+      continue
+    }
+    dict set core_cells $name $cell
+    if {[dict exists $core_flops $name]} {
+      dict set partners $name [dict get $core_flops $name]
+    }
+  }
+  return [list $register_pins [dict values $partners] [dict values $core_cells]]
+}
+
+proc balance_test_mux {tolerance refresh} {
+  set block [ord::get_db_block]
+  lassign [crossing_flops] register_pins partner_pins core_cells
+  if {![llength $register_pins] || ![llength $partner_pins]} {
+    error "test mux balance: [llength $register_pins] register flops, [llength $partner_pins] partners"
+  }
+  # The mux's input hangs on the last of the tree stage's delay buffers.
+  set chain [lmap inst [$block getInsts] {
+    expr {[string match clkbuf_delay_test_mux_* [$inst getName]] ? $inst : [continue]}}]
+  set mux_pin ""
+  foreach inst $chain {
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal] && ![string match clkbuf_delay_test_mux_* [[$load getInst] getName]]} {
+        set mux_pin $load
+      }
+    }
+  }
+  if {$mux_pin eq ""} {
+    error "test mux balance: no delay buffer ahead of the register clock mux"
+  }
+  set mux_name [[$mux_pin getInst] getName]/[[$mux_pin getMTerm] getName]
+  for {set step 0} {$step < $::max_clock_delays} {incr step} {
+    set register_mean [mean_arrival $register_pins]
+    set partner_mean [mean_arrival $partner_pins]
+    puts [format "register tree in shift mode: %d flops at %.1f ps, their %d partners at %.1f ps" \
+      [llength $register_pins] $register_mean [llength $partner_pins] $partner_mean]
+    if {$register_mean >= $partner_mean - $tolerance} {
+      break
+    }
+    insert_buffer -buffer_cell $::delay_buffer -load_pins [list $mux_name] \
+      -buffer_name clkbuf_delay_test_mux_eco_ -net_name clknet_delay_test_mux_eco_
+    {*}$refresh
+  }
+  return [list $register_pins $core_cells]
 }

@@ -143,6 +143,22 @@ proc eco_parasitics {} {
 }
 eco_parasitics
 
+# Port registers and forwarded clocks on the extracted wires
+# A level with a clock balance of its own balances its port registers' clock
+# gates and its forwarded clocks again, as at global route. The global
+# router's parasitics put the output stage's port registers of the full run at
+# commit b75110f 52 ps before the read merge's, and the extracted wires 90 ps,
+# so a remainder is left for this pass, with a wider tolerance than the global
+# route's so that a group within sign-off's limit stays as it is. It comes
+# before the timing repair, which then times the moved clocks: after the
+# repair, on the top of record top-route-d1f94b3, it took 18 port registers of
+# the read merge 50 to 70 ps earlier onto a branch net and left setup at
+# -45.7 ps into them.
+if {$eco_mode eq "func" && [info procs balance_port_registers] ne ""} {
+  balance_port_registers $eco_balance_tolerance eco_parasitics 1
+  balance_forwarded_clocks $eco_balance_tolerance eco_parasitics 0
+}
+
 if {$eco_mode eq "func"} {
   # Port buffer of scan_enable
   # buffer_ports passes over an input under case analysis, so the buffer is put
@@ -195,16 +211,23 @@ if {$eco_mode eq "func"} {
   }
 }
 
-# Port registers and forwarded clocks on the extracted wires
-# A level with a clock balance of its own balances its port registers' clock
-# gates and its forwarded clocks again, as at global route. The global
-# router's parasitics put the output stage's port registers of the full run at
-# commit b75110f 52 ps before the read merge's, and the extracted wires 90 ps,
-# so a remainder is left for this pass, with a wider tolerance than the global
-# route's so that a group within sign-off's limit stays as it is.
-if {$eco_mode eq "func" && [info procs balance_port_registers] ne ""} {
-  balance_port_registers $eco_balance_tolerance eco_parasitics
-  balance_forwarded_clocks $eco_balance_tolerance eco_parasitics 0
+# Register tree in shift mode, and the func crossings' bounds
+# A level with a test clock mux balances its register tree in shift mode on
+# the extracted wires (balance.tcl). Its hold cells then keep the bounds that
+# the func SDC puts on the crossings between the register and core trees (one
+# core period, clock latency ignored). This session loads only the shift SDC,
+# and the shift pass of record top-route-d1f94b3 took shift hold from -108.5
+# to -15.2 ps with cells that broke those bounds by up to 173.8 ps on 117
+# endpoints (from the register flops' access_address to the core's read data).
+if {$eco_mode eq "shift" && [info procs balance_test_mux] ne ""} {
+  lassign [balance_test_mux $eco_balance_tolerance eco_parasitics] register_pins core_cells
+  if {![info exists ::core_period]} {
+    error "the shift SDC sets no core_period for the crossings' bounds"
+  }
+  set registers [get_cells -of_objects $register_pins]
+  set_max_delay -ignore_clock_latency -from $registers -to $core_cells $::core_period
+  set_max_delay -ignore_clock_latency -from $core_cells -to $registers $::core_period
+  puts "eco: crossing bounds of $::core_period ps between [llength $registers] register flops and [llength $core_cells] core cells"
 }
 
 # Hold at both corners, with scan_enable free so that shift mode's paths to
