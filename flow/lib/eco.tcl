@@ -159,6 +159,51 @@ if {$eco_mode eq "func" && [info procs balance_port_registers] ne ""} {
   balance_forwarded_clocks $eco_balance_tolerance eco_parasitics 0
 }
 
+# Slew on the extracted wires
+# repair_design sizes and buffers by its own placement estimate of each net.
+# On the routed top of record top-route-d1f94b3 it found slew violations on 7
+# nets of the extracted wires (13 pins) and mended none, because that estimate
+# put each of them under the limit: a head output driving 178 um of wire to one
+# buffer (place16712/A, 369.9 ps at SS against 320 ps), BUFx2 cells driving
+# 200 um nets to two heads' csr pins, and scan enable pins. A net with a pin
+# still over its limit gets a strong buffer beside its driver when that pin is
+# the driver's, and otherwise ahead of the loads that are over.
+proc repair_extracted_slew {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set report [utl::teeStringEnd]
+  set drivers [dict create]
+  set loads [dict create]
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $report] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {[get_property $pin direction] eq "output"} {
+      dict set drivers $net 1
+    } else {
+      dict lappend loads $net [get_full_name $pin]
+    }
+  }
+  set inserted 0
+  foreach net [lsort -unique [concat [dict keys $drivers] [dict keys $loads]]] {
+    set tag [regsub -all {[^A-Za-z0-9]} $net _]
+    if {[dict exists $drivers $net]} {
+      insert_buffer -net $net -buffer_cell $::slew_buffer -buffer_name slew_${tag}_ -net_name slew_net_${tag}_
+      puts "eco: slew on $net repaired by a buffer beside its driver"
+    } else {
+      insert_buffer -net $net -load_pins [dict get $loads $net] -buffer_cell $::slew_buffer \
+        -buffer_name slew_${tag}_ -net_name slew_net_${tag}_
+      puts "eco: slew on $net repaired by a buffer ahead of [llength [dict get $loads $net]] of its loads"
+    }
+    incr inserted
+  }
+  if {$inserted} {
+    eco_parasitics
+  }
+}
+
 if {$eco_mode eq "func"} {
   # Port buffer of scan_enable
   # buffer_ports passes over an input under case analysis, so the buffer is put
@@ -180,6 +225,7 @@ if {$eco_mode eq "func"} {
   # -1,768 ps with 64 slew violations (record eco-route-1548ac6).
   unset_case_analysis [get_ports scan_enable]
   repair_design
+  repair_extracted_slew
   set_case_analysis 0 [get_ports scan_enable]
 
   # Setup

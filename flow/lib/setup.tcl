@@ -14,6 +14,10 @@ set_thread_count $::env(NUM_THREADS)
 # DFFHQx4 because it has no scan twin.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDFL* ICGx*DC*}
 
+# Buffer that the ECO puts in where the extracted wires leave a slew violation
+# (eco.tcl)
+set slew_buffer BUFx6f_ASAP7_75t_L
+
 # Vt flavors: LVT carries the netlist, RVT and SLVT are there for sizing
 set vt_tags {L R SL}
 set vt_names {LVT RVT SLVT}
