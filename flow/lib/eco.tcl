@@ -231,6 +231,17 @@ if {$eco_mode eq "func"} {
   # Setup
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 
+  # The repairs put buffers over the heads, which the estimate takes for free
+  # sites. Moved beside the heads before legalization, their longer wires took
+  # setup from +0.9 to -25.7 ps on the top of record top-route-d1f94b3 (74
+  # cells, run of record top-eco-balance). They move now, and the setup repair
+  # runs again on the moved cells.
+  move_off_macros
+  eco_parasitics
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+  move_off_macros
+  eco_parasitics
+
   # Useful skew
   # A flop that repair leaves under the setup margin, but no more than
   # skew_limit below zero, gets a buffer ahead of its clock pin, which delays its
