@@ -271,11 +271,13 @@ $(TOP)/5_route.odb: $(TOP)/5_1_global_route.odb $(STAMPS)/top_route.sha256
 # ECO
 # The same repair on the top's routed database. A second pass on the shift
 # constraints repairs hold between the register tree and the core tree, which
-# the func constraints treat as asynchronous. Its detailed route diverged in a
-# trial at 3 threads (record top-route-2e360d2), so the final stage takes it
-# only with TOP_FINAL_SOURCE=5_4_eco_shift. TOP_FINAL_SOURCE=5_route leaves
-# the ECO out.
-TOP_FINAL_SOURCE ?= 5_3_eco
+# the func constraints treat as asynchronous. It balances the register tree in
+# shift mode on the extracted wires and keeps the func crossings' bounds, and
+# on the top of record top-eco-balance it took shift hold from -108.5 to
+# -13.9 ps with func setup at -28.5 ps (-26.4 ps before it) and routed clean,
+# so the final stage takes it. TOP_FINAL_SOURCE=5_3_eco leaves it out, and
+# TOP_FINAL_SOURCE=5_route the whole ECO.
+TOP_FINAL_SOURCE ?= 5_4_eco_shift
 TOP_SHIFT_SDC := flow/cde_top/shift.sdc
 eco-top: $(TOP)/5_3_eco.odb
 eco-top-shift: $(TOP)/5_4_eco_shift.odb

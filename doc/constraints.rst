@@ -97,12 +97,17 @@ leaves those paths alone. In shift mode both trees run on ``clk_test``, and
 on the top of record top-route-2e360d2 the register block's held write data
 (``access_wdata``) reached the core's background and commit registers 64.8 ps
 too early at FF. The top's ECO therefore has a second pass that loads the
-shift constraints alone and repairs only hold. It is not yet in ``make
-signoff``: on the top of record top-route-d1f94b3 it took hold in shift mode
-from -108.5 to -15.2 ps and routed clean, but the same paths are crossings in
-func mode, bounded by a maximum delay that the shift constraints do not
-carry, and its hold cells broke those bounds (setup -173.8 ps at SS on 117
-endpoints).
+shift constraints and repairs only hold. The same paths are crossings in func
+mode, bounded by one core period with clock latency ignored, and the first
+form of that pass broke those bounds with its hold cells (setup -173.8 ps at
+SS on 117 endpoints, record top-route-d1f94b3). The pass now first brings the
+register tree's mean arrival in shift mode within 20 ps of that of its
+partners in the core tree, with delay buffers ahead of the test mux's core
+input, and then sets the func bounds between the register flops and the cells
+at the core side of their paths for its hold repair. On the same top it took
+shift hold from -108.5 to -13.9 ps at FF with func setup at -28.5 ps (-26.4 ps
+before it) and routed clean (record top-eco-balance), and ``make signoff``
+takes it.
 
 Mode settings
 -------------

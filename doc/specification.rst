@@ -772,18 +772,35 @@ registers' mean arrival, on placement parasitics after the tree and again on
 the global router's. At global route this took ``m_axi_rready`` from -123.5
 to -53.0 ps in the flow's own timing (record top-forwarded-corners).
 
-The port registers of the forwarded clocks stand behind four clock gates (the
-output stage's and the read merge's three) and on two free leaves, and
-sign-off wants each within 44.4 ps of their mean. The tree stage moves a port
-register that the builder hung on a branch buffer ahead of its group's leaves
-onto the nearest leaf of its group. At global route, on the router's
-parasitics, and again in the ECO, on the extracted wires, a gate whose port
-registers stand more than the tolerance (10 ps, 20 ps in the ECO) before the
-mean of all port registers gets delay buffers ahead of its clock pin. The
-output stage's group lies at the end of the south root's long branch east,
-which the placement estimate values late and the extracted wires early: in the
-full run at b75110f it came 90 ps before the read merge's on the extracted
-wires, and 52 ps before it at global route.
+The port registers are those of sign-off's port-register skew: every register
+of the core tree on a path from or to a port, leaving out the clock inputs, the
+asynchronous resets and the test controls (``port_register_aside`` in the top's
+setup). On the top of record top-route-d1f94b3 these are 872 registers: the
+867 of the forwarded clocks' ports, behind four clock gates (the output
+stage's and the read merge's three) and on free leaves, and the first and last
+flops of scan chains 16 to 18. Sign-off wants each within 44.4 ps of their
+mean. A gate whose flops are mostly port registers is balanced as a whole: at
+global route, on the router's parasitics, and again in the ECO, on the
+extracted wires, such a gate gets delay buffers ahead of its clock pin while
+its port registers stand more than the tolerance (10 ps, 20 ps in the ECO)
+before the mean of all port registers. The output stage's group lies at the
+end of the south root's long branch east, which the placement estimate values
+late and the extracted wires early: in the full run at b75110f it came 90 ps
+before the read merge's on the extracted wires, and 52 ps before it at global
+route.
+
+A port register that stands off its target moves to another clock net: in the
+tree stage, on placement parasitics, and in the ECO after the gates' delays,
+on the extracted wires. The target is its group's mean behind a gate of
+mostly port registers, and the mean of all port registers for one on a free
+leaf or behind a gate that clocks mostly other flops, since such a gate keeps
+its clock. The register moves to the nearest net within 40 um that the same
+gate clocks (a free leaf's register to any free clock net) and whose flops
+stand within the tolerance of the target; a free or few-of-a-gate register may
+also hang on a net up to three buffers before its gate's leaves, whose driver
+reaches the target. In the tree stage of the top of record top-route-d1f94b3
+the 19 port registers on free leaves stood 50 ps after the mean, and no such
+net lay within 170 um of them (record top-eco-balance).
 
 In shift mode the register tree runs on the core clock through the test-mode
 mux at its root. The mux's core input is taken off before the tree is built,
@@ -792,6 +809,10 @@ that the register flops came 350 ps after the core's and shift-mode hold
 missed by 293 ps (release run 1.0). It is then hung on the trunk where
 the trunk turns north, beside the register band, with delay buffers ahead of
 it until, with ``test_mode`` set, the register flops reach the balance target.
+The ECO's shift pass weighs that balance again on the extracted wires: it
+adds delay buffers ahead of the mux's core input until the register flops'
+mean arrival is within 20 ps of that of their partners, the core tree's flops
+at which the register flops' paths start or end.
 
 .. list-table::
    :header-rows: 1

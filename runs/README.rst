@@ -309,3 +309,15 @@ routing markers.
      - 1 routed, 0 after the ECO
      - 136,525 cells after the ECO (fill included, taps not), 25,696 after
        the tree
+   * - `top-eco-balance <top-eco-balance.rst>`_
+     - ``cde_top``
+     - 2b25b84, 6facf79, 9a57e3e, on the databases of record top-route-d1f94b3
+     - sign-off (partial) of the shift pass with its route; func ECO without
+       route
+     - -28.5 after the shift pass; -0.2 in the func ECO without route (flow's
+       timing)
+     - -192.5 after the shift pass
+     - shift -13.9 (FF), func -7.3 (FF) after the shift pass
+     - not run
+     - 0 after the shift pass
+     - not measured

@@ -111,12 +111,12 @@ database of each level goes through a scripted ECO stage (`flow/lib/eco.tcl`:
 repair on the extracted wires, legalization of the changed cells only, reroute
 of the touched nets in an OpenROAD session of its own, `flow/lib/eco_route.tcl`)
 before its final stage. At the top a second pass on the
-shift constraints, which repairs hold between the register tree and the core
-tree, is built by `make eco-top-shift` and taken by the final stage only with
-`TOP_FINAL_SOURCE=5_4_eco_shift`: on the top of record top-route-d1f94b3 it
-took shift hold from -108.5 to -15.2 ps and routed clean, but its hold cells
-broke the func crossings' maximum delays (setup -173.8 ps), which its session
-does not load. `make signoff` runs
+shift constraints repairs hold between the register tree and the core tree,
+after balancing the register tree in shift mode on the extracted wires and
+with the func crossings' maximum delays loaded; the final stage takes it
+(`TOP_FINAL_SOURCE=5_3_eco` leaves it out). On the top of record
+top-route-d1f94b3 it took shift hold from -108.5 to -13.9 ps with func setup
+at -28.5 ps and routed clean (record top-eco-balance). `make signoff` runs
 `signoff` in full on both levels and then the project's own checks of the
 targets that the command does not measure, each with its deliberate failure:
 
