@@ -526,13 +526,17 @@ the head remains. The table is generated from ``signoff/pending`` by
        at SS (429 endpoints at FF, the register block's held write data
        access_wdata to the core's commit and background registers, which
        the func constraints take for crossings, so the func ECO does not
-       repair them); the ECO's shift pass (ECO_MODE=shift, make
-       eco-top-shift) took them to -15.2 ps in sign-off on that top and
-       routed clean, but its hold cells broke the func crossings'
-       maximum delays (setup -173.8 ps on 117 endpoints), so it is not
-       in make signoff; the ECO database of record top-route-2e360d2 had
-       setup -9.0 ps and shift hold -64.8 ps, release run 1.0 setup
-       -49.8 ps, hold -23.5 ps in func and -293.1 ps in shift
+       repair them); the ECO's shift pass, which now balances the
+       register tree in shift mode on the extracted wires and keeps the
+       func crossings' maximum delays, took them to -13.9 ps at FF (45
+       endpoints, input ports such as m_axi_rdata[64] to head_rdata[64])
+       on that top with func setup at -28.5 ps (22 endpoints) and func
+       hold -7.3 ps at FF (scan_in[17] to epoch_swap[2]/SI), routed
+       clean, and is now in make signoff (record top-eco-balance; its
+       first form had broken those maximum delays by 173.8 ps); the ECO
+       database of record top-route-2e360d2 had setup -9.0 ps and shift
+       hold -64.8 ps, release run 1.0 setup -49.8 ps, hold -23.5 ps in
+       func and -293.1 ps in shift
    * - ``cde_top:clocks:*``
      - On the ECO's database of record top-route-d1f94b3: port-register
        skew 72.7 ps at SS against 44.4 ps (16 of 872 registers on port
@@ -616,10 +620,14 @@ the head remains. The table is generated from ``signoff/pending`` by
        eco-route-1548ac6); on the top of record top-route-d1f94b3 it
        took setup from -88.6 to -26.4 ps, hold from -38.5 to +0.2 ps and
        104 slew violations to 13 in the flow's timing, with 0 markers,
-       and sign-off's routing and LVS pass on it; the shift pass
-       (ECO_MODE=shift) routed clean on that top in its own session but
-       breaks the func crossings' maximum delays, and is not in make
-       signoff
+       and sign-off's routing and LVS pass on it; the shift pass routed
+       clean on that top in its own session and, with the func
+       crossings' maximum delays loaded, keeps them within 2.1 ps of the
+       func pass's setup, and the top's final stage takes it (record
+       top-eco-balance); the func pass's balance before its timing
+       repair, its moves of the repair's buffers off the heads with a
+       second setup repair (setup -25.7 to -0.2 ps without route on that
+       top) and its slew buffers have not been through a full run
    * - ``head_eco_markers``
      - In the full run at d43a41e the head's ECO route ended with 97
        router markers (83 metal spacing, 10 shorts, 4 end-of-line) after
