@@ -321,3 +321,13 @@ routing markers.
      - not run
      - 0 after the shift pass
      - not measured
+   * - `full-run-4f0e6a6 <full-run-4f0e6a6.rst>`_
+     - both
+     - 4f0e6a6
+     - full sign-off: head PASS, top OPEN
+     - head +5.7; top -60.2 (flat -105.0)
+     - see record
+     - top shift -87.9 (FF)
+     - 0
+     - top 9 routed, 0 after the ECO
+     - see record
