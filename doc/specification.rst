@@ -741,20 +741,36 @@ south root, fed where the trunk turns north, since the register tree reached
 them last from the center. Before the tree is built, each clock gate that
 stands more than 20 um from the centroid of its flops moves there. The placer
 keeps a gate beside its enable logic, up to 93 um from its flops, and the
-gated tree then starts that far away. The tree builder then builds each root's
-tree with the core clock defined at the roots, buffers long wires as it goes,
-and balances gated branches against free ones. Afterwards each of its buffers
+gated tree then starts that far away. The gates are placed as ``ICGx3``
+(drawn as ``ICGx1``), which took about 40 ps at SS to drive its subtree's
+root buffer. The tree builder then builds each root's tree with the core
+clock defined at the roots and buffers long wires as it goes. Its own balance
+of the gated branches against the free ones is off (``-no_insertion_delay``):
+on the placement of record top-route-d1f94b3 it put 53 delay buffers into the
+core tree, up to 11 (185 ps) ahead of one branch, by a latency model that
+static timing did not bear out, and the flops came 520 to 648 ps from the PLL
+on the extracted wires (record top-clock-groups). Afterwards each of its buffers
 that stands more than 20 um from the centroid of its loads moves there and is
 legalized, because the builder legalizes a buffer that falls on an SRAM to the
 nearest free site, which can be on the SRAM's far side. The head's tree is
 built the same way, without the trunk.
 
-A head's flops are clocked at its pin's arrival plus its own insertion delay,
-which the clock script takes as the middle of the range that the head's Liberty
-view gives (``min_clock_tree_path`` and ``max_clock_tree_path``). The mean
-arrival at each root's flops and at the heads' flops is then brought within
-10 ps of the latest of them, as they stood before any delay, by delay buffers
-ahead of the early roots or of the four head branch drivers.
+The flow then balances the tree by static timing, in clock groups: the flops
+and SRAMs behind one clock gate, those on one free leaf, and each head, whose
+flops are clocked at its pin's arrival plus its own insertion delay, which the
+clock script takes as the middle of the range that the head's Liberty view
+gives (``min_clock_tree_path`` and ``max_clock_tree_path``). The target is the
+latest group's mean arrival before any delay. Delay that several groups share
+goes first ahead of their common buffers, from the roots down, as many delay
+buffers (about 22 ps each at SS) as the least shortfall below holds; then
+each group still more than 10 ps early gets its own, ahead of its gate, its
+head's branch driver, or a free leaf's sinks (a leaf-sized buffer first, then
+delay buffers ahead of it). The ECO balances the groups again on the extracted
+wires, with 20 ps of tolerance and delay buffers only, before its port-register
+balance. On the placement of record top-route-d1f94b3 the groups' means stood
+at 231 to 600 ps before the balance and at 581 to 605 ps after it, with 405
+delay buffers, all sinks at 562 to 627 ps on the placement estimate (record
+top-clock-groups).
 
 SRAM clock pins of both levels are taken off the clock before the tree is
 built. Each then gets a copy of the nearest ungated leaf buffer of its root,

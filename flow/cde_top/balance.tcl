@@ -2,6 +2,14 @@
 
 set clock_roots {clkbuf_registers clkbuf_south}
 
+# Delay of one delay buffer at SS (about 22 ps), so that a balance step does
+# not overshoot, and the buffer that a free leaf's sinks get first.
+set delay_step 22.0
+set delay_leaf_buffer BUFx8_ASAP7_75t_SL
+# Clock gates as drawn and as placed (clock.tcl)
+set clock_gate_drawn ICGx1_ASAP7_75t_R
+set clock_gate_cell ICGx3_ASAP7_75t_R
+
 # A head's flops are clocked at its pin's arrival plus the head's own insertion
 # delay, taken as the middle of the range that its Liberty view gives.
 proc head_insertion {} {
@@ -113,7 +121,9 @@ proc remove_clock_buffer {inst} {
 # center root's (run top-route-415003c). While the latest group is later than
 # the earliest by more than the tolerance, and has a delay buffer ahead of it,
 # that buffer is taken out. Inside an incremental global route, the changed
-# nets are routed again when it ends.
+# nets are routed again when it ends. Since the tree stage balances clock
+# groups (balance_clock_groups) no delay buffer stands ahead of a whole root or
+# of all four heads, so this pass only reports the groups' means.
 proc rebalance_clock_roots {tolerance} {
   set insertion [head_insertion]
   set root_pins [root_clock_pins]
@@ -451,9 +461,14 @@ proc rehang_port_registers {groups tolerance} {
 # all port registers gets delay buffers ahead of its clock pin, one a step,
 # until none does. A gate that clocks mostly other flops keeps its clock. refresh
 # is the command that brings the parasitics up to date after a change. With
-# rehang set (in the ECO), port registers that are still off their target
-# move to another leaf afterwards, as in the tree stage.
-proc balance_port_registers {tolerance refresh {rehang 0}} {
+# eco set (the ECO's call, on the extracted wires), the tree's clock groups
+# are balanced first (balance_clock_groups, below), and port registers that
+# are still off their target move to another leaf afterwards, as in the tree
+# stage.
+proc balance_port_registers {tolerance refresh {eco 0}} {
+  if {$eco} {
+    balance_clock_groups $tolerance $refresh
+  }
   set groups [port_register_groups]
   set all [concat {*}[dict values $groups]]
   set leaves [leaf_nets_by_gate]
@@ -476,7 +491,7 @@ proc balance_port_registers {tolerance refresh {rehang 0}} {
     }
     {*}$refresh
   }
-  if {$rehang && [rehang_port_registers $groups $tolerance]} {
+  if {$eco && [rehang_port_registers $groups $tolerance]} {
     {*}$refresh
     set groups [port_register_groups]
   }
@@ -575,4 +590,279 @@ proc balance_test_mux {tolerance refresh} {
     {*}$refresh
   }
   return [list $register_pins $core_cells]
+}
+
+# Clock groups of the core tree
+# The tree builder balances its clock gates' subtrees against the free flops
+# by its own latency model, with delay buffers ahead of the early ones. On the
+# placement of record top-route-d1f94b3 it put 53 such buffers in the core
+# tree, up to 11 (185 ps) ahead of a subtree, and left the gates' flops 520 to
+# 648 ps from the PLL on the extracted wires, where the same tree without them
+# reached its flops at 422 to 592 ps (record top-clock-groups). The builder
+# now runs without that balance (-no_insertion_delay), and the flow balances
+# the tree itself, by static timing: each group of clock sinks gets delay
+# buffers ahead of its anchor until its mean arrival is within the tolerance
+# of the target, the latest group's mean before any delay. A group is the
+# flops and SRAMs behind one clock gate (anchor: the gate's clock pin), the
+# flops and SRAMs on one free leaf (anchor: the leaf buffer's input), or one
+# head, whose flops are clocked at its pin's arrival plus the head's own
+# insertion delay (anchor: the head's branch driver's input).
+
+# The instance and iterm that drive an iterm's net through the clock tree
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set term [$inst findITerm $name]
+    if {$term ne "NULL"} {
+      return $term
+    }
+  }
+  return "NULL"
+}
+
+# STA pin of an instance's pin, by the database names
+proc sta_pin {inst_name pin_name} {
+  set pin [get_pins -quiet [string map {[ \[ ] \]} $inst_name]/$pin_name]
+  if {![llength $pin]} {
+    error "no pin $inst_name/$pin_name"
+  }
+  return $pin
+}
+
+# group name -> {anchor pin name, clock pins, offset}
+proc clock_groups {} {
+  set groups [dict create]
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    if {[string first / [get_full_name $pin]] < 0} {
+      continue
+    }
+    set sink [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [$sink getMaster]
+    if {[string match ICG* [$master getName]] || [$master getName] eq $::head_master} {
+      continue
+    }
+    set term [$sink findITerm [get_property $pin lib_pin_name]]
+    if {$term eq "NULL"} {
+      continue
+    }
+    # Up the tree to a root, noting the first gate and the leaf
+    set leaf [clock_driver $term]
+    set gate ""
+    set root ""
+    set inst $leaf
+    set ancestors {}
+    for {set depth 0} {$inst ne "" && $depth < 64} {incr depth} {
+      set name [$inst getName]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend ancestors $name
+      }
+      if {$name in $::clock_roots} {
+        set root $name
+        break
+      }
+      if {$gate eq "" && [string match ICG* [[$inst getMaster] getName]]} {
+        set gate $name
+        set ancestors {}
+      }
+      set input [clock_input $inst]
+      if {$input eq "NULL"} {
+        break
+      }
+      set inst [clock_driver $input]
+    }
+    if {$root eq "" || $leaf eq "" || [$leaf getName] eq $root} {
+      continue
+    }
+    if {$gate ne ""} {
+      set key "gate $gate"
+      set anchor [sta_pin $gate CLK]
+    } else {
+      set key "leaf [[$term getNet] getName]"
+      set anchor {}
+    }
+    if {![dict exists $groups $key]} {
+      dict set groups $key [list $anchor {} 0.0 $ancestors]
+    }
+    set entry [dict get $groups $key]
+    dict set groups $key [lreplace $entry 1 1 [concat [lindex $entry 1] [list $pin]]]
+  }
+  # A free leaf's group is delayed at its own sinks, since the leaf's net may
+  # also clock a gate, which is a group of its own.
+  dict for {key entry} $groups {
+    if {[lindex $entry 0] eq ""} {
+      dict set groups $key [lreplace $entry 0 0 [lindex $entry 1]]
+    }
+  }
+  set insertion [head_insertion]
+  foreach head [instances_of $::head_master] {
+    set name [$head getName]
+    dict set groups "head $name" [list [sta_pin clkbuf_branch_$name A] [sta_pin $name clk] $insertion {}]
+  }
+  return $groups
+}
+
+proc group_mean {entry} {
+  lassign $entry anchor pins offset ancestors
+  return [expr {[mean_arrival $pins] + $offset}]
+}
+
+proc report_clock_groups {groups label} {
+  set means [dict map {key entry} $groups {group_mean $entry}]
+  set all {}
+  foreach {key entry} $groups {
+    lassign $entry anchor pins offset ancestors
+    foreach pin $pins {
+      lappend all [expr {[get_property $pin arrival_max_rise] + $offset}]
+    }
+  }
+  set sorted [lsort -real -stride 2 -index 1 $means]
+  foreach {key mean} $sorted {
+    puts [format "clock group %s: %-60s %4d sinks at %.1f ps" $label $key [llength [lindex [dict get $groups $key] 1]] $mean]
+  }
+  puts [format "clock groups %s: %d groups, %d sinks at %.1f to %.1f ps, group means %.1f (%s) to %.1f ps (%s)" $label \
+    [dict size $groups] [llength $all] [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] \
+    [lindex $sorted 1] [lindex $sorted 0] [lindex $sorted end] [lindex $sorted end-1]]
+}
+
+# Delay buffers ahead of every group that is early. Each step puts ahead of
+# a group as many buffers as fit into its shortfall at delay_step ps a buffer
+# (at least one), so that a step never overshoots. Returns the target. A
+# caller on a routed database gives the target, or it is the latest group.
+proc balance_clock_groups {tolerance refresh {target ""}} {
+  set groups [clock_groups]
+  report_clock_groups $groups before
+  if {$target eq ""} {
+    set target [tcl::mathfunc::max {*}[dict values [dict map {key entry} $groups {group_mean $entry}]]]
+  }
+  set added 0
+  # Delay that groups share goes ahead of their common buffers first, from the
+  # root down: at each buffer, as many delay buffers as the least shortfall
+  # of the groups below it holds at delay_step ps each.
+  set shortfall [dict map {key entry} $groups {expr {$target - $tolerance / 2.0 - [group_mean $entry]}}]
+  set below [dict create]
+  dict for {key entry} $groups {
+    set depth 0
+    foreach inst [lreverse [lindex $entry 3]] {
+      dict lappend below [list $depth $inst] $key
+      incr depth
+    }
+  }
+  foreach node [lsort -integer -index 0 [dict keys $below]] {
+    lassign $node depth inst_name
+    set keys [dict get $below $node]
+    set common [tcl::mathfunc::min {*}[lmap key $keys {dict get $shortfall $key}]]
+    set count [expr {int($common / $::delay_step)}]
+    if {$count <= 0} {
+      continue
+    }
+    regsub -all {[^A-Za-z0-9]} $inst_name _ tag
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $::delay_buffer -load_pins [sta_pin $inst_name A] \
+        -buffer_name clkbuf_delay_group_${tag}_ -net_name clknet_delay_group_${tag}_
+    }
+    incr added $count
+    foreach key $keys {
+      dict set shortfall $key [expr {[dict get $shortfall $key] - $count * $::delay_step}]
+    }
+  }
+  if {$added} {
+    {*}$refresh
+  }
+  for {set step 0} {$step < $::max_clock_delays} {incr step} {
+    set changed 0
+    dict for {key entry} $groups {
+      set mean [group_mean $entry]
+      set short [expr {$target - $tolerance - $mean}]
+      if {$short <= 0} {
+        continue
+      }
+      set anchor [lindex $entry 0]
+      regsub -all {[^A-Za-z0-9]} [lindex $key 1] _ tag
+      set count [expr {max(1, int($short / $::delay_step))}]
+      for {set index 0} {$index < $count} {incr index} {
+        # A free leaf's sinks get a leaf-sized buffer first, which then takes
+        # the group's further delay buffers ahead of it: a delay buffer
+        # driving the leaf's wire and flops took up to 45 ps.
+        set sink_anchor [expr {[lindex $key 0] eq "leaf" && $anchor eq [lindex $entry 1]}]
+        insert_buffer -buffer_cell [expr {$sink_anchor ? $::delay_leaf_buffer : $::delay_buffer}] -load_pins $anchor \
+          -buffer_name clkbuf_delay_group_${tag}_ -net_name clknet_delay_group_${tag}_
+        if {$sink_anchor} {
+          set sink [sta::sta_to_db_inst [get_cells -of_objects [lindex $anchor 0]]]
+          set leaf [clock_driver [$sink findITerm [get_property [lindex $anchor 0] lib_pin_name]]]
+          set anchor [sta_pin [$leaf getName] A]
+          set entry [lreplace $entry 0 0 $anchor]
+          dict set groups $key $entry
+        }
+      }
+      incr added $count
+      set changed 1
+    }
+    if {!$changed} {
+      break
+    }
+    {*}$refresh
+  }
+  puts [format "clock groups: %d delay buffers, target %.1f ps" $added $target]
+  report_clock_groups [clock_groups] after
+  return $target
+}
+
+# Clock gates one buffer up
+# The tree builder hangs each gate on a leaf of its root's tree, at the depth
+# of the free flops, and the gate and its own subtree then come on top: on the
+# placement of record top-route-d1f94b3 the gated flops came up to 170 ps
+# after the free ones, and the free flops would need that much delay. Each
+# gate whose clock comes from a buffer of the tree moves to that buffer's
+# input net, a step nearer the root, and a buffer left without loads goes.
+proc hoist_clock_gates {} {
+  set moved 0
+  set removed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_term [$inst findITerm CLK]
+    set buffer [clock_driver $clock_term]
+    if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]
+        || [$buffer getName] in $::clock_roots || ![string match clkbuf_* [$buffer getName]]
+        || [tree_root $inst] eq ""} {
+      continue
+    }
+    set up [[$buffer findITerm A] getNet]
+    if {$up eq "NULL" || [$up getSigType] ne "CLOCK"} {
+      continue
+    }
+    $clock_term disconnect
+    $clock_term connect $up
+    incr moved
+    set loads 0
+    foreach term [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$term isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      lappend removed $buffer
+    }
+  }
+  foreach buffer $removed {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "clock gates: $moved moved a buffer up, [llength $removed] buffers left without loads taken out"
+  return $moved
 }

@@ -22,6 +22,15 @@ foreach head $heads {
   [$head findITerm clk] disconnect
 }
 
+# Clock gates
+# A gate drives the root buffer of its own subtree. As drawn (ICGx1) it took
+# about 40 ps at SS to do so, against about 20 ps for a tree buffer, and the
+# gated flops came that much later than the free ones.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate_drawn} {
+    $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
+  }
+}
 recenter_clock_gates $clock_buffer_reach
 legalize
 
@@ -215,7 +224,10 @@ if {[llength $generated_clocks]} {
 create_clock -name clk_core -period [get_property [get_clocks clk_core] period] [get_pins {clkbuf_registers/Y clkbuf_south/Y}]
 set_wire_rc -clock -layer M5
 set placed_before [instance_names]
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable {*}$clock_options
+# The builder's own balance of the gates' subtrees against the free flops is
+# off (-no_insertion_delay): the flow balances the tree itself below.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable {*}$clock_options \
+  -no_insertion_delay
 recenter_clock_buffers $clock_buffer_reach $placed_before
 attach_sram_clocks $detached
 attach_forwarded_clocks $forwarded
@@ -235,55 +247,12 @@ read_sdc [level_sdc]
 estimate_parasitics -placement
 
 # Balance
-# A head's flops are clocked at its pin's arrival plus the head's own insertion
-# delay, taken as the middle of the range that its Liberty view gives. The mean
-# arrival at the top's flops is brought within balance_tolerance of that.
-set insertion [head_insertion]
-set root_clocks [root_clock_pins]
-set head_clocks [get_pins [lmap head $heads {string cat [$head getName] /clk}]]
-set branches $branch_drivers
-
-# Delay buffers go ahead of a root that is early, or of the four head
-# branch drivers at the center when the heads are early.
-proc delay_ahead {name master inputs x y} {
-  set input [[[lindex $inputs 0] findITerm A] getNet]
-  set buffer [clock_buffer $name $master $input $x $y]
-  foreach inst $inputs {
-    [$inst findITerm A] disconnect
-    [$inst findITerm A] connect [[$buffer findITerm Y] getNet]
-  }
-  estimate_parasitics -placement
-}
-
-# The target is the latest group before any delay. A delay step (about 20 ps)
-# is longer than twice the tolerance, so a target that followed the latest
-# group climbed one step after the other, to 582 ps in a trial.
-set target ""
-for {set delay 0} {$delay < $max_clock_delays} {incr delay} {
-  set heads_mean [expr {[mean_arrival $head_clocks] + $insertion}]
-  set means [dict map {root pins} $root_clocks {mean_arrival $pins}]
-  if {$target eq ""} {
-    set target [tcl::mathfunc::max $heads_mean {*}[dict values $means]]
-  }
-  puts [format "balance: heads' flops at %.1f ps, center root's at %.1f ps, south root's at %.1f ps" \
-    $heads_mean [dict get $means clkbuf_registers] [dict get $means clkbuf_south]]
-  set changed 0
-  dict for {root mean} $means {
-    if {$mean < $target - $balance_tolerance} {
-      set root_inst [$block findInst $root]
-      lassign [$root_inst getLocation] x y
-      delay_ahead clkbuf_delay_${root}_$delay $delay_buffer [list $root_inst] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
-      set changed 1
-    }
-  }
-  if {$heads_mean < $target - $balance_tolerance} {
-    delay_ahead clkbuf_delay_heads_$delay $delay_buffer $branches $center_x $center_y
-    set changed 1
-  }
-  if {!$changed} {
-    break
-  }
-}
+# Each group of the core tree's clock sinks (the flops and SRAMs behind a
+# clock gate or on a free leaf) and each head, whose flops are clocked at its
+# pin's arrival plus the head's own insertion delay, taken as the middle of the
+# range that its Liberty view gives, is brought within balance_tolerance of the
+# latest group by delay buffers ahead of it (balance.tcl).
+set target [balance_clock_groups $balance_tolerance {estimate_parasitics -placement}]
 legalize
 estimate_parasitics -placement
 
