@@ -331,3 +331,14 @@ routing markers.
      - 0
      - top 9 routed, 0 after the ECO
      - see record
+   * - `top-clock-groups <top-clock-groups.rst>`_
+     - ``cde_top``
+     - 0858dac, on the databases of record top-route-d1f94b3
+     - clock-tree stage; func ECO without route
+     - +10.0 after the tree stage; -7.2 in the ECO without route (flow's
+       timing)
+     - see record
+     - 1,101 hold buffers in the tree stage; +5.8 in the ECO without route
+     - not run
+     - not run
+     - 429 delay buffers in the tree
