@@ -179,13 +179,14 @@ proc place_top_pins {} {
 # Clock tree
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-# Long wires of the tree are buffered as it is built. The builder balances
-# the gated branches against the free ones. With the clock gates still beside
-# their enable logic, up to 93 um from their flops, that balancing put 180 ps
-# of delay buffers ahead of the whole register tree. With the gates moved to
-# their flops, it brought the gated flops of the center root level with the
-# free ones (before, 115 ps later), and the spread over all the top's flops
-# fell from 291 to 187 ps at SS with placement parasitics.
+# Long wires of the tree are buffered as it is built. The builder's own
+# balance of the gated branches against the free ones is turned off in the
+# clock stage (-no_insertion_delay), which balances the tree by static timing
+# instead (balance_clock_groups): on the placement of record
+# top-route-d1f94b3 the builder's balance left the gated groups' means 216 ps
+# apart, the flow's 24 ps (record top-clock-groups). Its earlier trials, with
+# the clock gates still beside their enable logic (up to 93 um from their
+# flops), had put 180 ps of delay ahead of the whole register tree.
 set clock_options {-sink_clustering_size 20 -sink_clustering_max_diameter 40 -repair_clock_nets}
 set clock_buffer_reach 20.0
 set forwarded_clocks {m_axi_aclk m_axis_aclk}
