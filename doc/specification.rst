@@ -755,6 +755,17 @@ legalized, because the builder legalizes a buffer that falls on an SRAM to the
 nearest free site, which can be on the SRAM's far side. The head's tree is
 built the same way, without the trunk.
 
+The builder reaches the top's clock gates through an H-tree of their own over
+the whole spine, centred west of the center root, which took about 200 ps from
+the root to the gates at the east end of the stream band. Each gate of the
+top's core tree therefore hangs on a branch of its own: a driver beside its
+root, fed from the root's input, and buffers every 100 um along the band's
+row and then along the gate's column, the last beside the gate. The builder's
+buffers left without loads go. On the placement of record top-route-d1f94b3
+this took the latest group before any delay from 590 to 540 ps, and the
+balanced sinks from 562-627 to 520-565 ps on the placement estimate (record
+top-clock-groups).
+
 The flow then balances the tree by static timing, in clock groups: the flops
 and SRAMs behind one clock gate, those on one free leaf, and each head, whose
 flops are clocked at its pin's arrival plus its own insertion delay, which the

@@ -2,6 +2,12 @@
 
 set clock_roots {clkbuf_registers clkbuf_south}
 
+# A root of the core tree: the two roots, or the driver of a clock gate's own
+# branch (branch_clock_gates)
+proc clock_root_name {name} {
+  return [expr {$name in $::clock_roots || [string match clkbuf_gate_branch_* $name]}]
+}
+
 # Delay of one delay buffer at SS (about 22 ps), so that a balance step does
 # not overshoot, and the buffer that a free leaf's sinks get first.
 set delay_step 22.0
@@ -44,7 +50,7 @@ proc tree_root {inst} {
       break
     }
     set name [[$driver getInst] getName]
-    if {$name in $::clock_roots} {
+    if {[clock_root_name $name]} {
       return $name
     }
     set input [[$driver getInst] findITerm A]
@@ -667,7 +673,7 @@ proc clock_groups {} {
       if {[string match BUF* [[$inst getMaster] getName]]} {
         lappend ancestors $name
       }
-      if {$name in $::clock_roots} {
+      if {[clock_root_name $name]} {
         set root $name
         break
       }
@@ -818,51 +824,102 @@ proc balance_clock_groups {tolerance refresh {target ""}} {
   return $target
 }
 
-# Clock gates one buffer up
-# The tree builder hangs each gate on a leaf of its root's tree, at the depth
-# of the free flops, and the gate and its own subtree then come on top: on the
-# placement of record top-route-d1f94b3 the gated flops came up to 170 ps
-# after the free ones, and the free flops would need that much delay. Each
-# gate whose clock comes from a buffer of the tree moves to that buffer's
-# input net, a step nearer the root, and a buffer left without loads goes.
-proc hoist_clock_gates {} {
-  set moved 0
-  set removed {}
-  foreach inst [[ord::get_db_block] getInsts] {
+# Clock gates on branches of their own
+# The tree builder reaches the clock gates through an H-tree of their own over
+# the whole spine, centred west of the root, and on the placement of record
+# top-route-d1f94b3 that tree took about 200 ps from the center root to the
+# gates at the east end of the stream band, so the four big gates there and
+# at the north edge set the balance target about 90 ps after the heads (record
+# top-clock-groups). Each gate of a root's tree now hangs on a branch of its
+# own: a driver beside the root, fed from the root's input, and buffers every
+# trunk_step along the stream band's or south band's row and then up or down
+# the gate's column, the last one beside the gate. The builder's buffers that
+# are left without loads go.
+proc clock_path {tag master input x0 y0 x1 y1} {
+  set points {}
+  foreach {xa ya xb yb} [list $x0 $y0 $x1 $y0 $x1 $y0 $x1 $y1] {
+    set length [expr {abs($xb - $xa) + abs($yb - $ya)}]
+    set steps [expr {int(ceil($length / $::trunk_step))}]
+    for {set step 1} {$step <= $steps} {incr step} {
+      lappend points [list [expr {$xa + ($xb - $xa) * $step / $steps}] [expr {$ya + ($yb - $ya) * $step / $steps}]]
+    }
+  }
+  set net $input
+  set index 0
+  foreach point $points {
+    lassign $point x y
+    set buffer [clock_buffer clkbuf_gate_${tag}_$index $master $net $x $y]
+    set net [[$buffer findITerm Y] getNet]
+    incr index
+  }
+  return $net
+}
+
+proc branch_clock_gates {} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set branched 0
+  set old_nets {}
+  foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
       continue
     }
+    set root [tree_root $inst]
+    if {$root eq ""} {
+      continue
+    }
+    set root_inst [$block findInst $root]
+    set source [[$root_inst findITerm A] getNet]
+    lassign [$root_inst getLocation] rx ry
+    lassign [$inst getLocation] gx gy
+    regsub -all {[^A-Za-z0-9]} [$inst getName] _ tag
+    set driver [clock_buffer clkbuf_gate_branch_$tag $::head_buffer $source [expr {$rx / $dbu}] [expr {$ry / $dbu}]]
+    set net [clock_path $tag $::head_buffer [[$driver findITerm Y] getNet] \
+      [expr {$rx / $dbu}] [expr {$ry / $dbu}] [expr {$gx / $dbu}] [expr {$gy / $dbu}]]
     set clock_term [$inst findITerm CLK]
-    set buffer [clock_driver $clock_term]
-    if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]
-        || [$buffer getName] in $::clock_roots || ![string match clkbuf_* [$buffer getName]]
-        || [tree_root $inst] eq ""} {
-      continue
-    }
-    set up [[$buffer findITerm A] getNet]
-    if {$up eq "NULL" || [$up getSigType] ne "CLOCK"} {
-      continue
-    }
+    lappend old_nets [$clock_term getNet]
     $clock_term disconnect
-    $clock_term connect $up
-    incr moved
-    set loads 0
-    foreach term [[[$buffer findITerm Y] getNet] getITerms] {
-      if {[$term isInputSignal]} {
-        incr loads
+    $clock_term connect $net
+    incr branched
+  }
+  # Buffers of the builder left without loads, up the tree
+  set removed 0
+  while {[llength $old_nets]} {
+    set next {}
+    foreach net [lsort -unique $old_nets] {
+      if {[catch {$net getName}]} {
+        continue
+      }
+      # The builder's dummy loads (clkload) go with their net.
+      set loads 0
+      set dummies {}
+      foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+          if {[string match clkload* [[$term getInst] getName]]} {
+            lappend dummies [$term getInst]
+          } else {
+            incr loads
+          }
+        }
+      }
+      set driver [$net getFirstOutput]
+      if {$loads || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+          || [[$driver getInst] getName] in $::clock_roots} {
+        continue
+      }
+      set buffer [$driver getInst]
+      set input [[$buffer findITerm A] getNet]
+      foreach dummy $dummies {
+        odb::dbInst_destroy $dummy
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      incr removed
+      if {$input ne "NULL"} {
+        lappend next $input
       }
     }
-    if {$loads == 0} {
-      lappend removed $buffer
-    }
+    set old_nets $next
   }
-  foreach buffer $removed {
-    set net [[$buffer findITerm Y] getNet]
-    odb::dbInst_destroy $buffer
-    if {$net ne "NULL"} {
-      odb::dbNet_destroy $net
-    }
-  }
-  puts "clock gates: $moved moved a buffer up, [llength $removed] buffers left without loads taken out"
-  return $moved
+  puts "clock gates: $branched on branches of their own, $removed of the builder's buffers left without loads taken out"
 }

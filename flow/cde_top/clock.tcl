@@ -231,6 +231,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
 recenter_clock_buffers $clock_buffer_reach $placed_before
 attach_sram_clocks $detached
 attach_forwarded_clocks $forwarded
+branch_clock_gates
+move_off_macros
 legalize
 
 # The tree's nets come with double spacing. In the stream bands the global
