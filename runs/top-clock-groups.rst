@@ -6,7 +6,7 @@ top-route-d1f94b3 (commit d1f94b3, head views of the same run), at SS, 2 to 3
 threads, scratch build. The tree stage's trials ran on that record's placed
 database; the ECO trial ran the func ECO on its routed database without the
 detailed route (a test copy of the ECO script that stops before the route).
-The change went in as commit 0858dac.
+The change went in as commit 0858dac, the gate branches (below) after it.
 
 Cause
 -----
@@ -86,6 +86,52 @@ the end of the new tree stage. That stage inserted 1,101 hold buffers
 (1,619 endpoints at -64.5 ps before the repair) and met setup in its own
 timing (+10.0 ps).
 
+Gate branches
+-------------
+
+With the builder's balance off, the latest groups before any delay were the
+gates at the east end of the stream band and at the north edge (the read
+merge): the builder reaches the gates through an H-tree of their own over the
+spine, centred at (178, 238) west of the center root, and from the root at
+254.7 ps to the east stream stage's gate (327, 231) it took 200 ps and a
+detour west; the gate and its subtree took 130 ps more. Each gate now hangs
+on a branch of its own from its root's input (a driver beside the root,
+buffers every 100 um, the last beside the gate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - latest group before any delay
+     - group means after the balance
+     - all sinks after the balance
+     - delay buffers
+   * - clock groups (commit 0858dac)
+     - 590.2 ps (read merge)
+     - 580.6 to 604.9 ps
+     - 562.2 to 626.5 ps
+     - 405
+   * - gates on branches of their own
+     - 540.2 ps (read merge), heads 533.1 to 534.9 ps
+     - 530.5 to 557.5 ps
+     - 520.1 to 565.2 ps
+     - 396
+   * - the same, the branches fed through one hub buffer a root
+     - 550.3 ps
+     - 541.0 to 572.0 ps
+     - 514.3 to 585.9 ps
+     - 332
+
+The hub was meant to keep the trunk's last net from taking one load a gate
+(the heads' flops came from 494 to 534 ps before any delay with the branches
+on that net), but it added a stage ahead of the gates and drove 30 loads
+itself, and was dropped. The whole tree stage with the branches ended with
+the sinks at 529.3 to 574.1 ps and the heads' flops at 558.4 to 561.3 ps on
+the placement estimate, 1,172 hold buffers (2,485 endpoints at -60.6 ps
+before the repair), and setup at -13.5 ps after the hold repair in its own
+timing (+12.7 ps after the setup repair), where the tree of commit 0858dac
+ended at +10.0 ps.
+
 A trial that moved each gate one buffer up the tree, to take the gate's own
 delay off its flops, made the latest group later (600.2 to 637.9 ps), since
 the gate then hangs on a longer and more loaded net, and was dropped. The
@@ -114,18 +160,19 @@ about 690 ps there; the new tree starts about 50 ps earlier.
 Open
 ----
 
-- Neither change has been routed yet. The extracted wires moved the groups by
+- The tree of commit 0858dac is in the run of that commit (record to
+  follow); the gate branches have not been routed yet. The extracted wires moved the groups by
   up to 100 ps against the placement estimate on the old tree (the south
   root's long branches early); the ECO's pass is there for that remainder.
-- Insertion stays near the limit: the latest groups (the read merge's gates
-  at the north edge, the east stream stage) reach their flops at about 590 ps
-  on the placement estimate before any delay, so the balanced tree cannot be
-  earlier than that, and the heads are delayed to it.
+- Insertion: with the gate branches the read merge's gates at the north
+  edge and the heads set the target at about 540 ps on the placement
+  estimate; the extracted wires and the ECO's balance decide the final
+  figure against the 595 ps limit.
 
 .. image:: images/top-clock-groups.png
    :width: 600
 
 Clock sinks of the top at SS on the placement estimate, coloured by arrival
-from 430 ps (blue) through green to 660 ps (red): the flow at d1f94b3 (left)
-and the tree stage of commit 0858dac (right) on the same placement; heads as
-squares. Drawn by ``flow/lib/clock_map.py`` from ``flow/cde_top/clock_map.tcl``.
+from 430 ps (blue) through green to 660 ps (red), at the end of the tree
+stage on the same placement: the flow at d1f94b3 (left), commit 0858dac
+(middle) and the gates on branches of their own (right); heads as squares. Drawn by ``flow/lib/clock_map.py`` from ``flow/cde_top/clock_map.tcl``.
