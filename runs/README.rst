@@ -333,12 +333,13 @@ routing markers.
      - see record
    * - `top-clock-groups <top-clock-groups.rst>`_
      - ``cde_top``
-     - 0858dac, on the databases of record top-route-d1f94b3
+     - 0858dac and 4fce437, on the databases of record top-route-d1f94b3
      - clock-tree stage; func ECO without route
-     - +10.0 after the tree stage; -7.2 in the ECO without route (flow's
-       timing)
+     - +10.0 after the tree stage (-13.5 with the gate branches, after the
+       hold repair); -7.2 in the ECO without route (flow's timing)
      - see record
-     - 1,101 hold buffers in the tree stage; +5.8 in the ECO without route
+     - 1,101 hold buffers in the tree stage (1,172 with the gate branches);
+       +5.8 in the ECO without route
      - not run
      - not run
      - 429 delay buffers in the tree
