@@ -132,6 +132,12 @@ before the repair), and setup at -13.5 ps after the hold repair in its own
 timing (+12.7 ps after the setup repair), where the tree of commit 0858dac
 ended at +10.0 ps.
 
+The global-route stage on that tree (same placement, 3 threads) ended with
+no overflow and 916,519 um of wire (906,937 um in the run of commit 0858dac
+on its own placement), the roots, the gates' branches and the heads at 560.4
+to 592.0 ps on the router's parasitics (heads 571.3 ps), setup at -53.1 ps
+before and +10.3 ps after its repair, and 99 hold buffers.
+
 A trial that moved each gate one buffer up the tree, to take the gate's own
 delay off its flops, made the latest group later (600.2 to 637.9 ps), since
 the gate then hangs on a longer and more loaded net, and was dropped. The
@@ -161,7 +167,7 @@ Open
 ----
 
 - The tree of commit 0858dac is in the run of that commit (record to
-  follow); the gate branches have not been routed yet. The extracted wires moved the groups by
+  follow); the gate branches have been through global route only. The extracted wires moved the groups by
   up to 100 ps against the placement estimate on the old tree (the south
   root's long branches early); the ECO's pass is there for that remainder.
 - Insertion: with the gate branches the read merge's gates at the north
