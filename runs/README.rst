@@ -343,3 +343,13 @@ routing markers.
      - not run
      - not run
      - 429 delay buffers in the tree
+   * - `full-run-0858dac <full-run-0858dac.rst>`_
+     - both
+     - 0858dac (head and top placement from a clean run of 6da9d8f)
+     - full sign-off: head PASS, top OPEN
+     - head +3.3; top -32.8
+     - see record
+     - top -2.9 (FF, func and shift)
+     - 0
+     - top 32 routed, 0 after the ECO
+     - see record
