@@ -518,43 +518,25 @@ the head remains. The table is generated from ``signoff/pending`` by
    * - item
      - figure, cause and run
    * - ``cde_top:slack:*``
-     - On the ECO's database of record top-route-d1f94b3 (commit
-       d1f94b3, scratch build): setup -26.4 ps at SS in func (16
-       endpoints, the register CDC's access_valid to a background clock
-       gate's enable), func hold passes at every corner, and hold in
-       shift mode misses by -108.5 ps at FF, -96.5 ps at TT and -79.9 ps
-       at SS (429 endpoints at FF, the register block's held write data
-       access_wdata to the core's commit and background registers, which
-       the func constraints take for crossings, so the func ECO does not
-       repair them); the ECO's shift pass, which now balances the
-       register tree in shift mode on the extracted wires and keeps the
-       func crossings' maximum delays, took them to -13.9 ps at FF (45
-       endpoints, input ports such as m_axi_rdata[64] to head_rdata[64])
-       on that top with func setup at -28.5 ps (22 endpoints) and func
-       hold -7.3 ps at FF (scan_in[17] to epoch_swap[2]/SI), routed
-       clean, and is now in make signoff (record top-eco-balance; its
-       first form had broken those maximum delays by 173.8 ps); the ECO
-       database of record top-route-2e360d2 had setup -9.0 ps and shift
-       hold -64.8 ps, release run 1.0 setup -49.8 ps, hold -23.5 ps in
+     - In full-run-0858dac (commit 0858dac): setup -32.8 ps at SS in
+       func (35 endpoints, u_head0/epoch_busy to head_epoch[22]) and
+       hold -2.9 ps at FF in func and shift (1 endpoint,
+       g_bank[3].u_channel.signature[26] to the bank SRAM data pin); the
+       clock-group balance and the ECO shift pass took shift hold from
+       -87.9 ps (full-run-4f0e6a6) to that figure; full-run-4f0e6a6 had
+       setup -60.2 ps, release run 1.0 setup -49.8 ps, hold -23.5 ps in
        func and -293.1 ps in shift
    * - ``cde_top:clocks:*``
-     - On the ECO's database of record top-route-d1f94b3: port-register
-       skew 72.7 ps at SS against 44.4 ps (16 of 872 registers on port
-       paths, the latest epoch_swap[2] at 620.0 ps against a mean of
-       547.3 ps, which scan_in[17] reaches at its scan input; the flow
-       balances by clock gate only the 867 registers at the forwarded
-       clocks' ports, whose spread the ECO took from -64.4/+71.9 to
-       -23.8/+53.4 ps), clock-pin slew 66.8 ps at TT against 60 ps on 2
-       pins (g_bank[7].u_channel.command_done); the ECO database of
-       record top-route-2e360d2 had 86.0 ps (282 registers) and 128.6 ps
-       on 7 pins, release run 1.0 94.9 ps and 183 ps
+     - In full-run-0858dac: clock-pin slew 79.8 ps at TT against 60 ps
+       on 4 pins (u_stream_center.locked); port-register skew passes
+       there; full-run-4f0e6a6 had 75.5 ps on 4 pins, release run 1.0
+       183 ps
    * - ``cde_top:electrical:*``
-     - On the ECO's database of record top-route-d1f94b3: 6 pins over
-       320 ps of slew at SS, worst 369.1 ps at place16712/A, 8 at FF and
-       1 at TT; the ECO's slew repair runs without margin, since a 20%
-       margin put 288 buffers over the macros and setup at -1,768 ps
-       (record eco-route-1548ac6); the ECO database of record
-       top-route-2e360d2 had 13 pins at SS, release run 1.0 137
+     - In full-run-0858dac: 3 pins over 320 ps of slew at SS, worst
+       333.8 ps at place13124/Y; the ECO repairs slew on the extracted
+       wires without margin, since a 20% margin put 288 buffers over the
+       macros and setup at -1,768 ps (record eco-route-1548ac6);
+       full-run-4f0e6a6 had 6 pins, release run 1.0 137
    * - ``cde_top:record:run``
      - Runs/signoff.csv is written by the first run that signs off
    * - ``insertion_delay``
