@@ -540,26 +540,20 @@ the head remains. The table is generated from ``signoff/pending`` by
    * - ``cde_top:record:run``
      - Runs/signoff.csv is written by the first run that signs off
    * - ``insertion_delay``
-     - 666.7 ps at SS flat (u_stream_output.skid_valid, the output
-       stage's free flops), 537.9 ps at TT, 468.9 ps at FF, against 595
-       ps (make flat-timing, release run 1.0; 851.1 ps in the first
-       pass)
-   * - ``clock_skew``
-     - 163.8 ps at SS flat against 100 ps, between
-       u_stream_output.skid_valid and u_bank2.u_mem/clk, 131.4 ps at TT,
-       122.8 ps at FF (make flat-timing, release run 1.0; 374.5 ps in
-       the first pass); the head alone has 36.0 ps
+     - 672.4 ps at SS flat (tiles_y[3]), 549.2 ps at TT, 486.0 ps at FF,
+       against 595 ps (make flat-timing, full-run-0858dac; 660.8 ps in
+       full-run-4f0e6a6, 851.1 ps in the first pass); the gate branches
+       of commit 4fce437, not yet in a full run, took the latest group
+       50 ps earlier at the tree stage (record top-clock-groups)
    * - ``clock_slew``
-     - 25 of 38,118 clock-tree pins over the SDCs' 80 ps at SS, worst
-       192.7 ps at the m_axis_aclk port (make flat-timing, release run
-       1.0; 243 pins, worst 287 ps, in the first pass); the copy that
-       drives m_axis_aclk now stands at its pin (record
-       top-forwarded-corners, not yet in a full run)
+     - 9 of 39,272 limited pins over the SDCs' 80 ps at SS, worst 129.4
+       ps at clkbuf_u_head0/A (make flat-timing, full-run-0858dac; 176.4
+       ps in full-run-4f0e6a6, 287 ps in the first pass)
    * - ``flat_timing``
-     - Setup -200.8 ps at SS (237 endpoints) and -60.1 ps at TT, hold
-       -0.2 ps at TT and -23.5 ps at FF in func, and -311.1 ps at SS in
-       shift (264 endpoints, scan_enable to the SE pins and the register
-       CDC's read data); make flat-timing, release run 1.0
+     - Setup -83.0 ps at SS in func (173 endpoints), hold -2.9 ps at FF
+       in func and shift (1 endpoint); TT and FF setup, SS and TT hold
+       and all of shift setup met (make flat-timing, full-run-0858dac;
+       full-run-4f0e6a6: setup -105.0 ps, shift hold -87.9 ps)
    * - ``mutant_survivors``
      - 3 of 50 survive at the top: cde_stream_merge.sv:38 and
        cde_slot_queue.sv:39 cannot change behaviour there (a unit test

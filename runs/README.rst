@@ -347,7 +347,7 @@ routing markers.
      - both
      - 0858dac (head and top placement from a clean run of 6da9d8f)
      - full sign-off: head PASS, top OPEN
-     - head +3.3; top -32.8
+     - head +3.3; top -32.8 (flat -83.0)
      - see record
      - top -2.9 (FF, func and shift)
      - 0

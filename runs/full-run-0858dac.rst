@@ -35,8 +35,20 @@ Against full-run-4f0e6a6 (the tree builder's balance, no shift pass): setup
 -2.9 ps, port-register skew passes, slew pins 6 -> 3, clock-pin slew 75.5 ->
 79.8 ps at TT.
 
-Not in this run: the gate branches of commit 4fce437. Flat timing (clock
-insertion and skew) was still running when this record was written.
+Flat timing (project check, heads flattened):
+
+- clock skew 85.7 ps at SS, 88.2 ps at TT, 93.2 ps at FF: passes at every
+  corner (limit 100 ps; 226.3 ps at SS in full-run-4f0e6a6);
+- insertion 672.4 ps at SS (``tiles_y[3]``), 549.2 ps at TT, 486.0 ps at FF
+  (limit 595 ps; 660.8 ps at SS in full-run-4f0e6a6);
+- func setup -83.0 ps at SS (173 endpoints; -105.0 ps before), TT and FF met;
+  hold -2.9 ps at FF in func and shift (1 endpoint; shift -87.9 ps before),
+  SS and TT met;
+- clock slew 129.4 ps at SS at ``clkbuf_u_head0/A``, 9 pins over 80 ps
+  (176.4 ps before);
+- the PLL keep-out passes in full.
+
+Not in this run: the gate branches of commit 4fce437.
 
 .. image:: images/top-route-0858dac.png
    :width: 300

@@ -69,7 +69,7 @@ touches an SRAM is an estimate.
 | port-register skew, top | 44.4 ps | passes (872 registers, -8.4 / +10.6 ps from their mean in the ECO's timing); 94.9 ps in release run 1.0 | run full-run-0858dac |
 | setup, top (global route) | 0 ps | -311.0 ps (`m_axi_rready`), TNS -461.1 ps, flow's estimate after repair | release run 1.0 |
 | setup and hold, top, signed off | 0 ps | setup -32.8 ps (func SS, 35 endpoints, `u_head0/epoch_busy` to `head_epoch[22]`); hold -2.9 ps (func and shift FF, 1 endpoint); full-run-4f0e6a6: -60.2 ps and -87.9 ps (shift FF); first pass -484.7 and -132.3 ps | run full-run-0858dac, run top-route-first-pass |
-| setup and hold, flat | 0 ps | setup -105.0 ps (func SS), func hold met, shift hold -87.9 ps (FF); release run 1.0: -200.8, -23.5 and -311.1 ps; first pass -490.1 and -132.3 ps | `make flat-timing`, run full-run-4f0e6a6 |
+| setup and hold, flat | 0 ps | setup -83.0 ps (func SS), hold -2.9 ps (FF, func and shift, 1 endpoint); full-run-4f0e6a6: -105.0 ps and -87.9 ps (shift FF); first pass -490.1 and -132.3 ps | `make flat-timing`, run full-run-0858dac |
 | sustained workload | at least 7,800 pixels per 1,000 cycles | 8,000 | bench `+test=workload` |
 | one head alone | 97.5% of its 4,000 | 4,000 | bench `+test=one_head` |
 | lookup latency | at most 8 cycles | 7 cycles | `make check-lookup-latency` |
@@ -79,9 +79,9 @@ touches an SRAM is an estimate.
 | top outline, aspect | at most 1.3, die area at most 173,219 um2 | 419.04 x 413.37 um, 1.014 | `make check-layout`, `signoff lock` |
 | plain channels | at most 12 um | 11.992 um at most | `make check-layout`, release run 1.0 |
 | SLVT share | at most 32% | head 1.4%, top 2.6%, whole design 1.6% | `make check-layout`, release run 1.0 |
-| clock insertion, flat | at most 595 ps | 660.8 ps at SS (666.7 ps in release run 1.0, 851.1 ps in the first pass); head alone 192.0 ps (release run 1.0) | `make flat-timing`, run full-run-4f0e6a6 |
-| clock skew, flat | at most 100 ps | 226.3 ps at SS (163.8 ps in release run 1.0, 374.5 ps in the first pass); head alone 36.0 ps (release run 1.0) | `make flat-timing`, run full-run-4f0e6a6 |
-| clock slew | 80 ps in the SDCs; 60 ps at TT at the top's clock pins (sign-off) | flat: 176.4 ps at SS at `g_bank[7].u_channel.u_read_gate.u_icg/CLK` (run full-run-4f0e6a6; 192.7 ps in release run 1.0); sign-off: 79.8 ps at TT on 4 pins (run full-run-0858dac) | `make flat-timing`, `signoff` |
+| clock insertion, flat | at most 595 ps | 672.4 ps at SS, 549.2 ps at TT, 486.0 ps at FF (660.8 ps at SS in full-run-4f0e6a6, 851.1 ps in the first pass) | `make flat-timing`, run full-run-0858dac |
+| clock skew, flat | at most 100 ps | passes: 85.7 ps at SS, 88.2 ps at TT, 93.2 ps at FF (226.3 ps at SS in full-run-4f0e6a6, 374.5 ps in the first pass) | `make flat-timing`, run full-run-0858dac |
+| clock slew | 80 ps in the SDCs; 60 ps at TT at the top's clock pins (sign-off) | flat: 129.4 ps at SS at `clkbuf_u_head0/A`, 9 pins over (176.4 ps in full-run-4f0e6a6); sign-off: 79.8 ps at TT on 4 pins | `make flat-timing`, `signoff`, run full-run-0858dac |
 | IR drop, top | 2% | VDD 1.32% and VSS 1.71% (VDD 1.56% and VSS 1.36% on the layout of record top-route-2e360d2, 1.14% and 1.35% with full stacks; release run 1.0: 13.99% and 15.04%); VDDA and VSSA pass | records top-route-d1f94b3, top-route-2e360d2 and top-route-1154c2c (partial sign-off), release run 1.0 |
 | PLL keep-out | no cells, no other wires | passes in full: no cell in the ring, each of the 14 PLL nets straight across it | `make check-layout`, release run 1.0 |
 | scan shift, reset X | every chain, no unknown control output | 20 chains pass; 17 of 17 items pass (first pass) | `make scan-shift-sim reset-x-sim` |
