@@ -48,6 +48,13 @@ Flat timing (project check, heads flattened):
   (176.4 ps before);
 - the PLL keep-out passes in full.
 
+make ended at 21:14 with exit 2 (the top's sign-off is open and flat timing
+fails). The project's other checks passed on this run's layouts: the layout
+check (utilization 52.34%, SLVT shares, aspect 1.014, channels, PLL keep-out,
+VDDA and VSSA drop), the scan shift (21 of 21), the reset X check (17 of 17),
+the lookup latency (7 cycles) and the lock fan-out; each rejected its broken
+input.
+
 Not in this run: the gate branches of commit 4fce437.
 
 .. image:: images/top-route-0858dac.png
