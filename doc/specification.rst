@@ -597,7 +597,7 @@ read edges face the spine and the stream edges face the band.
     | u_head2      | banks 4-5, 6-7           | u_head3 (MX) |  166.6
     | (R180)       |                          |              |
     +-----+--------+--------------------------+--------------+
-    | PLL | registers, CDC, PLL control, epoch sequencer,    |   60
+    | PLL | registers, CDC, PLL control,                    |   60
     |     | stream output stage           --> east: m_axis   |
     +-----+--------------------------------------------------+
              south: register port, clk_ref, clk_test, scan
@@ -679,6 +679,17 @@ channel into the south band. The rows under each channel's mouth are removed,
 out over free rows: every detailed route of the top up to the full run at
 b75110f left its last markers there, where the register band and the center
 merge had packed their cells up to the mouth.
+
+The epoch sequencer stands in no region. Fenced into the register band with
+the other registers, its eight flops there (``launched`` and ``dirty``) pulled
+the start term, which joins the four heads' busy flags, down to about y = 70
+um, while ``u_head0``'s busy pin is at y = 273 um and the epoch flops that the
+term enables stand near y = 200 um. That path was the top's worst at every
+stage of the full run at commit 0858dac: -18.2 ps at placement and -32.8 ps at
+sign-off (u_head0/epoch_busy to head_epoch[22]). Unfenced, the flops move to
+the heads' busy pins and the start term to the spine's center, and on the same
+netlist the worst path through u_head0/epoch_busy is +14.9 ps at placement
+(record top-epoch-place).
 
 The south band is 60 um high because the PLL and its ring need 60 um. The read
 merge with its AR and R ingress registers (372 flops at synthesis) fits in the

@@ -353,3 +353,15 @@ routing markers.
      - 0
      - top 32 routed, 0 after the ECO
      - see record
+   * - `top-epoch-place <top-epoch-place.rst>`_
+     - ``cde_top``
+     - f4494b0 with the epoch sequencer unfenced, on the netlist and head
+       views of run full-run-0858dac
+     - global route
+     - +2.0 at placement (-18.2 fenced), +5.9 after the global route's
+       repair
+     - 0 at placement (-33.1 fenced)
+     - 1,372 hold buffers in the tree stage
+     - 0
+     - not run
+     - not measured

@@ -99,6 +99,10 @@ set pll_corridor_layer M4
 # pair streams arrive over the lower heads on M7, and the output stage its east
 # end beside the m_axis pins. The read_error flops capture m_axi_rresp, so they
 # stay with the read ingress at the north edge.
+# The epoch sequencer stands in no region: fenced into the register band, its
+# flops pulled the start term, which joins the four heads' busy flags, 200 um
+# south of the upper heads' busy pins and 130 um from the flops that it
+# enables (record top-epoch-place).
 set output_stage_width 40.0
 set region_cells {
   read_ingress {u_read_merge.* head_rdata* head_rlast* head_arready* read_error* m_axi_*}
@@ -106,7 +110,7 @@ set region_cells {
   stream_east {u_stream_east.* east_*}
   stream_center {u_stream_center.u_stage.* u_stream_center.locked* u_stream_center.owner* center_*}
   stream_output {u_stream_output.* m_axis_* output_valid*}
-  registers {u_reg_port.* u_reg_cdc.* u_pll_ctrl.* u_core_regs.* u_epoch_seq.* u_reset_ctrl.u_reg_reset.* u_reset_ctrl.u_core_* u_reset_ctrl.core_* reg_* pll_* access_* core_*}
+  registers {u_reg_port.* u_reg_cdc.* u_pll_ctrl.* u_core_regs.* u_reset_ctrl.u_reg_reset.* u_reset_ctrl.u_core_* u_reset_ctrl.core_* reg_* pll_* access_* core_*}
 }
 
 # Pins
