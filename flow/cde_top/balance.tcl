@@ -704,11 +704,27 @@ proc clock_groups {} {
     dict set groups $key [lreplace $entry 1 1 [concat [lindex $entry 1] [list $pin]]]
   }
   # A free leaf's group is delayed at its own sinks, since the leaf's net may
-  # also clock a gate, which is a group of its own.
+  # also clock a gate, which is a group of its own. A leaf that an earlier
+  # balance already gave a leaf-sized buffer of its own (the ECO's pass after
+  # the tree stage's) is delayed ahead of that buffer: a second leaf-sized
+  # buffer at the sinks took the single-SRAM groups of the full run at commit
+  # 0858dac 19 ps past the ECO's target, and the hold of the SRAMs' data pins
+  # with them.
   dict for {key entry} $groups {
-    if {[lindex $entry 0] eq ""} {
-      dict set groups $key [lreplace $entry 0 0 [lindex $entry 1]]
+    lassign $entry anchor pins offset ancestors
+    if {$anchor ne ""} {
+      continue
     }
+    set anchor $pins
+    set leaf [lindex $ancestors 0]
+    if {[string match clkbuf_delay_group_* $leaf]} {
+      set inst [[ord::get_db_block] findInst $leaf]
+      set net [[$inst findITerm Y] getNet]
+      if {[[$inst getMaster] getName] eq $::delay_leaf_buffer && [llength [$net getITerms]] == [llength $pins] + 1} {
+        set anchor [sta_pin $leaf A]
+      }
+    }
+    dict set groups $key [lreplace $entry 0 0 $anchor]
   }
   set insertion [head_insertion]
   foreach head [instances_of $::head_master] {
