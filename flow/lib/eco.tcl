@@ -167,8 +167,9 @@ if {$eco_mode eq "func" && [info procs balance_port_registers] ne ""} {
 # buffer (place16712/A, 369.9 ps at SS against 320 ps), BUFx2 cells driving
 # 200 um nets to two heads' csr pins, and scan enable pins. A net with a pin
 # still over its limit gets a strong buffer beside its driver when that pin is
-# the driver's, and otherwise ahead of the loads that are over.
-proc repair_extracted_slew {} {
+# the driver's, and otherwise ahead of the loads that are over. With
+# clock_nets 0, pins of the clock network are left to the clock balance.
+proc repair_extracted_slew {{clock_nets 1}} {
   utl::teeStringBegin
   report_check_types -max_slew -violators
   set report [utl::teeStringEnd]
@@ -176,7 +177,7 @@ proc repair_extracted_slew {} {
   set loads [dict create]
   foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $report] {
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
+    if {$pin eq "" || (!$clock_nets && [sta::is_clock $pin])} {
       continue
     }
     set net [get_full_name [get_nets -of_objects $pin]]
@@ -285,6 +286,15 @@ if {$eco_mode eq "shift" && [info procs balance_test_mux] ne ""} {
   set_max_delay -ignore_clock_latency -from $registers -to $core_cells $::core_period
   set_max_delay -ignore_clock_latency -from $core_cells -to $registers $::core_period
   puts "eco: crossing bounds of $::core_period ps between [llength $registers] register flops and [llength $core_cells] core cells"
+}
+
+# Slew left by the func pass
+# The func pass estimates the nets that it changes, and its route can leave a
+# few of them over their limit on the extracted wires: 3 pins (worst 333.8 ps
+# at place13124/Y against 320 ps) on the top of full-run-0858dac, which sign-off
+# failed. The shift pass reads those wires, so it mends them on the data nets.
+if {$eco_mode eq "shift"} {
+  repair_extracted_slew 0
 }
 
 # Hold at both corners, with scan_enable free so that shift mode's paths to
