@@ -553,7 +553,13 @@ the head remains. The table is generated from ``signoff/pending`` by
      - Setup -83.0 ps at SS in func (173 endpoints), hold -2.9 ps at FF
        in func and shift (1 endpoint); TT and FF setup, SS and TT hold
        and all of shift setup met (make flat-timing, full-run-0858dac;
-       full-run-4f0e6a6: setup -105.0 ps, shift hold -87.9 ps)
+       full-run-4f0e6a6: setup -105.0 ps, shift hold -87.9 ps); the flat
+       misses sit at the heads' inputs, which the top drives at up to
+       226 ps of slew on those paths, while the head views' scalar arcs
+       hold for the BUFx4 of the head's own constraints, so sign-off's
+       view of the top is optimistic there by up to 54.5 ps (record
+       top-head-pin-slew; a 60 ps limit on the views' inputs cost 80 ps
+       of setup at placement)
    * - ``mutant_survivors``
      - 3 of 50 survive at the top: cde_stream_merge.sv:38 and
        cde_slot_queue.sv:39 cannot change behaviour there (a unit test

@@ -365,3 +365,14 @@ routing markers.
      - 0
      - not run
      - not measured
+   * - `top-head-pin-slew <top-head-pin-slew.rst>`_
+     - ``cde_top``
+     - 9a4786b with a 60 ps slew limit on the head views' inputs, on the
+       netlist and head views of run full-run-0858dac
+     - placement
+     - -78.5 at placement with the limit (+2.0 without)
+     - -2,881.9 with the limit
+     - not judged
+     - not run
+     - not run
+     - 7,203 buffers with the limit (5,354 without)
