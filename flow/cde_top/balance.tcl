@@ -12,6 +12,9 @@ proc clock_root_name {name} {
 # not overshoot, and the buffer that a free leaf's sinks get first.
 set delay_step 22.0
 set delay_leaf_buffer BUFx8_ASAP7_75t_SL
+# Largest gap between neighbouring sinks of one free leaf's group
+# (split_spread_leaves), the tree builder's cluster diameter
+set clock_leaf_span 40.0
 # Clock gates as drawn and as placed (clock.tcl)
 set clock_gate_drawn ICGx1_ASAP7_75t_R
 set clock_gate_cell ICGx3_ASAP7_75t_R
@@ -646,6 +649,60 @@ proc sta_pin {inst_name pin_name} {
   return $pin
 }
 
+# Free leaves whose sinks stand apart
+# The tree builder's south root has few sinks, and one of its leaves held four
+# flops of the register band and four of the center merge 120 um apart; the
+# leaf-sized delay buffer that the balance put between them drove both ends
+# (clock-pin slew 79.8 ps at TT against 60 ps at sign-off, full-run-0858dac;
+# the same leaf, 70 to 73 ps at SS on the placement estimate, on the global
+# route of record top-epoch-place). A free leaf's sinks are split into
+# clusters in which each sink stands within span_um (Manhattan) of another,
+# and each cluster is a group of its own, with its own leaf-sized buffer.
+proc split_spread_leaves {groups span_um} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set result [dict create]
+  dict for {key entry} $groups {
+    lassign $entry anchor pins offset ancestors
+    if {$anchor ne "" || [llength $pins] < 2} {
+      dict set result $key $entry
+      continue
+    }
+    set clusters {}
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      set point [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      set joined [list $point]
+      set rest {}
+      foreach cluster $clusters {
+        set near 0
+        foreach other $cluster {
+          if {abs([lindex $other 1] - [lindex $point 1]) + abs([lindex $other 2] - [lindex $point 2]) <= $span_um} {
+            set near 1
+            break
+          }
+        }
+        if {$near} {
+          set joined [concat $joined $cluster]
+        } else {
+          lappend rest $cluster
+        }
+      }
+      set clusters [concat $rest [list $joined]]
+    }
+    if {[llength $clusters] == 1} {
+      dict set result $key $entry
+      continue
+    }
+    puts "clock groups: leaf [lindex $key 1] split into [llength $clusters] clusters of [join [lmap cluster $clusters {llength $cluster}] {, }] sinks"
+    set index 0
+    foreach cluster $clusters {
+      dict set result "$key#$index" [list "" [lmap point $cluster {lindex $point 0}] $offset $ancestors]
+      incr index
+    }
+  }
+  return $result
+}
+
 # group name -> {anchor pin name, clock pins, offset}
 proc clock_groups {} {
   set groups [dict create]
@@ -703,6 +760,7 @@ proc clock_groups {} {
     set entry [dict get $groups $key]
     dict set groups $key [lreplace $entry 1 1 [concat [lindex $entry 1] [list $pin]]]
   }
+  set groups [split_spread_leaves $groups $::clock_leaf_span]
   # A free leaf's group is delayed at its own sinks, since the leaf's net may
   # also clock a gate, which is a group of its own. A leaf that an earlier
   # balance already gave a leaf-sized buffer of its own (the ECO's pass after
