@@ -3,21 +3,35 @@
 # A cell that was put inside a fenced region after placement (tree and repair
 # buffers) joins the region's group, since the legalizer keeps every other
 # cell out of a fence. Where the fence fills a band between macros, the
-# nearest free row outside can be out of the legalizer's reach.
+# nearest free row outside can be out of the legalizer's reach. A cell that
+# straddles the edge between two fences joins the one that it overlaps most
+# (half of it at least):
+# in the full run at commit f4494b0 an ECO hold buffer across the edge of the
+# center merge and the output stage joined neither, and the legalizer carried
+# it 137 um out of the south band (setup -190.6 ps on m_axis_tdata[204]).
 proc join_region {inst} {
   set block [ord::get_db_block]
   set cell [$inst getBBox]
+  set best ""
+  set best_overlap 0
   foreach group [$block getGroups] {
     set region [$group getRegion]
     if {$region eq "NULL"} {
       continue
     }
     foreach box [$region getBoundaries] {
-      if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
-        $group addInst $inst
-        return
+      set width [expr {min([$cell xMax], [$box xMax]) - max([$cell xMin], [$box xMin])}]
+      set height [expr {min([$cell yMax], [$box yMax]) - max([$cell yMin], [$box yMin])}]
+      if {$width > 0 && $height > 0 && double($width) * $height > $best_overlap} {
+        set best $group
+        set best_overlap [expr {double($width) * $height}]
       }
     }
+  }
+  # A cell mostly outside every fence stays free.
+  set area [expr {double([$cell xMax] - [$cell xMin]) * ([$cell yMax] - [$cell yMin])}]
+  if {$best ne "" && $best_overlap >= $area / 2} {
+    $best addInst $inst
   }
 }
 
