@@ -262,10 +262,15 @@ if {$eco_mode eq "func"} {
       dict lappend late_clock_pins [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin]
     }
   }
+  # The new names take letters, digits and underscores only: a clock net's
+  # full name carries escaped brackets (g_bank\[4\]), and names made from it
+  # matched no net of the extracted SPEF, so sign-off found 8 clock nets of
+  # the full run at commit f4494b0 without parasitics.
   dict for {clock_net pins} $late_clock_pins {
     puts "eco: clock of [lsort -unique $pins] delayed"
+    regsub -all {[^A-Za-z0-9]} $clock_net _ tag
     insert_buffer -buffer_cell $skew_buffer -net $clock_net -load_pins [lsort -unique $pins] \
-      -buffer_name skew_$clock_net -net_name ${clock_net}_skew
+      -buffer_name skew_${tag}_ -net_name ${tag}_skew
   }
 }
 
