@@ -525,18 +525,27 @@ the head remains. The table is generated from ``signoff/pending`` by
        clock-group balance and the ECO shift pass took shift hold from
        -87.9 ps (full-run-4f0e6a6) to that figure; full-run-4f0e6a6 had
        setup -60.2 ps, release run 1.0 setup -49.8 ps, hold -23.5 ps in
-       func and -293.1 ps in shift
+       func and -293.1 ps in shift; in full-run-f4494b0 setup -191.0 ps
+       (an ECO hold buffer carried 137 um out of its fence, fixed in
+       e068e95; next -33.9 ps at u_bank3.u_mem/ce_in, the epoch path
+       -11.6 ps) and output hold on m_axis_tdata -40.2 ps at FF after
+       the ECO's 6 delay buffers on m_axis_aclk
    * - ``cde_top:clocks:*``
      - In full-run-0858dac: clock-pin slew 79.8 ps at TT against 60 ps
        on 4 pins (u_stream_center.locked); port-register skew passes
        there; full-run-4f0e6a6 had 75.5 ps on 4 pins, release run 1.0
-       183 ps
+       183 ps; full-run-f4494b0: 95.9 ps at TT on 3 pins
+       (u_stream_center.first_data[2]); the register band's and center
+       merge's shared leaf is split since commit 6486501
    * - ``cde_top:electrical:*``
      - In full-run-0858dac: 3 pins over 320 ps of slew at SS, worst
        333.8 ps at place13124/Y; the ECO repairs slew on the extracted
        wires without margin, since a 20% margin put 288 buffers over the
        macros and setup at -1,768 ps (record eco-route-1548ac6);
-       full-run-4f0e6a6 had 6 pins, release run 1.0 137
+       full-run-4f0e6a6 had 6 pins, release run 1.0 137;
+       full-run-f4494b0: 9 slew pins (worst 621.5 ps) and 1 capacitance
+       pin, all on the misplaced ECO hold buffer's nets (fixed in
+       e068e95); the shift pass mends leftover slew since commit f0777e2
    * - ``cde_top:record:run``
      - Runs/signoff.csv is written by the first run that signs off
    * - ``insertion_delay``

@@ -376,3 +376,15 @@ routing markers.
      - not run
      - not run
      - 7,203 buffers with the limit (5,354 without)
+   * - `full-run-f4494b0 <full-run-f4494b0.rst>`_
+     - both
+     - f4494b0, clean
+     - full sign-off; top FAIL (parasitics, power and IR drop on the ECO's
+       skew buffer names, fixed since)
+     - top -191.0 (an ECO hold buffer legalized out of its fence, fixed
+       since)
+     - see record
+     - top output hold -40.2 (FF, m_axis_tdata)
+     - 0
+     - top 22 routed, 0 after the ECO
+     - see record
