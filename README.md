@@ -68,7 +68,7 @@ touches an SRAM is an estimate.
 | routing, LVS and DRC, top | no markers, LVS clean, no DRC class beyond a stock block's | 32 router markers after the detailed route, 0 after the ECO; routing, LVS and DRC pass (230,773 markers in the first pass) | run full-run-0858dac |
 | port-register skew, top | 44.4 ps | passes (872 registers, -8.4 / +10.6 ps from their mean in the ECO's timing); 94.9 ps in release run 1.0 | run full-run-0858dac |
 | setup, top (global route) | 0 ps | -311.0 ps (`m_axi_rready`), TNS -461.1 ps, flow's estimate after repair | release run 1.0 |
-| setup and hold, top, signed off | 0 ps | setup -32.8 ps (func SS, 35 endpoints, `u_head0/epoch_busy` to `head_epoch[22]`); hold -2.9 ps (func and shift FF, 1 endpoint); full-run-4f0e6a6: -60.2 ps and -87.9 ps (shift FF); first pass -484.7 and -132.3 ps | run full-run-0858dac, run top-route-first-pass |
+| setup and hold, top, signed off | 0 ps | setup -32.8 ps (func SS, 35 endpoints, `u_head0/epoch_busy` to `head_epoch[22]`); hold -2.9 ps (func and shift FF, 1 endpoint); clean run full-run-f4494b0: setup -191.0 ps (an ECO hold buffer legalized out of its fence, fixed since) and output hold -40.2 ps at FF on `m_axis_tdata`, its sign-off FAIL on parasitics, power and IR drop from the ECO's skew buffer names (fixed since); full-run-4f0e6a6: -60.2 ps and -87.9 ps (shift FF); first pass -484.7 and -132.3 ps | run full-run-0858dac, run top-route-first-pass |
 | setup and hold, flat | 0 ps | setup -83.0 ps (func SS), hold -2.9 ps (FF, func and shift, 1 endpoint); full-run-4f0e6a6: -105.0 ps and -87.9 ps (shift FF); first pass -490.1 and -132.3 ps | `make flat-timing`, run full-run-0858dac |
 | sustained workload | at least 7,800 pixels per 1,000 cycles | 8,000 | bench `+test=workload` |
 | one head alone | 97.5% of its 4,000 | 4,000 | bench `+test=one_head` |
@@ -81,7 +81,7 @@ touches an SRAM is an estimate.
 | SLVT share | at most 32% | head 1.4%, top 2.6%, whole design 1.6% | `make check-layout`, release run 1.0 |
 | clock insertion, flat | at most 595 ps | 672.4 ps at SS, 549.2 ps at TT, 486.0 ps at FF (660.8 ps at SS in full-run-4f0e6a6, 851.1 ps in the first pass) | `make flat-timing`, run full-run-0858dac |
 | clock skew, flat | at most 100 ps | passes: 85.7 ps at SS, 88.2 ps at TT, 93.2 ps at FF (226.3 ps at SS in full-run-4f0e6a6, 374.5 ps in the first pass) | `make flat-timing`, run full-run-0858dac |
-| clock slew | 80 ps in the SDCs; 60 ps at TT at the top's clock pins (sign-off) | flat: 129.4 ps at SS at `clkbuf_u_head0/A`, 9 pins over (176.4 ps in full-run-4f0e6a6); sign-off: 79.8 ps at TT on 4 pins | `make flat-timing`, `signoff`, run full-run-0858dac |
+| clock slew | 80 ps in the SDCs; 60 ps at TT at the top's clock pins (sign-off) | flat: 129.4 ps at SS at `clkbuf_u_head0/A`, 9 pins over (176.4 ps in full-run-4f0e6a6); sign-off: 79.8 ps at TT on 4 pins (95.9 ps on 3 pins in full-run-f4494b0) | `make flat-timing`, `signoff`, run full-run-0858dac |
 | IR drop, top | 2% | VDD 1.32% and VSS 1.71% (VDD 1.56% and VSS 1.36% on the layout of record top-route-2e360d2, 1.14% and 1.35% with full stacks; release run 1.0: 13.99% and 15.04%); VDDA and VSSA pass | records top-route-d1f94b3, top-route-2e360d2 and top-route-1154c2c (partial sign-off), release run 1.0 |
 | PLL keep-out | no cells, no other wires | passes in full: no cell in the ring, each of the 14 PLL nets straight across it | `make check-layout`, release run 1.0 |
 | scan shift, reset X | every chain, no unknown control output | 20 chains pass; 17 of 17 items pass (first pass) | `make scan-shift-sim reset-x-sim` |
