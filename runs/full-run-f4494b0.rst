@@ -8,6 +8,8 @@ top-head-pin-slew, ECO tests without route) and CI. The commit has the gate
 branches of commit 4fce437; it has none of the changes of this session
 (9a4786b and later).
 
+Head: ``SIGNOFF PASS cde_head`` (28 passed; setup +5.7 ps, hold +7.4 ps).
+
 Stages of the top
 -----------------
 
@@ -74,6 +76,19 @@ ingress 1 to ``g_bank[4]``'s signature -19.9 ps (20 endpoints),
 ``u_head0/epoch_busy`` to ``bank_epoch[23]`` -11.6 ps (-32.8 ps in
 full-run-0858dac; the sequencer is still fenced in this run, commit 9a4786b
 unfences it).
+
+ECO again, with the fixes
+-------------------------
+
+The func ECO was run again on this run's routed top (its ``5_route``
+database), without its detailed route, with the flow of commit 6fc41ea
+(leaf anchor cb5b192, fence rule e068e95, skew names d2d64c9; scratch, 4
+threads). In the ECO's own timing on the extracted wires plus estimates for
+the changed nets: setup -13.9 ps (3 endpoints), hold +5.2 ps, 0 slew and 0
+capacitance violations, legalization in its first pass; group means after the
+balance 596.0 to 618.6 ps against the target of 614.9 ps (the run's own ECO:
+up to 633.6 ps). ``m_axis_aclk`` still takes 7 delay buffers to meet its port
+registers at 615.4 ps, the cause of the output hold misses, which remains.
 
 .. image:: images/top-route-f4494b0.png
    :width: 300
