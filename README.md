@@ -58,8 +58,8 @@ touches an SRAM is an estimate.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup, head | 0 ps at 888.9 ps | +3.3 ps (SIGNOFF PASS) | run full-run-0858dac |
-| hold, head | 0 ps at SS and FF, both modes | +7.6 ps | run full-run-0858dac |
+| setup, head | 0 ps at 888.9 ps | +5.7 ps (SIGNOFF PASS) | run full-run-f4494b0 (clean) |
+| hold, head | 0 ps at SS and FF, both modes | +7.4 ps | run full-run-f4494b0 (clean) |
 | port-register skew, head | 44.4 ps | 22.9 ps | release run 1.0 |
 | slew, head | 320 ps | none over | release run 1.0 |
 | IR drop, head | 1% (its share of 3%) | 0.55% | release run 1.0 |
