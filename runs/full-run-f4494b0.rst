@@ -77,6 +77,22 @@ ingress 1 to ``g_bank[4]``'s signature -19.9 ps (20 endpoints),
 full-run-0858dac; the sequencer is still fenced in this run, commit 9a4786b
 unfences it).
 
+Flat timing (project check, heads flattened)
+--------------------------------------------
+
+- setup -191.0 ps at SS in func (252 endpoints; the misplaced hold buffer),
+  TT and FF met; the held bits from ``access_wdata`` to ``u_head1``'s
+  descriptor SRAM at -153.2 ps (record top-head-pin-slew);
+- hold -15.1 ps at SS, -31.1 ps at TT, -40.2 ps at FF in func (the output
+  hold of ``m_axis_tdata``), shift -3.0 ps at FF (19 endpoints);
+- insertion 674.4 ps at SS (``epoch_swap[3]``), 549.0 ps at TT, 482.3 ps at
+  FF (limit 595 ps; 672.4 ps at SS in full-run-0858dac);
+- skew 111.9 ps at SS, 109.0 ps at TT, 108.5 ps at FF, between
+  ``epoch_swap[3]`` and ``center_data[32]`` (limit 100 ps; it passed at
+  85.7 ps in full-run-0858dac): the ECO's balance pushed the groups to
+  563.6 to 653.0 ps;
+- clock slew 154.2 ps at SS at ``wire16860/A``, 34 pins over 80 ps.
+
 ECO again, with the fixes
 -------------------------
 
