@@ -550,10 +550,18 @@ the head remains. The table is generated from ``signoff/pending`` by
      - Runs/signoff.csv is written by the first run that signs off
    * - ``insertion_delay``
      - 672.4 ps at SS flat (tiles_y[3]), 549.2 ps at TT, 486.0 ps at FF,
-       against 595 ps (make flat-timing, full-run-0858dac; 660.8 ps in
-       full-run-4f0e6a6, 851.1 ps in the first pass); the gate branches
-       of commit 4fce437, not yet in a full run, took the latest group
-       50 ps earlier at the tree stage (record top-clock-groups)
+       against 595 ps (make flat-timing, full-run-0858dac; 674.4 ps at
+       SS in full-run-f4494b0; 660.8 ps in full-run-4f0e6a6, 851.1 ps in
+       the first pass); the gate branches of commit 4fce437, not yet in
+       a full run, took the latest group 50 ps earlier at the tree stage
+       (record top-clock-groups)
+   * - ``clock_skew``
+     - 111.9 ps at SS, 109.0 ps at TT, 108.5 ps at FF against 100 ps,
+       between epoch_swap[3] and center_data[32] (make flat-timing,
+       full-run-f4494b0): the ECO's group balance took the groups to
+       563.6-653.0 ps toward a target that one gate branch set 50 ps
+       later on the extracted wires than at global route; 85.7 ps at SS
+       in full-run-0858dac
    * - ``clock_slew``
      - 9 of 39,272 limited pins over the SDCs' 80 ps at SS, worst 129.4
        ps at clkbuf_u_head0/A (make flat-timing, full-run-0858dac; 176.4

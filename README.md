@@ -79,8 +79,8 @@ touches an SRAM is an estimate.
 | top outline, aspect | at most 1.3, die area at most 173,219 um2 | 419.04 x 413.37 um, 1.014 | `make check-layout`, `signoff lock` |
 | plain channels | at most 12 um | 11.992 um at most | `make check-layout`, release run 1.0 |
 | SLVT share | at most 32% | head 1.4%, top 2.6%, whole design 1.6% | `make check-layout`, release run 1.0 |
-| clock insertion, flat | at most 595 ps | 672.4 ps at SS, 549.2 ps at TT, 486.0 ps at FF (660.8 ps at SS in full-run-4f0e6a6, 851.1 ps in the first pass) | `make flat-timing`, run full-run-0858dac |
-| clock skew, flat | at most 100 ps | passes: 85.7 ps at SS, 88.2 ps at TT, 93.2 ps at FF (226.3 ps at SS in full-run-4f0e6a6, 374.5 ps in the first pass) | `make flat-timing`, run full-run-0858dac |
+| clock insertion, flat | at most 595 ps | 672.4 ps at SS, 549.2 ps at TT, 486.0 ps at FF (674.4 ps at SS in full-run-f4494b0; 660.8 ps at SS in full-run-4f0e6a6, 851.1 ps in the first pass) | `make flat-timing`, run full-run-0858dac |
+| clock skew, flat | at most 100 ps | passes in full-run-0858dac: 85.7 ps at SS, 88.2 ps at TT, 93.2 ps at FF; fails in full-run-f4494b0: 111.9 ps at SS (226.3 ps at SS in full-run-4f0e6a6, 374.5 ps in the first pass) | `make flat-timing`, run full-run-0858dac |
 | clock slew | 80 ps in the SDCs; 60 ps at TT at the top's clock pins (sign-off) | flat: 129.4 ps at SS at `clkbuf_u_head0/A`, 9 pins over (176.4 ps in full-run-4f0e6a6); sign-off: 79.8 ps at TT on 4 pins (95.9 ps on 3 pins in full-run-f4494b0) | `make flat-timing`, `signoff`, run full-run-0858dac |
 | IR drop, top | 2% | VDD 1.32% and VSS 1.71% (VDD 1.56% and VSS 1.36% on the layout of record top-route-2e360d2, 1.14% and 1.35% with full stacks; release run 1.0: 13.99% and 15.04%); VDDA and VSSA pass | records top-route-d1f94b3, top-route-2e360d2 and top-route-1154c2c (partial sign-off), release run 1.0 |
 | PLL keep-out | no cells, no other wires | passes in full: no cell in the ring, each of the 14 PLL nets straight across it | `make check-layout`, release run 1.0 |
