@@ -552,9 +552,12 @@ the head remains. The table is generated from ``signoff/pending`` by
      - 672.4 ps at SS flat (tiles_y[3]), 549.2 ps at TT, 486.0 ps at FF,
        against 595 ps (make flat-timing, full-run-0858dac; 674.4 ps at
        SS in full-run-f4494b0; 660.8 ps in full-run-4f0e6a6, 851.1 ps in
-       the first pass); the gate branches of commit 4fce437, not yet in
-       a full run, took the latest group 50 ps earlier at the tree stage
-       (record top-clock-groups)
+       the first pass); the gate branches of commit 4fce437 took the
+       latest group 50 ps earlier at the tree stage (record
+       top-clock-groups), but in full-run-f4494b0 the branch of
+       u_core_regs.g_background[1]'s gate stood at 614.9 ps on the
+       extracted wires (597.0 ps at global route) and set the ECO's
+       balance target
    * - ``clock_skew``
      - 111.9 ps at SS, 109.0 ps at TT, 108.5 ps at FF against 100 ps,
        between epoch_swap[3] and center_data[32] (make flat-timing,
