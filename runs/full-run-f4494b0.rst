@@ -93,6 +93,13 @@ Flat timing (project check, heads flattened)
   563.6 to 653.0 ps;
 - clock slew 154.2 ps at SS at ``wire16860/A``, 34 pins over 80 ps.
 
+make ended at 03:07 with exit 2 (the top's sign-off fails and flat timing
+fails). The project's other checks passed on this run's layouts: the layout
+check (utilization 52.34%, SLVT shares 1.4%, 4.8% and 1.9%, aspect 1.014,
+channels 11.992 um at most, PLL keep-out in full, VDDA 0.43% and VSSA 0.41%
+drop), the scan shift (21 of 21), the reset X check (17 of 17), the lookup
+latency (7 cycles) and the lock fan-out; each rejected its broken input.
+
 ECO again, with the fixes
 -------------------------
 
