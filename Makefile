@@ -418,7 +418,7 @@ signoff-early: $(HEAD)/3_place.odb $(TOP)/synth.v abstract-head
 	exit $$status
 
 # Every step runs, so one CI report shows every miss.
-CI_STEPS := lint signoff-design place-head check-floorplan-head check-floorplan-fault synth-top signoff-early
+CI_STEPS := lint test-spef-remap signoff-design place-head check-floorplan-head check-floorplan-fault synth-top signoff-early
 
 # CI stops at placement, so the top's early run takes the head's views from
 # its placed database.

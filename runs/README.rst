@@ -388,3 +388,14 @@ routing markers.
      - 0
      - top 22 routed, 0 after the ECO
      - see record
+   * - `top-eco-parasitics <top-eco-parasitics.rst>`_
+     - ``cde_top``
+     - d67df7a with the ECO's parasitics of changed nets and the forwarded
+       clocks' lead, on the routed top of run full-run-f4494b0
+     - func ECO with route (ECO's own timing on its extraction)
+     - -36.9
+     - -173.9
+     - -3.6 (ECO); output hold at FF +26.9 (one-corner STA, was -40.2)
+     - not run
+     - 0 after the ECO
+     - not measured

@@ -37,6 +37,9 @@ load_stage [stage_path $source_stage] [level_sdc]
 set ::clock_tree_built 1
 read_sdc [level_sdc]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# New and re-estimated clock nets are estimated as the tree stage estimates
+# them; the platform's clock wire is 51 ohm/um, M5 19.
+set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
 # Parasitics of the routed wires
@@ -135,10 +138,116 @@ global_route -start_incremental
 # every other net keeps its extracted parasitics. Buffers are never removed,
 # because the incremental global router cannot merge a new net into an old
 # one (GRT-0013).
+# A net whose pins changed keeps its extracted wires only where they still
+# fit. Read back as extracted, a net whose load a buffer took over kept the
+# wire to a pin that it no longer had, and the buffer's input, with no node of
+# its own, was timed as if at the driver: on the top of full-run-f4494b0 the
+# ECO put m_axis_aclk at 612.1 ps behind its 6 delay buffers, sign-off at
+# 667.8 ps (the 240 um wire to the first of them lost its 44.7 ps), and two
+# register leaves with a second delay buffer at 611.6 and 612.8 ps, sign-off
+# at 669.5 and 657.7 ps. A new pin within remap_radius um of a pin that left
+# the net now takes that pin's node (the buffers go in beside the loads that
+# they take over, so the wire is the same); any other changed net, and one
+# whose driver changed, is left to its placement estimate
+# (flow/lib/spef_remap.py).
+set remap_radius 10.0
+set lib_dir [file dirname [info script]]
+
+proc pin_center {pin} {
+  set inst [$::block findInst [string range $pin 0 [string last / $pin]-1]]
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
+proc pin_drives {pin} {
+  set slash [string last / $pin]
+  set inst [$::block findInst [string range $pin 0 $slash-1]]
+  return [expr {[[[$inst findITerm [string range $pin $slash+1 end]] getMTerm] getIoType] eq "OUTPUT"}]
+}
+
+proc net_changes {} {
+  set lines {}
+  foreach net [$::block getNets] {
+    set name [$net getName]
+    if {![dict exists $::nets_before $name]} {
+      continue
+    }
+    set before [dict get $::nets_before $name]
+    set now [net_pins $net]
+    if {$now eq $before} {
+      continue
+    }
+    set was [dict create]
+    foreach pin $before {
+      dict set was $pin 1
+    }
+    set added {}
+    foreach pin $now {
+      if {[dict exists $was $pin]} {
+        dict unset was $pin
+      } else {
+        lappend added $pin
+      }
+    }
+    set removed [dict keys $was]
+    if {![llength $added]} {
+      continue
+    }
+    set pairs {}
+    set drop 0
+    foreach pin [concat $removed $added] {
+      if {[string first / $pin] < 0 || [pin_drives $pin]} {
+        set drop 1
+      }
+    }
+    foreach pin $added {
+      if {$drop} {
+        break
+      }
+      lassign [pin_center $pin] x y
+      set nearest ""
+      set distance $::remap_radius
+      foreach old $removed {
+        lassign [pin_center $old] old_x old_y
+        set d [expr {abs($x - $old_x) + abs($y - $old_y)}]
+        if {$d <= $distance} {
+          set nearest $old
+          set distance $d
+        }
+      }
+      if {$nearest eq ""} {
+        set drop 1
+      } else {
+        set removed [lsearch -all -inline -not -exact $removed $nearest]
+        set cell [[[$::block findInst [string range $pin 0 [string last / $pin]-1]] getMaster] getName]
+        lappend pairs [list remap $name $nearest $pin $cell]
+      }
+    }
+    if {$drop} {
+      lappend lines [list drop $name]
+    } else {
+      lappend lines {*}$pairs
+    }
+  }
+  return $lines
+}
+
 proc eco_parasitics {} {
   estimate_parasitics -placement
+  set spef $::spef_file
+  set changes [net_changes]
+  if {[llength $changes]} {
+    set changes_file [file rootname $::spef_file]_changes.txt
+    set out [open $changes_file w]
+    foreach line $changes {
+      puts $out [join $line]
+    }
+    close $out
+    set spef [file rootname $::spef_file]_remapped.spef
+    puts [exec python3 $::lib_dir/spef_remap.py $::spef_file $changes_file $spef]
+  }
   foreach corner $::corners {
-    read_spef -corner [string tolower $corner] $::spef_file
+    read_spef -corner [string tolower $corner] $spef
   }
 }
 eco_parasitics
