@@ -127,7 +127,7 @@ $(HEAD)/5_route.odb: $(HEAD)/5_1_global_route.odb $(STAMPS)/head_route.sha256
 HEAD_FINAL_SOURCE ?= 5_3_eco
 eco-head: $(HEAD)/5_3_eco.odb
 
-$(eval $(call content_stamp,head_eco,$(HEAD_SDC) $(HEAD_FLOW) flow/lib/placement.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl,$(HEAD_SDC) $(OPENROAD_VERSION)))
+$(eval $(call content_stamp,head_eco,$(HEAD_SDC) $(HEAD_FLOW) flow/lib/placement.tcl flow/lib/eco.tcl flow/lib/spef_remap.py flow/lib/eco_route.tcl,$(HEAD_SDC) $(OPENROAD_VERSION)))
 
 $(HEAD)/5_3_eco.odb: $(HEAD)/5_route.odb $(STAMPS)/head_eco.sha256
 	$(call run,$(HEAD)/logs/5_3_eco.log,LEVEL=cde_head BUILD_DIR=$(HEAD) SDC_FILE=$(HEAD_SDC) $(OPENROAD) flow/lib/eco.tcl)
@@ -282,8 +282,8 @@ TOP_SHIFT_SDC := flow/cde_top/shift.sdc
 eco-top: $(TOP)/5_3_eco.odb
 eco-top-shift: $(TOP)/5_4_eco_shift.odb
 
-$(eval $(call content_stamp,top_eco,$(TOP_SDC) $(TOP_FLOW) flow/lib/placement.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl flow/cde_top/balance.tcl flow/scan.tcl,$(TOP_SDC) $(OPENROAD_VERSION)))
-$(eval $(call content_stamp,top_eco_shift,$(TOP_SHIFT_SDC) $(TOP_FLOW) flow/lib/placement.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl flow/cde_top/balance.tcl flow/scan.tcl,$(TOP_SHIFT_SDC) $(OPENROAD_VERSION)))
+$(eval $(call content_stamp,top_eco,$(TOP_SDC) $(TOP_FLOW) flow/lib/placement.tcl flow/lib/eco.tcl flow/lib/spef_remap.py flow/lib/eco_route.tcl flow/cde_top/balance.tcl flow/scan.tcl,$(TOP_SDC) $(OPENROAD_VERSION)))
+$(eval $(call content_stamp,top_eco_shift,$(TOP_SHIFT_SDC) $(TOP_FLOW) flow/lib/placement.tcl flow/lib/eco.tcl flow/lib/spef_remap.py flow/lib/eco_route.tcl flow/cde_top/balance.tcl flow/scan.tcl,$(TOP_SHIFT_SDC) $(OPENROAD_VERSION)))
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_route.odb $(STAMPS)/top_eco.sha256
 	$(call run,$(TOP)/logs/5_3_eco.log,LEVEL=cde_top BUILD_DIR=$(TOP) HEAD_DIR=$(HEAD) SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/lib/eco.tcl)
