@@ -399,3 +399,14 @@ routing markers.
      - not run
      - 0 after the ECO
      - not measured
+   * - `top-far-sinks <top-far-sinks.rst>`_
+     - ``cde_top``
+     - 957d1bc with the far sinks' move, on the placement of run
+       full-run-f4494b0
+     - clock tree
+     - +4.7 (+7.0 without)
+     - see record
+     - not judged
+     - not run
+     - not run
+     - not measured

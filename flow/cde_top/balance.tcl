@@ -402,6 +402,73 @@ proc net_distance {net x y} {
   return $nearest
 }
 
+# Sinks far from their leaf
+# The tree builder clusters a gate's flops by place, but a cluster can keep a
+# flop far from the rest: u_stream_center.first_data[2] hung on a leaf of
+# u_stream_west's output gate whose buffer stood 90 um away among the other
+# 20 flops (clock-pin slew 95.9 ps at TT against 60 ps on 3 pins at sign-off
+# of full-run-f4494b0). A flop behind a gate that stands more than span_um
+# (Manhattan) from its leaf's driver moves to the leaf of the same gate whose
+# driver is nearest to it, if that driver is nearer. The leaves of one gate
+# share its subtree's depth, so the move keeps its clock's arrival within a
+# few ps; free leaves are split instead (split_spread_leaves).
+proc rehang_far_sinks {span_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set span [expr {$span_um * $dbu}]
+  set moved 0
+  dict for {gate nets} [leaf_nets_by_gate] {
+    if {$gate eq ""} {
+      continue
+    }
+    set drivers {}
+    foreach name [dict keys $nets] {
+      set driver [[$block findNet $name] getFirstOutput]
+      if {$driver ne "NULL"} {
+        lappend drivers [list $name {*}[[$driver getInst] getLocation]]
+      }
+    }
+    dict for {name pins} $nets {
+      set net [$block findNet $name]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      foreach pin $pins {
+        set flop [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        lassign [$flop getLocation] x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance <= $span} {
+          continue
+        }
+        set nearest $name
+        set nearest_distance $distance
+        foreach other $drivers {
+          lassign $other other_name other_x other_y
+          set d [expr {abs($x - $other_x) + abs($y - $other_y)}]
+          if {$d < $nearest_distance} {
+            set nearest $other_name
+            set nearest_distance $d
+          }
+        }
+        if {$nearest eq $name} {
+          puts [format "far sinks: %s stays %.1f um from its leaf's driver, the nearest of its gate" \
+            [get_full_name $pin] [expr {$distance / double($dbu)}]]
+          continue
+        }
+        puts [format "far sinks: %s moves from %s (%.1f um) to %s (%.1f um)" [get_full_name $pin] $name \
+          [expr {$distance / double($dbu)}] $nearest [expr {$nearest_distance / double($dbu)}]]
+        set term [$flop findITerm CLK]
+        $term disconnect
+        $term connect [$block findNet $nearest]
+        incr moved
+      }
+    }
+  }
+  return $moved
+}
+
 proc rehang_port_registers {groups tolerance} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

@@ -248,6 +248,11 @@ set ::clock_tree_built 1
 read_sdc [level_sdc]
 estimate_parasitics -placement
 
+# Sinks far from their leaf move to a nearer leaf of their gate (balance.tcl)
+if {[rehang_far_sinks $clock_leaf_span]} {
+  estimate_parasitics -placement
+}
+
 # Balance
 # Each group of the core tree's clock sinks (the flops and SRAMs behind a
 # clock gate or on a free leaf) and each head, whose flops are clocked at its
