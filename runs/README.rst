@@ -410,3 +410,14 @@ routing markers.
      - not run
      - not run
      - not measured
+   * - `top-trunk-branches <top-trunk-branches.rst>`_
+     - ``cde_top``
+     - 2955d62, and with gate branches from the nearest trunk buffer, on the
+       placement of run full-run-f4494b0
+     - global route
+     - +10.6 without, -11.1 with the change
+     - see record
+     - not judged
+     - none
+     - not run
+     - not measured
