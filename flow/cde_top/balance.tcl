@@ -164,16 +164,17 @@ proc rebalance_clock_roots {tolerance} {
 # of their budget. The placement estimate put m_axis_aclk 114 ps after its
 # registers instead, so the port is balanced here, on the router's parasitics.
 # Delay buffers go ahead of the port's buffer until the port is within the
-# tolerance of that mean less forwarded_clock_lead.
-# The port is aimed ahead of the mean because everything but the outputs'
-# setup wants it early. On the top of full-run-f4494b0 (sign-off, the port
-# 56 ps after the mean of its registers) m_axis_tready had +2.3 ps of setup at
-# SS into the output stage's skid gate, and m_axis_tdata's output hold was
-# -15.1 ps at SS and -40.2 ps at FF, while the outputs' setup had +288 ps.
-# The outputs' hold at FF is what the lead is sized for: an output register's
-# clock at its early derate stands about 10% of the mean ahead of the port's
-# clock at its late one, which the register's clock-to-output (62 ps at FF)
-# barely covers at a lead of 0.
+# tolerance of that mean less its forwarded_clock_lead.
+# An early port clock helps the outputs' hold and the inputs' setup, a late
+# one the outputs' setup and the inputs' hold. On the top of full-run-f4494b0
+# (sign-off, the port 56 ps after the mean of its registers) m_axis_tready had
+# +2.3 ps of setup at SS into the output stage's skid gate, and
+# m_axis_tdata's output hold was -15.1 ps at SS and -40.2 ps at FF, while the
+# outputs' setup had +288 ps. The stream port, with 280 outputs and one input,
+# is aimed ahead of its registers' mean, sized for the outputs' hold at FF: an
+# output register's clock at its early derate stands about 10% of the mean
+# ahead of the port's clock at its late one, which the register's
+# clock-to-output (62 ps at FF) barely covers at a lead of 0.
 proc port_registers {ports} {
   set found {}
   foreach pin [concat [get_fanin -to $ports -startpoints_only -flat] [get_fanout -from $ports -endpoints_only -flat]] {
@@ -226,10 +227,11 @@ proc balance_forwarded_clocks {tolerance refresh {removal 1}} {
     set direction 0
     for {set step 0} {$step <= $::max_clock_delays} {incr step} {
       set arrival [get_property [sta::find_pin $clock] arrival_max_rise]
-      set target [expr {[mean_arrival $registers] - $::forwarded_clock_lead}]
+      set lead [dict get $::forwarded_clock_lead $clock]
+      set target [expr {[mean_arrival $registers] - $lead}]
       set delays [forwarded_delays $clock]
       puts [format "forwarded clock %s at %.1f ps after %d delay buffers, its %d port registers at %.1f ps, target %.1f ps" \
-        $clock $arrival [llength $delays] [llength $registers] [expr {$target + $::forwarded_clock_lead}] $target]
+        $clock $arrival [llength $delays] [llength $registers] [expr {$target + $lead}] $target]
       if {$arrival < $target - $tolerance && $direction >= 0} {
         set direction 1
         # The resizer inserts it beside the port's buffer, so that the

@@ -194,8 +194,13 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_options {-sink_clustering_size 20 -sink_clustering_max_diameter 40 -repair_clock_nets}
 set clock_buffer_reach 20.0
 set forwarded_clocks {m_axi_aclk m_axis_aclk}
-# ps ahead of the port registers' mean that a forwarded clock is aimed at (balance.tcl)
-set forwarded_clock_lead 40.0
+# ps ahead of the port registers' mean that each forwarded clock is aimed at
+# (balance.tcl). The stream port has 280 outputs and one input, so its clock
+# goes early for the outputs' hold. The read port has 270 inputs, whose hold
+# an early clock makes longer: with a 40 ps lead there, the tree stage on the
+# placement of full-run-f4494b0 inserted 2,583 hold buffers, 1,528 without
+# (records top-far-sinks, top-eco-parasitics).
+set forwarded_clock_lead {m_axi_aclk 0.0 m_axis_aclk 40.0}
 # Ports that give no port registers (balance.tcl): the clock inputs, the
 # asynchronous resets and the test controls.
 set port_register_aside {clk_ref clk_reg clk_test rst_core_n rst_reg_n scan_enable test_mode}
