@@ -75,6 +75,7 @@ module cde_core_regs
   logic       select_background;
   logic       select_descriptor;
   logic [1:0] operation;
+  logic [1:0] command_head;
   logic [6:0] new_tiles_x;
   logic [5:0] new_tiles_y;
   logic       size_bad;
@@ -87,6 +88,7 @@ module cde_core_regs
   assign select_background = head_space && (offset == 8'h01);
   assign select_descriptor = head_space && offset[7];
   assign operation = access_wdata[17:16];
+  assign command_head = access_wdata[13:12];
   assign new_tiles_x = access_wdata[6:0];
   assign new_tiles_y = access_wdata[13:8];
   assign size_bad = (new_tiles_x == 7'd0) || (new_tiles_x > 7'(TILES_X_MAX)) ||
@@ -124,7 +126,8 @@ module cde_core_regs
           access_error = access_write;
         end
         TABLE_CMD: begin
-          access_error = !access_write || (operation == 2'd3);
+          access_error = !access_write || (operation == 2'd3) ||
+                         ((operation == 2'd2) && (scanning[command_head] || commit_pending[command_head]));
           if (access_write && (operation != 2'd2) && (operation != 2'd3)) begin
             access_done = access_valid && !command_busy;
           end
@@ -215,7 +218,7 @@ module cde_core_regs
           commit_mask <= access_wdata[HEADS-1:0];
         end
         if (!head_space && (access_address == TABLE_CMD) && (operation == 2'd2)) begin
-          clear_request[access_wdata[13:12]] <= 1'b1;
+          clear_request[command_head] <= 1'b1;
         end
         if (!head_space && (access_address == READ_ERROR)) begin
           read_error <= (read_error & ~access_wdata[HEADS-1:0]) | read_error_set;
