@@ -161,7 +161,9 @@ North edge, AXI4 read master, 400 ps input and output delay from
      - last beat of a burst
 
 Beats of one ID must return in request order. Beats of different IDs may
-interleave. The system read latency, from ``m_axi_arvalid`` and
+interleave. Two busy heads fill the port when bursts return in the order in
+which they were accepted. An order that gives one head several beats in a row
+holds the port while that head's FIFO is full. The system read latency, from ``m_axi_arvalid`` and
 ``m_axi_arready`` to the first beat, is taken as at most 64 cycles. One head
 keeps enough bursts outstanding to receive one beat per cycle at that latency
 on its own, so the interconnect must accept at least 16 bursts (64 beats) in
@@ -268,10 +270,13 @@ A master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_err`` valid, and holds them until the master drops ``reg_req``. The block
 then drops ``reg_ack``, and the master may raise ``reg_req`` again once it has
 seen ``reg_ack`` low. Register-domain registers answer in 2 ``clk_reg`` cycles.
+The register domain leaves reset on the second or third ``clk_reg`` edge after
+``rst_reg_n`` rises, and a request raised earlier is answered 2 cycles after
+that edge.
 Core-side registers answer after the request has crossed to the core domain
 and back, about 6 ``clk_reg`` cycles, and longer while the descriptor SRAM or a
-table bank is busy. Reads of write-only registers and accesses to unmapped
-addresses return ``reg_err``.
+table bank is busy. Reads of write-only registers, writes to read-only registers and accesses to
+unmapped addresses return ``reg_err``.
 
 Register map
 ------------
@@ -309,7 +314,8 @@ are ignored on write.
      - ``EPOCH_STATUS``
      - core
      - RO
-     - ``[3:0]`` commit pending, ``[7:4]`` head scanning, ``[11:8]`` table
+     - ``[3:0]`` commit pending, ``[7:4]`` head scanning, until its
+       end-of-epoch beat has left the head, ``[11:8]`` table
        clear pending, ``[23:16]`` number of the last epoch started (0)
    * - 0x012
      - ``TABLE_CMD``
@@ -321,12 +327,14 @@ are ignored on write.
      - ``TABLE_SIGNATURE``
      - core
      - RO
-     - signature of the entry last read by ``TABLE_CMD``
+     - signature of the entry last read by ``TABLE_CMD`` (undefined until the
+       first read)
    * - 0x014
      - ``TABLE_STATE``
      - core
      - RO
-     - ``[6:0]`` state of the entry last read, ``[31]`` command busy
+     - ``[6:0]`` state of the entry last read (undefined until the first
+       read), ``[31]`` busy: a command or a table clear is under way
    * - 0x015
      - ``READ_ERROR``
      - core
@@ -363,19 +371,23 @@ positions once the row length changes.
 
 ``BACKGROUND`` is read by the head when a scan starts.
 
-``EPOCH_COMMIT``. A write of mask 0 has no effect and is not refused.
+``EPOCH_COMMIT``. A write of mask 0 has no effect, and like any write it is
+refused while a commit is pending.
 
-``TABLE_CMD``. A write while the previous command is busy is refused.
-Operation 2 is refused while that head is scanning or has a commit pending,
-like a ``HEAD_SIZE`` write. Operation 3 is refused.
+``TABLE_CMD``. A read or invalidate written while the previous one is under
+way waits for it. Commands are accepted while a table clear is pending, and
+the clear goes first. Operation 2 is refused while that head is scanning or
+has a commit pending, like a ``HEAD_SIZE`` write. Operation 3 is refused.
 
 Tile-state table entries
 ------------------------
 
 Each head has one entry per tile, ``{state[6:0], signature[31:0]}``, with
 ``state[0]`` valid and ``state[6:1]`` the low six bits of the epoch in which
-the tile was last found changed. Tile index ``t`` is ``row x tiles_per_row +
-column``. The entry lies in bank ``t[2:0]`` at row ``{head, t[11:3]}``.
+the tile was last found changed. Operation 1 clears the valid bit alone. A
+table clear writes the whole entry with zeros. Tile index ``t`` is
+``row x tiles_per_row + column``. The entry lies in bank ``t[2:0]`` at row
+``{head, t[11:3]}``.
 
 A lookup compares the tile's new signature with the entry. The verdict is
 *changed* when the entry is invalid or its signature differs. The entry is then
@@ -420,8 +432,9 @@ pixel is a 16-bit word with R in ``[15:11]``, G in ``[10:5]`` and B in
 ``[4:0]``, and it is widened as A = 0xFF, R8 = {R, R[4:2]},
 G8 = {G, G[5:4]}, B8 = {B, B[4:2]}.
 
-A descriptor word is written in two halves. Half 0 (bits 31:0) is held in the
-top, and the write of half 1 (bits 63:32) stores the whole word. Software writes
+A descriptor word is written in two halves. Half 0 (bits 31:0) is held in one
+register shared by all heads until a write of half 1 (bits 63:32) stores the
+whole word, so the two halves of a word are written one after the other. Software writes
 every descriptor of the stack that it wants shown, with the visible bit clear
 for unused windows, because the shadow bank holds the stack of two epochs ago
 after a swap.

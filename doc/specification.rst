@@ -216,7 +216,7 @@ The sustained workload must reach 7,800 pixels per 1,000 cycles, which leaves
 2.5 % (about 3 cycles per tile) for bubbles at burst and tile boundaries. At 4
 lanes a head takes a beat every second cycle. Its 4-beat FIFO lets it accept a
 whole burst at the port rate, so ``m_axi_rready`` stays high and two busy heads
-fill the port.
+fill the port when bursts return in the order in which they were accepted.
 
 The interface specification takes the system read latency as at most 64 cycles
 from the AR handshake at the pins to the first beat. For one head alone to
