@@ -76,3 +76,32 @@ their gate branch then legalized up to 10 um apart from full-run-f4494b0's
 forwarded clocks' 40 ps lead of commit 4523699, so the two ports got no
 delay buffers at this stage (full-run-f4494b0: 2 and 1). Global route
 balances the groups again; the next full run shows whether the gap stays.
+
+The read port's lead
+--------------------
+
+A third run, b3, repeated b1 with a lead of 0 on both forwarded clocks (flow
+of commit c462bce, 3 threads). The read port ``m_axi`` has 270 inputs and
+its port clock aimed 40 ps early shortens their hold margin, which the tree
+stage's hold repair paid for (its RSZ-0032 lines):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage, hold repair
+     - b1 (lead 40 ps on both ports)
+     - b3 (lead 0 on both)
+   * - hold buffers inserted
+     - 2,583
+     - 1,528
+   * - of them on port nets
+     - 226
+     - 157
+
+The stream port has 280 outputs and one input, so its lead stays for the
+outputs' hold at FF, and the read port's lead is 0 since commit 18ba126
+(``forwarded_clock_lead`` is set per clock). The output stage's gate stood as
+late in b3 as in b1, so the lead is not what displaced its branch. b3's
+global route finished, and its setup and group figures were not read before
+the scratch build was lost with the machine, so the per-clock lead is judged
+by the next full run.
