@@ -1,6 +1,8 @@
 # Equivalence of the register block with its RTL before its clock-gate
 # enables were written as each write's own acceptance (commit e955fcb), and
 # the fault run: a copy whose descriptor enable drops a term must fail it.
+# The TABLE_CMD operation 2 refusal came later and changes behaviour, so the
+# gold gets it from a patch and the proof covers the enables alone.
 EQUIV_DIR := $(BUILD)/equiv
 EQUIV_BASE ?= e955fcb
 
@@ -9,6 +11,7 @@ EQUIV_BASE ?= e955fcb
 $(EQUIV_DIR)/cde_core_regs_gold.sv:
 	@mkdir -p $(dir $@)
 	@git show $(EQUIV_BASE):rtl/cde_core_regs.sv > $@ || { rm -f $@; echo "commit $(EQUIV_BASE) is not in this clone"; exit 1; }
+	@patch -s $@ < tests/cases/core_regs_table_clear_refusal.patch || { rm -f $@; echo "the operation 2 refusal does not apply to the gold"; exit 1; }
 
 equiv-core-regs: $(EQUIV_DIR)/cde_core_regs_gold.sv
 	$(call run,$(EQUIV_DIR)/core_regs.log,tests/equiv/core_regs_equiv.sh $< rtl/cde_core_regs.sv $(EQUIV_DIR)/core_regs_proof.log)

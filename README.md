@@ -129,8 +129,9 @@ targets that the command does not measure, each with its deliberate failure:
 | `check-lookup-latency` | the table's verdict latency against 8 cycles |
 
 `make equiv-core-regs` proves the register block equivalent to its RTL before
-its clock-gate enables were rewritten (Yosys equivalence, needs the commit in
-the clone), and `make equiv-core-regs-fault` sees that proof fail on a copy
+its clock-gate enables were rewritten, with the later `TABLE_CMD` operation 2
+refusal patched into that RTL (Yosys equivalence, needs the commit in the
+clone), and `make equiv-core-regs-fault` sees that proof fail on a copy
 with a changed enable.
 
 `make handoff` collects the hand-off views from the built databases without
