@@ -421,3 +421,13 @@ routing markers.
      - none
      - not run
      - not measured
+   * - `full-run-d67df7a <full-run-d67df7a.rst>`_
+     - both
+     - d67df7a, clean
+     - top sign-off started, build lost with the machine, no verdict
+     - top -40.2 (ECO's timing)
+     - see record
+     - top -18.6 (ECO's timing)
+     - not read
+     - top 0 routed, 0 after the ECO
+     - not measured
