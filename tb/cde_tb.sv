@@ -735,6 +735,13 @@ module cde_tb;
     end
   endtask
 
+  // A refused clear has no effect, so neither its clear flag nor the busy bit rises.
+  task automatic table_clear_refused(int head);
+    reg_write_expect(TABLE_CMD, table_command(head, 0, TABLE_CLEAR), 1'b1);
+    reg_read_expect(EPOCH_STATUS, 32'h0, 32'h0000_0f00);
+    reg_read_expect(TABLE_STATE, 32'h0, 32'h8000_0000);
+  endtask
+
   task automatic table_check(int head, int tile);
     logic [31:0] state;
     logic [31:0] signature;
@@ -1377,6 +1384,68 @@ module cde_tb;
     reg_read_expect(READ_ERROR, {28'b0, model.read_error}, 32'hffff_ffff);
     reg_write_expect(READ_ERROR, 32'hf, 1'b0);
     reg_read_expect(READ_ERROR, 32'h0, 32'hffff_ffff);
+
+    // head 0 at 2 x 1 tiles, entries valid
+    set_size(0, 2, 1);
+    load_full_screen(0, head_base(0));
+    clear_counts();
+    commit(4'h1);
+    wait_idle("head 0 at 2 x 1 tiles");
+    expect_sent(0, 2, 1);
+
+    // A stall of 100% holds arready low, so head 0 stays in its scan.
+    memory_stall = 100;
+    clear_counts();
+    commit(4'h1);
+    begin
+      logic [31:0] status;
+      status = 32'h0;
+      for (int poll = 0; poll < 50 && !status[4]; poll++) begin
+        reg_read(EPOCH_STATUS, status);
+      end
+      if (!status[4]) begin
+        fail("head 0 does not start its scan while arready is held low");
+      end
+    end
+
+    // clear and size refused while head 0 scans
+    table_clear_refused(0);
+    reg_write_expect(head_size_address(0), head_size_value(4, 4), 1'b1);
+    reg_read_expect(head_size_address(0), head_size_value(2, 1), 32'hffff_ffff);
+
+    // head 1 is idle, but its commit waits for head 0
+    commit(4'h3);
+    reg_read_expect(EPOCH_STATUS, 32'h0000_0013, 32'h0000_0fff);
+    table_clear_refused(1);
+    table_clear_refused(0);
+    reg_write_expect(head_size_address(1), head_size_value(4, 4), 1'b1);
+
+    // an idle head without a commit is cleared
+    reg_write_expect(TABLE_CMD, table_command(2, 0, TABLE_CLEAR), 1'b0);
+    reg_read_expect(TABLE_STATE, 32'h8000_0000, 32'h8000_0000);
+    reg_read_expect(EPOCH_STATUS, 32'h0000_0413, 32'h0000_0fff);
+    table_wait();
+    model.heads[2].clear_table();
+
+    // entries of the refused heads are kept
+    for (int tile = 0; tile < 2; tile++) begin
+      table_check(0, tile);
+    end
+    for (int tile = 0; tile < 8; tile++) begin
+      table_check(1, tile);
+    end
+    table_check(2, 0);
+
+    // memory released
+    memory_stall = 0;
+    wait_idle("clears refused in a scan");
+    expect_sent(0, 0, 2);
+    expect_sent(1, 0, 1);
+    expect_sent(2, 0, 0);
+    clear_counts();
+    commit(4'h4);
+    wait_idle("after the clear of head 2");
+    expect_sent(2, tile_count(2), 1);
 
     // The PLL disabled holds the core in reset. New dividers then change the
     // core clock, here to 100 MHz x 80 / 8.
