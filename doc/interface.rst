@@ -361,7 +361,8 @@ are ignored on write.
 reports lock. The divider fields may change only while the PLL is disabled. A
 write that keeps enable at 1 while it is 1 and changes fb_div, post_div or
 bypass is refused with ``reg_err``. While enable is 0 the core domain is held
-in reset. fb_div must lie between 1 and 127.
+in reset. fb_div must lie between 1 and 127, and a write with fb_div 0 is
+refused.
 
 ``HEAD_SIZE``. A value of 0 tiles, more than 80 per row or more than 50 rows,
 or a write while the head is scanning or has a commit pending, is refused.
