@@ -431,3 +431,14 @@ routing markers.
      - not read
      - top 0 routed, 0 after the ECO
      - not measured
+   * - `head-view-inputs <head-view-inputs.rst>`_
+     - both
+     - 45b18f1 with head views written without driving cells, on the head
+       and netlist of run full-run-2936244
+     - top global route, stopped in the legalization after its slew repair
+     - -881.4 (after that legalization), -23.0 before it
+     - see record
+     - not judged
+     - none
+     - not run
+     - not measured
