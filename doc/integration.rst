@@ -518,68 +518,62 @@ the head remains. The table is generated from ``signoff/pending`` by
    * - item
      - figure, cause and run
    * - ``cde_top:slack:*``
-     - In full-run-0858dac (commit 0858dac): setup -32.8 ps at SS in
-       func (35 endpoints, u_head0/epoch_busy to head_epoch[22]) and
-       hold -2.9 ps at FF in func and shift (1 endpoint,
-       g_bank[3].u_channel.signature[26] to the bank SRAM data pin); the
-       clock-group balance and the ECO shift pass took shift hold from
-       -87.9 ps (full-run-4f0e6a6) to that figure; full-run-4f0e6a6 had
-       setup -60.2 ps, release run 1.0 setup -49.8 ps, hold -23.5 ps in
-       func and -293.1 ps in shift; in full-run-f4494b0 setup -191.0 ps
-       (an ECO hold buffer carried 137 um out of its fence, fixed in
-       e068e95; next -33.9 ps at u_bank3.u_mem/ce_in, the epoch path
-       -11.6 ps) and output hold on m_axis_tdata -40.2 ps at FF after
-       the ECO's 6 delay buffers on m_axis_aclk
-   * - ``cde_top:clocks:*``
-     - In full-run-0858dac: clock-pin slew 79.8 ps at TT against 60 ps
-       on 4 pins (u_stream_center.locked); port-register skew passes
-       there; full-run-4f0e6a6 had 75.5 ps on 4 pins, release run 1.0
-       183 ps; full-run-f4494b0: 95.9 ps at TT on 3 pins
-       (u_stream_center.first_data[2]); the register band's and center
-       merge's shared leaf is split since commit 6486501
-   * - ``cde_top:electrical:*``
-     - In full-run-0858dac: 3 pins over 320 ps of slew at SS, worst
-       333.8 ps at place13124/Y; the ECO repairs slew on the extracted
-       wires without margin, since a 20% margin put 288 buffers over the
-       macros and setup at -1,768 ps (record eco-route-1548ac6);
-       full-run-4f0e6a6 had 6 pins, release run 1.0 137;
-       full-run-f4494b0: 9 slew pins (worst 621.5 ps) and 1 capacitance
-       pin, all on the misplaced ECO hold buffer's nets (fixed in
-       e068e95); the shift pass mends leftover slew since commit f0777e2
+     - In full-run-2936244 (commit 2936244): setup -62.9 ps at SS in
+       func (13 endpoints, -200.7 ps in all;
+       g_bank[3].u_channel.signature[19] to u_bank3.u_mem/ce_in through
+       a hold buffer on the flop's output, with the SRAM's clock 81 ps
+       ahead of the flop's under the derates; then the core reset flop
+       to the bank channels' clear_all and verdict_valid, -29.1 ps),
+       hold -2.8 ps at FF in func and shift (1 endpoint, bank_row[9] to
+       g_bank[3].u_channel.signature[31]/SI) and -3.9 ps at SS in shift
+       (scan_enable to access_wdata[9]/SE); the stream port's output
+       hold passes (m_axis_aclk 3 delay buffers, aimed 40 ps ahead of
+       its registers); full-run-f4494b0 had setup -191.0 ps and output
+       hold -40.2 ps at FF, full-run-0858dac setup -32.8 ps and hold
+       -2.9 ps
+   * - ``cde_top:ir:*``
+     - In full-run-2936244: static drop VDD 2.94% and VSS 3.63% against
+       the top's 2% share, at the clock hub in the stream band between
+       the head rows (x 150-240 um, y 210-240 um), where the roots, the
+       gate branches and the balance's delay buffers (78 BUFx16f, 44
+       BUFx8, 216 BUFx4) draw about 2.0 mW of the top's 11.8 mW of cells
+       in 60 x 30 um, 14-19 mV of drop there against at most 9 mV
+       elsewhere (record full-run-2936244); it passed in
+       full-run-0858dac (1.32% and 1.71% in record top-route-d1f94b3),
+       before the gate branches of commit 4fce437, which start every
+       gate's branch at the root, and it failed in the first run after
+       them that reached it (full-run-d67df7a, 2.96% and 3.42%)
    * - ``cde_top:record:run``
      - Runs/signoff.csv is written by the first run that signs off
    * - ``insertion_delay``
-     - 672.4 ps at SS flat (tiles_y[3]), 549.2 ps at TT, 486.0 ps at FF,
-       against 595 ps (make flat-timing, full-run-0858dac; 674.4 ps at
-       SS in full-run-f4494b0; 660.8 ps in full-run-4f0e6a6, 851.1 ps in
-       the first pass); the gate branches of commit 4fce437 took the
-       latest group 50 ps earlier at the tree stage (record
-       top-clock-groups), but in full-run-f4494b0 the branch of
-       u_core_regs.g_background[1]'s gate stood at 614.9 ps on the
-       extracted wires (597.0 ps at global route) and set the ECO's
-       balance target
-   * - ``clock_skew``
-     - 111.9 ps at SS, 109.0 ps at TT, 108.5 ps at FF against 100 ps,
-       between epoch_swap[3] and center_data[32] (make flat-timing,
-       full-run-f4494b0): the ECO's group balance took the groups to
-       563.6-653.0 ps toward a target that one gate branch set 50 ps
-       later on the extracted wires than at global route; 85.7 ps at SS
-       in full-run-0858dac
+     - 678.1 ps at SS flat (tiles_x[3]), 545.2 ps at TT, 482.9 ps at FF,
+       against 595 ps (make flat-timing, full-run-2936244; 672.4 ps at
+       SS in full-run-0858dac, 674.4 ps in full-run-f4494b0, 851.1 ps in
+       the first pass); the ECO balances every group to the latest one
+       on the extracted wires (622.5 ps at u_read_merge's free leaf in
+       this run), so the deepest group sets the insertion of all; the
+       clock hub that this depth gathers between the head rows is also
+       where the top's IR drop fails
    * - ``clock_slew``
-     - 9 of 39,272 limited pins over the SDCs' 80 ps at SS, worst 129.4
-       ps at clkbuf_u_head0/A (make flat-timing, full-run-0858dac; 176.4
-       ps in full-run-4f0e6a6, 287 ps in the first pass)
+     - 38 of 39,654 limited pins over the SDCs' 80 ps at SS, worst 121.8
+       ps at clkbuf_u_head3/A (16 pins at TT and FF; make flat-timing,
+       full-run-2936244; 129.4 ps on 9 pins in full-run-0858dac);
+       sign-off's own clock check, with its 60 ps at TT at the top's
+       clock pins, passes in that run
    * - ``flat_timing``
-     - Setup -83.0 ps at SS in func (173 endpoints), hold -2.9 ps at FF
-       in func and shift (1 endpoint); TT and FF setup, SS and TT hold
-       and all of shift setup met (make flat-timing, full-run-0858dac;
-       full-run-4f0e6a6: setup -105.0 ps, shift hold -87.9 ps); the flat
-       misses sit at the heads' inputs, which the top drives at up to
-       226 ps of slew on those paths, while the head views' scalar arcs
-       hold for the BUFx4 of the head's own constraints, so sign-off's
-       view of the top is optimistic there by up to 54.5 ps (record
-       top-head-pin-slew; a 60 ps limit on the views' inputs cost 80 ps
-       of setup at placement)
+     - Setup -99.6 ps at SS in func (122 endpoints, access_wdata[13] to
+       u_head1's descriptor SRAM), hold -2.8 ps at FF in func (1
+       endpoint) and -6.1 ps at FF in shift (28 endpoints); TT and FF
+       setup, SS and TT hold, all of shift setup and the clock skew
+       (96.8 ps at SS, 98.2 ps at FF) pass (make flat-timing,
+       full-run-2936244; full-run-0858dac: -83.0 ps and -2.9 ps); the
+       flat misses sit at the heads' inputs, which the top drives at up
+       to 226 ps of slew, while the head views' scalar arcs hold for the
+       BUFx4 of the head's own constraints, whose delay the views also
+       count into their input arcs (up to 38.6 ps of hold too good at
+       SS, record head-view-inputs), so sign-off's view of the top is
+       optimistic there (record top-head-pin-slew; a 60 ps limit on the
+       views' inputs cost 80 ps of setup at placement)
    * - ``mutant_survivors``
      - 3 of 50 survive at the top: cde_stream_merge.sv:38 and
        cde_slot_queue.sv:39 cannot change behaviour there (a unit test

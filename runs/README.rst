@@ -442,3 +442,14 @@ routing markers.
      - none
      - not run
      - not measured
+   * - `full-run-2936244 <full-run-2936244.rst>`_
+     - both
+     - 2936244, clean
+     - full sign-off; head PASS, top FAIL (IR drop; clocks and electrical
+       pass, their pending rows removed since)
+     - top -62.9 (``u_bank3.u_mem/ce_in``), flat -99.6
+     - top -200.7
+     - top -3.9 (shift SS), -2.8 (FF); flat -6.1 (shift FF)
+     - 0
+     - top 0 routed, 0 after the ECO
+     - see record
