@@ -132,7 +132,13 @@ The project's other checks passed on this run's layouts: the layout check
 (utilization 52.34%, SLVT shares 1.4%, 4.5% and 1.9%, aspect 1.014,
 channels 11.992 um at most, PLL keep-out in full, VDDA 0.43% and VSSA 0.41%
 drop), the scan shift (21 of 21), the reset X check (17 of 17), the lookup
-latency (7 cycles) and the lock fan-out.
+latency (7 cycles) and the lock fan-out, and each rejected its broken input.
+make ended at 03:31 with exit 2 (the top's sign-off and flat timing fail).
+
+With the pending rows of commit 8327ac9, sign-off's clocks, electrical, IR
+drop and slack checks run again on this run's top (``--only``, 3 threads)
+give clocks and electrical PASS and IR drop and slack OPEN, so a whole run of
+the top would now end SIGNOFF OPEN.
 
 .. image:: images/top-route-2936244.png
    :width: 300
