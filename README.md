@@ -16,7 +16,9 @@ in `doc/release-1.0.rst`).
 The design is **not signed off**: the head partition is, and the top level is
 not. The latest clean run, full-run-2936244 (`make NUM_THREADS=12 signoff`
 from an empty `build/` at commit 2936244), gives SIGNOFF PASS for the head
-(setup +3.3 ps, hold +7.6 ps) and SIGNOFF FAIL for the top, whose routing,
+(setup +3.3 ps, hold +7.6 ps) and SIGNOFF FAIL for the top (OPEN against
+the pending rows as they now stand, since its clocks and electrical checks
+passed), whose routing,
 LVS, DRC, clocks, electrical rules, power, crossings, bench, gate simulation
 and mutants pass. The top misses setup by 62.9 ps (13 endpoints, a bank
 SRAM's enable), hold by 3.9 ps (2 endpoints) and its 2% IR drop share (VDD
